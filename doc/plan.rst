@@ -1,0 +1,190 @@
+HERAT-HAE plan
+==============
+
+HERAT-HAE is the hop-averaging settling engine of one receive channel of the signal source analyzer's
+measurement ASIC. It captures each triggered hop from the downconverter, finds its delay and phase against a
+running template by cross-correlation, resamples and derotates it, and adds it into a complex average of 2,048
+samples that leaves on a stream to the capture DMA. The block is flat, in ASAP7, with a 1.0 GHz core clock.
+The ports, registers and the outcome of every meeting of requests are in the interface specification. This
+document gives the units, the arithmetic, the schedule, the floorplan and the clocking, and derives the main
+sizes and margins.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - module
+     - contents
+   * - ``hae``
+     - top: reset synchronizers, clock gates, port registers, unit instances
+   * - ``hae_capture``
+     - trigger and tag check, sample packing (two samples a word), segment ownership, overrun count, the eight
+       capture macros of segments A and B and their read ports
+   * - ``hae_correlator``, ``hae_corr_lane``
+     - 16 lags of a 256-sample window in ``LANES`` lanes, one complex multiply-accumulate a lane a cycle
+   * - ``hae_align``
+     - magnitude and phase of each lag (vectoring CORDIC), peak pick, parabolic fit (sequential divider),
+       phase at the fractional peak, derotation vector (rotating CORDIC), interpolator coefficients
+   * - ``hae_interp``
+     - segment reader and 4-tap fractional-delay filter
+   * - ``hae_derotate``
+     - complex multiply by the conjugate phase, rounding, saturation, clip count
+   * - ``hae_accum``
+     - eight 256x64 banks of 32-bit I and Q sums, read-modify-write pipeline
+   * - ``hae_template``
+     - two 256x32 template buffers, update and swap rules
+   * - ``hae_readout``
+     - header and record stream with backpressure
+   * - ``hae_control``
+     - run state, hop queue, counters, snapshot
+   * - ``hae_regs``
+     - APB registers and the handshakes to the core
+   * - ``hae_sync``, ``hae_reset_sync``, ``hae_clock_gate``
+     - two-flop synchronizer, reset synchronizer, clock gate with test enable
+   * - ``hae_sram_256x64``, ``hae_sram_256x32``
+     - wrappers of the kit's fakeram macros
+
+Data flow
+---------
+
+A trigger claims a free segment. The writer packs two samples into a 64-bit word (sample 2w in bits 31:0,
+sample 2w+1 in bits 63:32) and writes word w to macro w mod 4 of the segment at address w div 4.
+
+Once 272 samples of the hop are stored, the correlator reads the hop's leading samples 0 to 270 and the active
+template. Each pass evaluates ``LANES`` lags, reading 255 + ``LANES`` hop samples (one word every two cycles)
+and 256 template entries (one a cycle, broadcast to every lane). Sixteen lags take 16 / ``LANES`` passes.
+The alignment unit then turns the 16 lag results into a decision, a resampling position and a derotation vector.
+
+The interpolator reads the segment again at one sample a cycle, filters, and hands one sample a cycle to the
+derotator and then to the accumulator. Sample k goes to bank k mod 8 at address k div 8.
+
+Segment access
+^^^^^^^^^^^^^^
+
+A segment has one writer and at most one reader at a time, since a hop's correlation ends before its
+accumulation starts, and the other hop in flight uses the other segment. Readers fetch consecutive words at
+most once every two cycles, so a reader never addresses one macro in two consecutive cycles. A read always wins
+its macro. A write that meets a read on the same macro waits one cycle in a holding register, and the next word
+cannot be ready before the cycle after that, so the writer never loses a sample. A reader asks for a word only
+once the writer has stored it.
+
+Datapath arithmetic
+-------------------
+
+All quantities are two's complement integers. ``>>>`` is an arithmetic shift right (rounding down), and
+``sat16`` clamps to -32,768 to 32,767. The reference model implements exactly these steps.
+
+Correlation
+^^^^^^^^^^^
+
+The correlator uses the top bytes: ``xi = I(x) >>> 8``, ``xq = Q(x) >>> 8``, ``ti = I(t) >>> 8``,
+``tq = Q(t) >>> 8``. For lag L from 0 to 15, with x the hop samples and t the template entries 0 to 255::
+
+    re(L) = sum over n = 0..255 of  xi(n+L) * ti(n) + xq(n+L) * tq(n)
+    im(L) = sum over n = 0..255 of  xq(n+L) * ti(n) - xi(n+L) * tq(n)
+
+Each product pair is at most 2^15 in magnitude, so 256 of them fit 25 signed bits.
+
+Magnitude and phase of each lag
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A vectoring CORDIC of 16 steps on 28-bit ``X``, ``Y`` and a 16-bit angle ``Z`` (65,536 units a turn). It
+starts with ``X = re``, ``Y = im``, ``Z = 0``, or with ``X = -re``, ``Y = -im``, ``Z = 0x8000`` when ``re`` is
+negative. Step i (0 to 15), from the values before the step::
+
+    if Y >= 0:  X = X + (Y >>> i);  Y = Y - (X >>> i);  Z = Z + A(i)
+    else:       X = X - (Y >>> i);  Y = Y + (X >>> i);  Z = Z - A(i)
+
+with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1, 0``, which is
+round(atan(2^-i) * 65,536 / 2 pi). ``Z`` wraps at 16 bits. The magnitude ``M(L)`` is the final ``X``, the
+phase ``P(L)`` the final ``Z``.
+
+Peak and fraction
+^^^^^^^^^^^^^^^^^
+
+The peak ``p`` is the lowest lag with the largest ``M``. The hop is accepted only if 1 <= p <= 14,
+``M(p) > M(p-1)`` and ``M(p) > M(p+1)``. Then, with ``a = M(p-1)``, ``b = M(p)``, ``c = M(p+1)``::
+
+    D = 2b - a - c                      (positive)
+    N = c - a                           (|N| < D)
+    q = floor(128 * |N| / D)            (0 to 127)
+    frac = q if N >= 0, else -q         (1/256 sample)
+
+Position and coefficients
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Record sample k is taken at hop position k + s with ``S = 256 * (p - 8) + frac`` (s = S / 256). Its integer
+part is ``i0 = S >>> 8`` (-8 to 6) and its fraction ``m = S & 255``. The filter is the 4-tap cubic
+(Catmull-Rom) interpolator, whose weights have power-of-two denominators::
+
+    H(-1) = -m^3 +  512 m^2 - 65536 m
+    H(0)  = 3 m^3 - 1280 m^2 + 33554432
+    H(1)  = -3 m^3 + 1024 m^2 + 65536 m
+    H(2)  =   m^3 -  256 m^2
+    h(j)  = H(j) >>> 11                 (Q14, 16384 = 1.0)
+
+Its gain is at most 1.25 (at m = 128, h = -1024, 9216, 9216, -1024).
+
+Phase at the fractional peak
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The phase is interpolated between the peak and the neighbour on the side of the fraction, so that a frequency
+offset in the leading window leaves no phase error after resampling::
+
+    n   = p + 1 if frac >= 0, else p - 1
+    d   = (P(n) - P(p)) wrapped to a signed 16-bit value
+    phi = (P(p) + ((|frac| * d) >>> 8)) mod 65536
+
+Derotation vector
+^^^^^^^^^^^^^^^^^
+
+A rotating CORDIC of 16 steps on 18-bit ``x``, ``y`` and ``z``. If ``phi`` lies in the second or third
+quarter (bits 15:14 are 01 or 10), ``z = phi - 0x8000`` and the result is negated, otherwise ``z = phi``, both
+taken as signed 16-bit values. It starts at ``x = 9949`` (2^14 divided by the CORDIC gain 1.64676), ``y = 0``.
+Step i::
+
+    if z >= 0:  x = x - (y >>> i);  y = y + (x >>> i);  z = z - A(i)
+    else:       x = x + (y >>> i);  y = y - (x >>> i);  z = z + A(i)
+
+``c`` and ``s`` are the final ``x`` and ``y``, negated for the second and third quarters.
+
+Interpolation and derotation
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+For record sample k, with ``x(pos) = 0`` outside hop positions 0 to 2,047, separately for I and Q::
+
+    y      = (sum over j = -1..2 of h(j) * x(k + i0 + j) + 8192) >>> 14      (18 bits)
+    out_i  = sat16((y_i * c + y_q * s + 8192) >>> 14)
+    out_q  = sat16((y_q * c - y_i * s + 8192) >>> 14)
+
+A sample is clipped if either component saturates. The first hop of a run uses ``i0 = 0``, ``h = 0, 16384, 0,
+0`` and ``c = 16384``, ``s = 0``, which reproduces the hop exactly.
+
+Edge samples
+^^^^^^^^^^^^
+
+Record sample k reads hop positions k + i0 - 1 to k + i0 + 2, and i0 runs from -8 to 6. Sample k has a zero tap
+when k + i0 - 1 < 0, that is for k < 1 - i0 (up to samples 0 to 8 at i0 = -8), and when k + i0 + 2 > 2,047, that
+is for k > 2,045 - i0 (down to samples 2,040 to 2,047 at i0 = 6). Zero taps cost no memory access, and the
+interpolator never addresses outside its own segment.
+
+Accumulation and template
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The sums are 32 bits. The first hop of a run writes ``sext(out)``, later hops write ``sum + sext(out)``. When
+hop n of the run is added, the template entry j (0 to 255) becomes
+``sat16(sum_i(8 + j) >>> r), sat16(sum_q(8 + j) >>> r)`` with ``r = ceil(log2 n)``, packed with I in bits 31:16.
+
+Accumulate loop
+---------------
+
+The accumulator reads sample k's sum in cycle c, registers the bank's read data in c+1, adds in c+2 and writes
+back in c+3. Consecutive samples go to consecutive banks, so the write of c+3 never meets a read in the same
+bank, and the next read of the bank (sample k+8) comes in c+8 at the earliest. Bubbles in the sample stream only
+widen the spacing. Within a hop each address is touched once, and two hops' accumulations never overlap, so a
+read never sees a sum in flight. The operand mux that selects zero for the first hop is the loop's bypass, and it
+closes in one cycle with the 32-bit add. The testbench asserts that no bank is read while a write to the same
+address is pending.
