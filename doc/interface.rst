@@ -228,7 +228,7 @@ ignore writes.
    * - 0x004
      - ``CTRL``
      - WO
-     - bit 0 START, bit 1 ABORT, bit 2 SNAPSHOT; reads as 0
+     - bit 0 START, bit 1 ABORT, bit 2 SNAPSHOT; bits 31:3 are ignored; reads as 0
    * - 0x008
      - ``HOPS``
      - RW
@@ -286,7 +286,7 @@ ignore writes.
      - ``SNAP_STATE``
      - RO
      - bits 1:0 state (0 idle, 1 run, 2 readout, 3 done), bit 2 seed finished, bit 3 active template buffer,
-       bits 5:4 segments A and B busy
+       bit 4 segment A busy, bit 5 segment B busy
 
 ``IRQ_STATUS`` bits are cleared by writing 1. ``apb_irq`` is ``IRQ_STATUS & IRQ_ENABLE`` bit 0.
 
@@ -373,8 +373,10 @@ domain's clock after the pin rises.
      - 50 ns, and at least 5 ``apb_clk`` periods and 8 ``core_clk`` periods
      - The run or readout stops (``dma_valid`` falls with no ``dma_last``), both segments are freed, counters,
        template state and latched configuration clear, and triggers are not seen. APB accesses to ``CTRL`` and
-       ``SNAP_*`` end with ``apb_pslverr``, and a command in progress ends with ``apb_pslverr``. The APB
-       registers keep their values.
+       ``SNAP_*`` end with ``apb_pslverr`` once the APB side sees the reset. A command in progress ends with
+       ``apb_pslverr`` if the core had not taken it when its reset took effect. If the core had taken it, the
+       write may end either way (the order is free), and the reset undoes the command, so the core is idle
+       after the reset in both cases. The APB registers keep their values.
    * - ``apb_rst_n``
      - 40 ns, and at least 4 ``apb_clk`` periods
      - The APB registers return to their reset values and ``apb_irq`` falls. ``apb_pready`` is 0 until the reset
