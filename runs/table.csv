@@ -1,0 +1,7 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
+001-first-synthesis,synthesis,,,,,,7709.5,68482,LANES 4; outline derived from this run
+002-first-placement,detailed placement,-25.6,-128.3,,,,,,flow held scan_en at 0; its net stayed unbuffered (35 ns slew)
+002-first-placement,floorplan,-4065.7,,,,,,,test_mode left free in the flow; false paths through the reset bypass; stopped
+003-scan-stitch,global placement,,,,,,,,33 chains for 32 ports; then APB flops on a core chain; fixed
+004-placement,detailed placement,-51.1,-621.6,-14.8,,,8409.1,68861,earlier RTL without setup repair; hold at FF
+004-placement,detailed placement,-0.4,-0.4,-14.1,0,,9006.9,75480,later RTL with setup repair; hold at FF; overflow from a trial global route
