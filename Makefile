@@ -44,3 +44,44 @@ check-floorplan:
 
 check-constraints:
 	$(CHECK_RUN)=$(CURDIR)/scripts/check_constraints.tcl
+
+# SIMULATION
+# The bench as signoff builds it, with our own cell and macro models, and every run of design.json.
+SIM_WORK = build/sim
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
+BENCH_MODELS = tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv tb/fakeram7_256x32.sv
+
+.PHONY: sim sim-build xprop cases model-check
+
+sim-build: $(SIM_WORK)/obj/hae_tb
+
+$(SIM_WORK)/obj/hae_tb: $(RTL_FILES) $(BENCH_MODELS) tb/hae_tb.sv design.json
+	mkdir -p $(SIM_WORK)/obj
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module hae_tb -Mdir $(SIM_WORK)/obj -o hae_tb $(BENCH_MODELS) $(RTL_FILES) tb/hae_tb.sv
+
+# Each run must end on BENCH PASS; a run that ends otherwise fails the target after all runs.
+sim: sim-build
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  $(SIM_WORK)/obj/hae_tb +test=$$run +period_ns=1 > $(SIM_WORK)/$$run.log 2>&1; \
+	  last=$$(grep -v '^- ' $(SIM_WORK)/$$run.log | tail -n 1); echo "$$run: $$last"; \
+	  [ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; [ $$failed -eq 0 ]
+
+# Four-state reset check in Icarus: no control output is unknown after the resets.
+XPROP_WORK ?= build/xprop
+XPROP_RTL ?= $(RTL_FILES)
+
+xprop:
+	mkdir -p $(XPROP_WORK)
+	iverilog -g2012 -o $(XPROP_WORK)/hae_xprop.vvp -s hae_xprop_tb $(XPROP_RTL) $(BENCH_MODELS) tests/xprop/hae_xprop_tb.sv
+	vvp -n $(XPROP_WORK)/hae_xprop.vvp > $(XPROP_WORK)/hae_xprop.log
+	grep "^XPROP" $(XPROP_WORK)/hae_xprop.log | tail -n 3
+	grep -qx "XPROP PASS" $(XPROP_WORK)/hae_xprop.log
+
+cases:
+	python3 model/make_cases.py
+
+model-check:
+	python3 model/test_model.py
