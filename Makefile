@@ -45,6 +45,47 @@ check-floorplan:
 check-constraints:
 	$(CHECK_RUN)=$(CURDIR)/scripts/check_constraints.tcl
 
+# BACK END
+# Clock tree with timing repair, global and detailed routing, fill, the final database and GDS. The
+# settings and hooks are in flow/backend.mk.
+.PHONY: cts route final rerun-cts rerun-grt rerun-route rerun-final clock-report
+
+cts: place
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" cts
+
+route: cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" route
+
+final: route
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" finish
+
+# One stage again from the saved database of the stage before it, after a change to its own
+# settings. The flow's file dependencies do not see the hooks.
+rerun-cts:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
+
+rerun-grt:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt
+
+rerun-route:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-route
+
+rerun-final:
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
+
+# Insertion delay and skew at every flop and macro clock pin, one corner a session, on the routed
+# database with signoff's parasitics (CLOCK_SPEF) or else the flow's own. Every corner runs, and the
+# target fails if any missed.
+CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_SPEF ?=
+
+clock-report:
+	@failed=0; for corner in slow typical fast; do \
+	  $(ORFS) CLOCK_ODB=$(CLOCK_ODB) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_CORNER=$$corner \
+	    RUN_LOG_NAME_STEM=clock_report_$$corner run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	    || failed=$$((failed + 1)); \
+	done; [ $$failed -eq 0 ]
+
 # SIMULATION
 # The bench as signoff builds it, with our own cell and macro models, and every run of design.json.
 SIM_WORK = build/sim
@@ -85,3 +126,33 @@ cases:
 
 model-check:
 	python3 model/test_model.py
+
+# CONTINUOUS INTEGRATION
+# The README's test command. Each step runs even when an earlier one failed, and the last line counts them.
+CI_STEPS = ci-function ci-model ci-xprop ci-flow
+
+.PHONY: ci ci-function ci-model ci-xprop
+
+ci-function:
+	$(SIGNOFF) run signoff/hae.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 8
+
+ci-model: model-check
+
+ci-xprop: xprop
+
+ci:
+	@passed=0; failed=0; for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "CI $$step: pass"; \
+	  else failed=$$((failed + 1)); echo "CI $$step: FAIL"; fi; \
+	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# REPORTS
+report-timing:
+	$(CHECK_RUN)=$(CURDIR)/scripts/report_timing.tcl
+
+IMAGE_ODB ?= $(FLOW_RESULTS)/3_place.odb
+IMAGE_PNG ?= runs/placement.png
+
+layout-image:
+	IMAGE_ODB=$(IMAGE_ODB) IMAGE_PNG=$(IMAGE_PNG) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui scripts/layout_image.tcl
+	convert $(IMAGE_PNG) -resize 600x -colors 16 $(IMAGE_PNG)

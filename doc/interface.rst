@@ -169,6 +169,8 @@ first hop = 1) is added, its new sums of record samples 8 to 263 are shifted rig
   finished update, that buffer becomes active first.
 * A hop's update is skipped when, at the start of its accumulation, the standby buffer holds a finished update
   that is not yet active. An unfinished update that is passed by a correlation start becomes active at the next.
+* When a correlation start and an accumulation start fall in one cycle, the swap comes first, so the new update
+  writes the buffer that has just become standby and is not skipped.
 
 Readout
 ^^^^^^^

@@ -188,3 +188,164 @@ widen the spacing. Within a hop each address is touched once, and two hops' accu
 read never sees a sum in flight. The operand mux that selects zero for the first hop is the loop's bypass, and it
 closes in one cycle with the 32-bit add. The testbench asserts that no bank is read while a write to the same
 address is pending.
+
+Schedule
+--------
+
+The reference model runs the hop pipeline cycle by cycle, with stage lengths measured on the RTL, and matches
+the RTL's events for every hop of every case at ``LANES`` = 2, 4 and 8. A correlation takes 16 / ``LANES``
+passes of 256 + ``LANES`` cycles plus ``LANES`` + 7. The alignment result follows 4 + 16 ``LANES`` cycles
+later for a rejected hop and 43 more for an accepted one. Accumulation takes 2,066 cycles from its start to
+the last write-back. With triggers at the shortest repeat that loses no hop, in steady state:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 22 24 24
+
+   * - ``LANES``
+     - correlation
+     - shortest lossless repeat
+     - trigger to accumulation start, end
+     - template update
+   * - 2
+     - 2,073
+     - 2,241
+     - 2,428, 4,494
+     - every second hop
+   * - 4
+     - 1,051
+     - 2,068
+     - 1,438, 3,504
+     - every hop
+   * - 8
+     - 543
+     - 2,068
+     - 994, 3,060
+     - every hop
+
+At two lanes the repeat is bound by segment reuse: hop n's segment is free 4,494 cycles after its trigger,
+which must come before hop n + 2's trigger. At four and eight lanes the accumulation's 2,066 cycles bind it.
+At the workload's 2,500-cycle repeat and two lanes, each hop's template update finishes 62 cycles before the
+next correlation starts, so the template advances every hop. Below about 2,438 cycles it advances every
+second hop, because the updater skips a hop while a finished update waits to become active.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` (1.0 ns) and ``apb_clk`` (10 ns) are asynchronous. Every crossing goes through ``hae_sync`` or a
+four-phase request and acknowledge handshake whose data is held while the request is up:
+
+* APB commands to the core (START with the latched ``HOPS`` and ``TAG``, ABORT, SNAPSHOT), with a one-bit
+  refusal returned with the acknowledge.
+* The snapshot of the counters, held in the core from the command until the acknowledge falls.
+* Live levels to APB (state bits, DONE, core ready), each through ``hae_sync``.
+
+The SDC bounds each crossing by ``set_max_delay -ignore_clock_latency`` of one core period with
+``set_false_path -hold``.
+
+Each reset pin feeds ``hae_reset_sync`` in its own domain, and every flop resets synchronously, because no ASAP7
+scan flop has an asynchronous reset. A reset reaches the logic on the second rising edge after the pin falls.
+Clock gates open while their domain's reset is asserted, so every flop has been reset by the third edge.
+
+The reset lengths follow from the handshakes:
+
+* APB reset: two ``apb_clk`` edges through the synchronizer and one for the gates, 30 ns. We state 40 ns
+  (four periods). The four-phase handshake needs nothing more: the core drops its acknowledge when it sees the
+  request fall, and the APB side raises no new request until the acknowledge is low.
+* Core reset: the core's ready flag falls on the third core edge. The APB side needs up to three ``apb_clk``
+  edges to see it, end a command in progress with an error and drop the request, 33 ns in all. The request must
+  be low before the core's request synchronizer leaves reset, two core edges after the pin rises. We state 50 ns
+  (five APB periods), which leaves 17 ns for the clocks' relative phase.
+
+In scan shift (``test_mode`` and ``scan_en`` at 1) both clocks run at 10 ns, the reset synchronizers pass their
+pin, and the clock gates are open. Every flop is on a chain of its own clock's domain, so no chain needs a
+lockup latch, and no chain ends on a synchronizer's first stage. Scan flops are swapped in after the floorplan
+and stitched by location after global placement, at most 400 flops a chain.
+
+Size and lane count
+-------------------
+
+The first synthesis of the full RTL counted the cells at each lane count on one RTL (ORFS, LVT at the slow
+corner, empty adder map, ``-noabc``, ABC area script). Macros are left out of the cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 14 20
+
+   * - ``LANES``
+     - cells
+     - buffers
+     - flops
+     - cell area (um2)
+   * - 2
+     - 60,734
+     - 2,565
+     - 5,638
+     - 6,810
+   * - 4
+     - 67,080
+     - 2,738
+     - 5,898
+     - 7,515
+   * - 8
+     - 79,851
+     - 3,103
+     - 6,418
+     - 9,002
+
+A lane costs about 3,200 cells. Every lane count lies above the 48,000 cells that the requirements expect as
+placed, and ``LANES`` = 2 comes nearest, so the block is built with two lanes. At LANES = 4 the first placement
+held 75,480 cells after repair. ASAP7's cells are small (0.11 um2 on average here), which is why the count runs
+high for the area.
+
+Outline
+^^^^^^^
+
+Utilization is the standard-cell area of the scan netlist over the core less the macros, and starts at 53%.
+The scan netlist is read from the floorplan database, after the scan swap has turned the flops into SDFHx1
+(0.3645 um2 against 0.2916 um2 for DFFHQNx1). At ``LANES`` = 2 it holds 7,569 um2, so the core is
+11,938 + 7,569 / 0.53 = 26,219 um2. We take 476 rows of 0.27 um (128.52 um; a count of 8k + 4 puts the pins of
+the flipped north row on M4 tracks) and 3,786 sites of 0.054 um (204.444 um), which gives 1.591:1 and 52.8%.
+An outline at exactly 1.6:1 would hold 52.2% with 476 rows or 55.6% with 468, so the width gives up 0.6% of the
+ratio for a utilization within 0.2 points of the target. The die adds 2.16 um on each side for the pins:
+208.764 by 132.840 um.
+
+Floorplan
+---------
+
+The sixteen 256x64 macros take about half the core. They stand in two rows of nine, flush with the north and
+south core edges, so that the logic band between the rows and the pin channels between the macros hold the
+logic in data-flow order from west to east.
+
+* North row, west to east: capture segment A (four macros), template buffer 0, accumulator banks 0 to 3. The
+  south row holds segment B, template buffer 1 and banks 4 to 7.
+* Macros pair face to face around a shared pin channel with their backs abutted. A template buffer faces the
+  channel west of it. With 142.1 um of macros in a row, the five channels are 12.5 um wide.
+* The capture segments are on the west, next to the sample pins, and the accumulator banks on the east, next
+  to the readout. Registers and control sit at the north centre, where the clock, APB and trigger pins enter.
+* Every row in the channels gets taps from our own tap script, since the stock one skips rows shorter than
+  14 um beside a macro. Placement blockages are 1.08 um strips along each macro's pin edge.
+* Pins: samples on the west edge, readout on the east edge, clock, resets, APB and trigger on the north edge
+  (the clock at the centre), test ports on the south edge.
+
+Power grid
+----------
+
+VDD and VSS run on M1 rails with M2 followpins, and on M5 to M9 straps over the whole core, the macro rows
+included. Over a macro the M5 straps land on its M4 stripes and the M6 straps above feed it from the mesh.
+M8 and M9 carry supply only, and the block's supply pins are its M9 straps. The IR budget is 3% a rail with
+8 mW for each 256x64 macro and 4 mW for each 256x32 macro at 1 GHz. Those macro figures are estimates, so the
+drop is one too. The flow's own analysis at floorplan gave 1.09% on VDD and 1.07% on VSS at LANES = 4, with
+136 mW of macros fed at the M9 straps.
+
+Clock tree
+----------
+
+``core_clk`` enters at the north centre. A buffered trunk on M5 to M7, with a double-width and double-spacing
+rule, runs to the centre of the band and splits into an H to four quadrants. The 18 macro clock pins hang on
+their own branches, balanced to arrive about 30 ps before the mean of the flops, which eases the macros' 50 ps
+hold and leaves read data its time. The targets hold at every corner: insertion at most 350 ps from the port
+to every flop and macro clock pin, and skew at most 80 ps over all of them. Hold buffers stay under 10% of the
+standard-cell area. The SDC adds 350 ps less our mean port-register arrival to every core input's -max and
+subtracts it from every core output's -min, because the neighbours' trees end at the 350 ps cap. Before the
+tree is built the clock is ideal with 300 ps of latency, so that port paths see the same margin.

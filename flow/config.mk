@@ -30,10 +30,11 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 1
 
 # FLOORPLAN
-# Core 209.088 x 130.680 um: 11,938 um2 of macros plus 8,107 um2 of scan-netlist cells (LANES 4) over 0.53
-# is 27,234 um2 at 1.6:1, taken up to 484 rows (a count that puts the flipped north row's pins on track).
-export DIE_AREA = 0 0 213.408 135.000
-export CORE_AREA = 2.160 2.160 211.248 132.840
+# Core 204.444 x 128.520 um: 11,938 um2 of macros plus 7,569 um2 of scan-netlist cells (LANES 2, read from the
+# floorplan) over 0.53 is 26,219 um2. We take 476 rows (a count of 8k + 4 puts the flipped north row's pins on
+# track) and 3,786 sites, which gives 1.591:1 and 52.8%.
+export DIE_AREA = 0 0 208.764 132.840
+export CORE_AREA = 2.160 2.160 206.604 130.680
 export FOOTPRINT_TCL = $(HAE_ROOT)/flow/pins.tcl
 export PRE_FLOORPLAN_TCL = $(HAE_ROOT)/flow/floorplan_setup.tcl
 export POST_FLOORPLAN_TCL = $(HAE_ROOT)/flow/scan_swap.tcl
@@ -53,3 +54,6 @@ export HAE_SCAN_MAX_LENGTH = 400
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE, ROUTING AND FINISHING
+include $(HAE_ROOT)/flow/backend.mk

@@ -4,19 +4,27 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-# SCHEDULE ESTIMATE
-# Stage lengths in core cycles, to be calibrated against the RTL.
-CAPTURE_STORE_LATENCY = 2
-CORRELATION_PASS_OVERHEAD = 8
-ALIGN_CYCLES = 100
-INTERPOLATOR_LATENCY = 6
-ACCUMULATOR_PIPELINE = 10
+# SCHEDULE
+# Stage lengths in core cycles, measured on the RTL. An event is placed in the stream cycle whose clock edge
+# raises its register, so a trigger on stream line n is at cycle n.
+STORE_LATENCY = 2                 # second sample of a word to the stored word count
+CORRELATION_START_LATENCY = 1     # last condition met to the correlation start
+CORRELATION_TAIL = 7              # last template step to the first lag result, and the done pulse
+ALIGN_REJECT_BASE = 4             # done to a rejection, beyond the vectoring of the last pass
+ALIGN_VECTORING_PER_LANE = 16     # two lags are vectored at once, 32 cycles a pair
+ALIGN_ACCEPT_EXTRA = 43           # divider (7 steps), rotation (16 steps of 2 cycles) and 4 state cycles
+TAKE_LATENCY = 1                  # alignment result, or a free coefficient register, to its take
+ACCUMULATION_START_LATENCY = 1    # take, or a free accumulator, to the accumulation start
+FIRST_HOP_START = 4               # trigger to the accumulation start of a run's first hop
+READ_LATENCY = 4                  # interpolator read issue to its data, also the lead of the first read
+WRITE_BACK_LATENCY = 12           # tap in the filter to its write-back (filter, derotator, accumulator)
+TEMPLATE_FINISH_LATENCY = 2       # write-back of record sample 263 to a finished standby buffer
+ACCUMULATOR_FREE_LATENCY = 1      # last write-back to a free accumulator
+SEGMENT_FREE_LATENCY = 3          # last read data of a hop to the first trigger that finds its segment free
+REJECT_FREE_LATENCY = 1           # take of a rejected hop to the first trigger that finds its segment free
 
-# Bounds of the estimate, used to find outcomes that rest on it.
-EARLY_STAGES = dict(store_latency=1, pass_overhead=2, align_cycles=40, interpolator_latency=3,
-                    accumulator_pipeline=6)
-LATE_STAGES = dict(store_latency=4, pass_overhead=16, align_cycles=200, interpolator_latency=12,
-                   accumulator_pipeline=16)
+# A case must keep every outcome this far from the cycle at which it would change.
+TIMING_MARGIN = 20
 
 # SIZES
 SEGMENT_SAMPLES = 2048
@@ -258,8 +266,14 @@ class Templates:
     WRITING = "writing"
     FINISHED = "finished"
 
+    # Order of the events of one cycle: a correlation start sees an update that finishes in its cycle, and an
+    # update that begins in its cycle is decided after the swap.
+    FINISH = 0
+    DECIDE = 1
+
     def __init__(self):
-        self.buffers = [(np.zeros(WINDOW, np.int64), np.zeros(WINDOW, np.int64)) for _ in range(2)]
+        empty = np.zeros(WINDOW, np.int64)
+        self.buffers = [(empty, empty, 0), (empty, empty, 0)]
         self.active = 0
         self.standby = self.NONE
         self.events = []
@@ -270,31 +284,33 @@ class Templates:
         self.standby = self.NONE
         self.events = []
 
-    def push(self, cycle, kind, content=None):
+    def push(self, cycle, rank, kind, content):
         self.order += 1
-        heapq.heappush(self.events, (cycle, self.order, kind, content))
+        heapq.heappush(self.events, (cycle, rank, self.order, kind, content))
 
-    def request_update(self, cycle, finish, content):
-        self.push(cycle, "decide", (finish, content))
+    def request_update(self, cycle, finish, content, entry):
+        self.push(cycle, self.DECIDE, "decide", (finish, content, entry))
 
-    def advance(self, cycle):
-        # Updates that start or finish in the cycle of a correlation start take effect before it.
-        while self.events and self.events[0][0] <= cycle:
-            _, _, kind, content = heapq.heappop(self.events)
+    def advance(self, cycle, rank=DECIDE):
+        while self.events and self.events[0][:2] <= (cycle, rank):
+            _, _, _, kind, content = heapq.heappop(self.events)
             if kind == "decide":
+                finish, update, entry = content
                 if self.standby == self.FINISHED:
+                    entry["update"] = "skipped"
                     continue
                 if self.standby == self.WRITING:
                     raise RuntimeError("template update started while another is unfinished")
+                entry["update"] = "written"
                 self.standby = self.WRITING
                 self.updates += 1
-                self.push(content[0], "finish", content[1])
+                self.push(finish, self.FINISH, "finish", update)
             else:
                 self.buffers[1 - self.active] = content
                 self.standby = self.FINISHED
 
     def correlation_start(self, cycle):
-        self.advance(cycle)
+        self.advance(cycle, self.FINISH)
         if self.standby == self.FINISHED:
             self.active = 1 - self.active
             self.standby = self.NONE
@@ -305,35 +321,70 @@ class Templates:
 
 @dataclass
 class Schedule:
-    lanes: int = 4
-    store_latency: int = CAPTURE_STORE_LATENCY
-    pass_overhead: int = CORRELATION_PASS_OVERHEAD
-    align_cycles: int = ALIGN_CYCLES
-    interpolator_latency: int = INTERPOLATOR_LATENCY
-    accumulator_pipeline: int = ACCUMULATOR_PIPELINE
+    lanes: int = 2
+    correlation_slack: int = 0
+    write_back_slack: int = 0
 
     @property
     def correlation_cycles(self):
-        return (LAGS // self.lanes) * (WINDOW + self.lanes + self.pass_overhead)
+        # 16 / LANES passes of 256 + LANES cycles, then one result a lane: 2,073, 1,051 and 543 cycles at 2, 4
+        # and 8 lanes.
+        passes = LAGS // self.lanes
+        return passes * (WINDOW + self.lanes) + self.lanes + CORRELATION_TAIL + self.correlation_slack
+
+    def align_cycles(self, accept):
+        # Correlator done to the alignment result: 36 or 79 cycles at 2 lanes, 68 or 111 at 4, 132 or 175 at 8.
+        cycles = ALIGN_REJECT_BASE + ALIGN_VECTORING_PER_LANE * self.lanes
+        return cycles + ALIGN_ACCEPT_EXTRA if accept else cycles
+
+    @property
+    def write_back_latency(self):
+        return WRITE_BACK_LATENCY + self.write_back_slack
 
     @classmethod
     def variants(cls, lanes):
-        return [cls(lanes), cls(lanes, **EARLY_STAGES), cls(lanes, **LATE_STAGES)]
+        # The nominal schedule, then the correlation and the write-back later and earlier by the margin.
+        return [cls(lanes)] + [cls(lanes, TIMING_MARGIN * sign, 0) for sign in (1, -1)] + \
+               [cls(lanes, 0, TIMING_MARGIN * sign) for sign in (1, -1)]
 
 
-def store_times(sample_cycles, schedule):
-    # A sample counts as stored once its word (samples 2w and 2w+1) is written.
-    pairs = np.maximum(sample_cycles[0::2], sample_cycles[1::2])
-    return np.repeat(pairs, 2) + schedule.store_latency
+def store_times(sample_cycles):
+    # A word (samples 2w and 2w+1) is counted as stored a fixed time after its second sample.
+    return sample_cycles[1::2] + STORE_LATENCY
 
 
-def emission_times(stored, start, i0, schedule):
-    samples = np.arange(SEGMENT_SAMPLES)
-    needed = samples + i0 + 2
-    available = np.where(needed >= 0, stored[np.clip(needed, 0, SEGMENT_SAMPLES - 1)], -NEVER)
-    available = available + schedule.interpolator_latency
-    earliest = np.maximum.accumulate(available - samples)
-    return samples + np.maximum(earliest, start + schedule.interpolator_latency)
+@dataclass
+class Resampling:
+    write_back: np.ndarray
+    last_read: int
+
+
+def resample_times(stored, start, i0, schedule):
+    # The interpolator emits hop positions i0 - 1 to i0 + 2,049 in order, one a cycle at most. Positions
+    # before 0 cost no read, a word is read once it is stored and at most every other cycle, and its data
+    # gives the even position in the cycle it arrives and the odd one in the next.
+    first = i0 - 1
+    final = i0 + SEGMENT_SAMPLES + 1
+    first_word = max(first, 0) // 2
+    last_word = min(final, SEGMENT_SAMPLES - 1) // 2
+    words = np.arange(first_word, last_word + 1)
+    offsets = 2 * (words - first_word)
+    earliest = stored[words] - offsets
+    earliest[0] = max(earliest[0], start + 1 + max(0, -READ_LATENCY - first))
+    arrival = offsets + np.maximum.accumulate(earliest) + READ_LATENCY
+
+    positions = np.arange(first, final + 1)
+    emitted = np.empty(positions.size, np.int64)
+    lead = positions < 0
+    inside = (positions >= 0) & (positions < SEGMENT_SAMPLES)
+    trail = positions >= SEGMENT_SAMPLES
+    emitted[lead] = start + 1 + positions[lead] - first
+    emitted[inside] = arrival[positions[inside] // 2 - first_word] + (positions[inside] & 1)
+    emitted[trail] = arrival[-1] + 1 + positions[trail] - (SEGMENT_SAMPLES - 1)
+
+    # Record sample k is complete when its last tap, position k + i0 + 2, is in the filter.
+    write_back = emitted[3:3 + SEGMENT_SAMPLES] + schedule.write_back_latency
+    return Resampling(write_back, int(arrival[-1]))
 
 
 # RUN
@@ -363,7 +414,6 @@ class Result:
     align_snapshot: int
     run_end: int
     triggers: list
-    aligned_then_cancelled: int
     templates: Templates
 
 
@@ -392,7 +442,7 @@ class Run:
         self.segment_free = [0, 0]
         self.capture_end = -1
         self.correlator_free = 0
-        self.last_take = -1
+        self.coefficients_free = 0
         self.accumulator_free = 0
         self.seed_done = NEVER
         self.run_end = NEVER
@@ -400,7 +450,6 @@ class Run:
         self.first_trigger = 0
         self.last_trigger = 0
         self.align_snapshot = 0
-        self.aligned_then_cancelled = 0
         self.triggers = []
 
     def count(self, entry, outcome, counter=None):
@@ -420,7 +469,7 @@ class Run:
         elif cycle <= self.capture_end or not free:
             self.count(entry, "overrun", "OVERRUNS")
         elif self.run_end < NEVER:
-            self.cancel(entry, self.capture(cycle, free[0]))
+            self.late(entry, self.capture(cycle, free[0]))
         else:
             self.process(entry, self.capture(cycle, free[0]))
 
@@ -432,65 +481,74 @@ class Run:
         self.capture_end = int(sample_cycles[-1])
         samples_i, samples_q = split_samples(self.stream.data[present])
         missing = SEGMENT_SAMPLES - present.size
-        return Hop(cycle, segment, store_times(sample_cycles, self.schedule),
+        return Hop(cycle, segment, store_times(sample_cycles),
                    np.pad(samples_i, (0, missing)), np.pad(samples_q, (0, missing)))
 
     def correlation_start(self, hop):
-        ready = int(hop.stored[CORRELATION_READY_SAMPLES - 1])
-        return max(ready, self.correlator_free, self.seed_done)
+        ready = int(hop.stored[CORRELATION_READY_SAMPLES // 2 - 1])
+        return max(ready, self.correlator_free, self.seed_done) + CORRELATION_START_LATENCY
 
-    def cancel(self, entry, hop):
+    def correlate(self, entry, hop):
+        start = self.correlation_start(hop)
+        entry["correlation_start"] = start
+        template_i, template_q, label = self.templates.correlation_start(start)
+        entry["template"] = label
+        if self.timing_only:
+            alignment = FIRST_HOP
+        else:
+            alignment = align(hop.samples_i, hop.samples_q, template_i, template_q)
+        entry["alignment"] = alignment
+        done = start + self.schedule.correlation_cycles
+        result = done + self.schedule.align_cycles(alignment.accept)
+        take = max(result, self.coefficients_free) + TAKE_LATENCY
+        self.correlator_free = take
+        return alignment, take
+
+    def late(self, entry, hop):
+        # A hop that starts before the run end is cancelled by it, unless it is rejected first. One that is
+        # correlated and accepted before the run end still sets SNAP_ALIGN.
+        if self.correlation_start(hop) <= self.run_end:
+            alignment, take = self.correlate(entry, hop)
+            if take <= self.run_end:
+                entry["take"] = take
+                if not alignment.accept:
+                    self.count(entry, "rejected", "REJECTED")
+                    return
+                self.align_snapshot = alignment.snapshot()
         self.count(entry, "cancelled", "CANCELLED")
-        self.capture_end = min(self.capture_end, self.run_end)
-        self.segment_free[hop.segment] = self.run_end + 1
-        correlation_done = self.correlation_start(hop) + self.schedule.correlation_cycles
-        align_done = max(correlation_done, self.last_take + 1) + self.schedule.align_cycles
-        if align_done <= self.run_end:
-            self.aligned_then_cancelled += 1
 
     def process(self, entry, hop):
         first = self.added == 0
         if first:
             alignment = FIRST_HOP
-            take = hop.cycle + 1
+            entry["alignment"] = alignment
+            start = hop.cycle + FIRST_HOP_START
         else:
             alignment, take = self.correlate(entry, hop)
-        entry["alignment"] = alignment
-        if alignment.accept:
-            self.add(entry, hop, alignment, max(take, self.accumulator_free), first)
-        else:
-            self.count(entry, "rejected", "REJECTED")
-            self.last_take = take
-            self.segment_free[hop.segment] = take + 1
+            entry["take"] = take
+            if not alignment.accept:
+                self.count(entry, "rejected", "REJECTED")
+                self.segment_free[hop.segment] = take + REJECT_FREE_LATENCY
+                entry["segment_free"] = self.segment_free[hop.segment]
+                return
+            self.align_snapshot = alignment.snapshot()
+            start = max(take, self.accumulator_free) + ACCUMULATION_START_LATENCY
+        self.add(entry, hop, alignment, start, first)
 
-    def correlate(self, entry, hop):
-        start = self.correlation_start(hop)
-        entry["correlation_start"] = start
-        correlation_done = start + self.schedule.correlation_cycles
-        self.correlator_free = correlation_done
-        template_i, template_q = self.templates.correlation_start(start)
-        if self.timing_only:
-            alignment = FIRST_HOP
-        else:
-            alignment = align(hop.samples_i, hop.samples_q, template_i, template_q)
-        align_done = max(correlation_done, self.last_take + 1) + self.schedule.align_cycles
-        return alignment, max(align_done, self.last_take + 1)
-
-    def add(self, entry, hop, alignment, take, first):
-        emitted = emission_times(hop.stored, take, alignment.i0, self.schedule)
-        write_back = emitted + self.schedule.accumulator_pipeline
-        if write_back[-1] >= NEVER:
+    def add(self, entry, hop, alignment, start, first):
+        resampling = resample_times(hop.stored, start, alignment.i0, self.schedule)
+        write_back = resampling.write_back
+        if write_back[-1] >= NEVER // 2:
             raise ValueError(f"the hop of the trigger in cycle {hop.cycle} is never fully stored")
-        self.last_take = take
-        self.accumulator_free = int(write_back[-1]) + 1
-        self.segment_free[hop.segment] = int(emitted[-1]) + 1
+        self.coefficients_free = start
+        self.accumulator_free = int(write_back[-1]) + ACCUMULATOR_FREE_LATENCY
+        self.segment_free[hop.segment] = resampling.last_read + SEGMENT_FREE_LATENCY
+        entry["segment_free"] = self.segment_free[hop.segment]
         self.added += 1
         self.count(entry, "added")
-        entry["accumulation"] = (take, int(write_back[-1]))
+        entry["accumulation"] = (start, int(write_back[-1]))
         if first:
             self.first_trigger = hop.cycle
-        else:
-            self.align_snapshot = alignment.snapshot()
         self.last_trigger = hop.cycle
 
         if not self.timing_only:
@@ -500,9 +558,10 @@ class Run:
             self.sum_i = accumulate(self.sum_i, out_i, first)
             self.sum_q = accumulate(self.sum_q, out_q, first)
 
-        content = template_from_sums(self.sum_i, self.sum_q, self.added)
-        finish = int(write_back[TEMPLATE_FIRST_SAMPLE + WINDOW - 1]) + 1
-        self.templates.request_update(take, finish, content)
+        template_i, template_q = template_from_sums(self.sum_i, self.sum_q, self.added)
+        finish = int(write_back[TEMPLATE_FIRST_SAMPLE + WINDOW - 1]) + TEMPLATE_FINISH_LATENCY
+        entry["update_finish"] = finish
+        self.templates.request_update(start, finish, (template_i, template_q, self.added), entry)
         if first:
             self.seed_done = finish
         if self.added == self.hops_wanted:
@@ -513,7 +572,7 @@ class Run:
         span = self.last_trigger - self.first_trigger
         record = readout(self.sum_i, self.sum_q, span, self.tag_value, self.added)
         return Result(record, dict(self.counters), self.added, span, self.align_snapshot, self.run_end,
-                      self.triggers, self.aligned_then_cancelled, self.templates)
+                      self.triggers, self.templates)
 
 
 def run(stream, hops_register, tag_register, schedule, templates=None, timing_only=False):
@@ -579,8 +638,8 @@ def print_schedule():
     print("LANES  correlation  shortest repeat  accumulation start  accumulation end  template update")
     for lanes, correlation, repeat, start, end, every in schedule_table():
         print(f"{lanes:5d}  {correlation:11d}  {repeat:15d}  {start:18d}  {end:16d}  every {round(every)} hops")
-    print("Cycles. Start and end count from a hop's trigger to the interpolator's start and to the last")
-    print("write-back, in steady state at the shortest repeat (the same at any longer repeat).")
+    print("Cycles. Start and end count from a hop's trigger to its accumulation start and to its last")
+    print("write-back, in steady state at the shortest repeat that loses no hop.")
 
 
 if __name__ == "__main__":

@@ -95,7 +95,7 @@ def test_rejection_rules():
 
 
 def test_reject_case_record_holds_good_hops_only():
-    case = make_cases.reject(4)
+    case = make_cases.reject(make_cases.CASE_LANES)
     stream = case.stream()
     full = model.run(stream, case.hops_register, case.tag_register, model.Schedule())
     for hop in case.hops:
@@ -216,11 +216,26 @@ def test_schedule_is_monotonic():
     assert round(rows[0][5]) == 2 and rows[1][5] == 1.0
 
 
+def test_schedule_matches_the_rtl():
+    # Cycles measured on the RTL: correlator start to done and done to the alignment result by lane count,
+    # and the second hop of the workload case at 2 lanes.
+    for lanes, correlation, rejected, accepted in ((2, 2073, 36, 79), (4, 1051, 68, 111), (8, 543, 132, 175)):
+        schedule = model.Schedule(lanes)
+        assert schedule.correlation_cycles == correlation
+        assert (schedule.align_cycles(False), schedule.align_cycles(True)) == (rejected, accepted)
+    case = make_cases.workload(2)
+    result = model.run(case.stream(), case.hops_register, case.tag_register, model.Schedule(2))
+    second = result.triggers[1]
+    assert second["cycle"] == 2540 and second["correlation_start"] == 2814 and second["take"] == 4967
+    assert second["accumulation"] == (4968, 7034) and second["update_finish"] == 5252
+    assert second["segment_free"] == 7022
+
+
 def test_timing_near_a_boundary_is_dont_care():
-    case = make_cases.runend(4)
+    case = make_cases.runend(make_cases.CASE_LANES)
     nominal = model.run(case.stream(), case.hops_register, case.tag_register, model.Schedule())
-    case.hops[-2].cycle = nominal.run_end - 20
-    _, _, config = make_cases.expectations(case, case.stream(), 4)
+    case.hops[-2].cycle = nominal.run_end - model.TIMING_MARGIN // 2
+    _, _, config = make_cases.expectations(case, case.stream(), make_cases.CASE_LANES)
     fields = dict(zip(make_cases.CONFIG_FIELDS, config))
     assert fields["OVERRUNS"] == make_cases.DONT_CARE and fields["IGNORED"] == make_cases.DONT_CARE
     assert fields["SNAP_HOPS"] == 3 and fields["CANCELLED"] == 1 and fields["TAG_MISSES"] == 0
@@ -229,8 +244,8 @@ def test_timing_near_a_boundary_is_dont_care():
 # SEED RULE
 
 def test_second_run_reseeds_the_template():
-    first = make_cases.seed_a(4)
-    second = make_cases.seed_b(4)
+    first = make_cases.seed_a(make_cases.CASE_LANES)
+    second = make_cases.seed_b(make_cases.CASE_LANES)
     after_first = model.run(first.stream(), first.hops_register, first.tag_register, model.Schedule())
     chained = model.run(second.stream(), second.hops_register, second.tag_register, model.Schedule(),
                         after_first.templates)

@@ -1,6 +1,6 @@
 // Hop-averaging settling engine of one receive channel.
 module hae #(
-  parameter int LANES = 4,
+  parameter int LANES = 2,
   parameter int SCAN_CHAINS = 32
 ) (
   // CORE CLOCK AND RESET

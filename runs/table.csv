@@ -5,3 +5,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 003-scan-stitch,global placement,,,,,,,,33 chains for 32 ports; then APB flops on a core chain; fixed
 004-placement,detailed placement,-51.1,-621.6,-14.8,,,8409.1,68861,earlier RTL without setup repair; hold at FF
 004-placement,detailed placement,-0.4,-0.4,-14.1,0,,9006.9,75480,later RTL with setup repair; hold at FF; overflow from a trial global route
+005-two-lanes,detailed placement,79.9,0,-15.3,,,7519.6,61261,LANES 2; outline 204.444 x 128.520; hold at FF before the tree

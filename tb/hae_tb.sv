@@ -997,7 +997,9 @@ module hae_tb;
     run_case("seed_a", READY_RANDOM);
     core_reset_in_run("in correlation", "workload", 2, 600);
     run_case("seed_b", READY_RANDOM);
-    core_reset_in_run("in accumulation", "workload", 2, 2300);
+    // The second hop accumulates from 2,428 to 4,494 cycles after its trigger at 2 lanes and from 994 to 3,060
+    // at 8, so 2,700 cycles is inside its accumulation at every lane count.
+    core_reset_in_run("in accumulation", "workload", 2, 2700);
     run_case("seed_a", READY_ALWAYS);
 
     // In the readout, with a word offered and not taken
