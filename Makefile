@@ -156,3 +156,26 @@ IMAGE_PNG ?= runs/placement.png
 layout-image:
 	IMAGE_ODB=$(IMAGE_ODB) IMAGE_PNG=$(IMAGE_PNG) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui scripts/layout_image.tcl
 	convert $(IMAGE_PNG) -resize 600x -colors 16 $(IMAGE_PNG)
+
+report-targets:
+	$(CHECK_RUN)=$(CURDIR)/scripts/report_targets.tcl
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, one Liberty view a corner, routed netlist, SPEF, the SDC of each mode and the clock report.
+HANDOFF_DIR = build/handoff
+HANDOFF_ENV = HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb \
+	HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HAE_SDC=$(CURDIR)/constraints/func.sdc \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+
+.PHONY: handoff
+
+handoff:
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_ENV) openroad -no_init -no_splash -exit scripts/handoff_views.tcl
+	for corner in slow typical fast; do \
+	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner openroad -no_init -no_splash -exit scripts/handoff_corner.tcl || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/hae.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/hae.spef
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	$(MAKE) --no-print-directory clock-report > $(HANDOFF_DIR)/clock_report.txt

@@ -28,7 +28,11 @@ if {[info exists ::env(HAE_FLOW_SCAN_FREE)]} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views for the top are written without the driver, which write_timing_model would count
+# into every arc; the top's own driver then stands in its place.
+if {![info exists ::env(HAE_VIEW_WITHOUT_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # DERATES

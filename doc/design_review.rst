@@ -21,8 +21,10 @@ assertion or flow run that covers it. Bench runs are named by their plusargs (``
      - high
      - Record sample k is taken at hop position k + lag + fraction - 8. Taps outside hop samples 0 to 2,047 are
        zero and cost no read. The plan lists the edge samples (Datapath arithmetic, Edge samples).
-     - ``test=edges``: lags 1, 8 and 14 with fractions near -0.5 and +0.5, both record ends compared word for
-       word with the model; lags 0 and 15 rejected. Interpolator address assertion in the bench.
+     - ``test=edges``: lags 1, 8 and 14 with fractions near -0.5 and +0.5 (i0 from -8 to 6), both record ends
+       compared word for word with the model; lags 0 and 15 rejected. A read past the hop would wrap to its
+       first words and change those record samples. The bench has no separate address assertion, since it
+       sees only the macro pins.
    * - R2
      - A gated unit misses its synchronous reset: idle means its clock is stopped, so a ``dma_valid`` register
        at 1 from power-up stays at 1 through reset.
@@ -49,7 +51,8 @@ assertion or flow run that covers it. Bench runs are named by their plusargs (``
        correlation starts and is then overwritten.
      - medium
      - The updater skips a hop while the standby buffer holds a finished update that is not yet active.
-     - The model's schedule at ``LANES`` = 2, 4 and 8; ``test=minrepeat``.
+     - The model's schedule at ``LANES`` = 2, 4 and 8, which matches the RTL's events cycle for cycle;
+       ``test=minrepeat`` at 2,257 cycles with two lanes, where the template advances every second hop.
    * - R6
      - 32-bit sums can wrap: a full-scale sample turned by 45 degrees gives 46,340, and the filter gain reaches
        1.25, so 65,536 hops pass 2^31 - 1.
@@ -96,8 +99,9 @@ assertion or flow run that covers it. Bench runs are named by their plusargs (``
      - high
      - Reads win and the writer holds its word for one cycle. Readers never address one macro in two
        consecutive cycles.
-     - ``test=freqoff`` (case lagsweep): eight consecutive lags; a bench assertion that no macro gets two
-       accesses in a cycle.
+     - ``test=freqoff`` (case lagsweep): eight consecutive lags and both trigger parities, records compared
+       word for word, so a lost or late write shows; the writer was held by a read hundreds of times in these
+       cases.
    * - R13
      - A hop captured before the run ends has no defined outcome once the run is over.
      - medium
