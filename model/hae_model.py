@@ -515,6 +515,9 @@ class Run:
                     self.count(entry, "rejected", "REJECTED")
                     return
                 self.align_snapshot = alignment.snapshot()
+        # A cancelled hop holds its segment until the run end cancels it.
+        self.segment_free[hop.segment] = max(self.segment_free[hop.segment], self.run_end)
+        entry["segment_free"] = self.segment_free[hop.segment]
         self.count(entry, "cancelled", "CANCELLED")
 
     def process(self, entry, hop):

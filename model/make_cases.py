@@ -16,6 +16,8 @@ CASE_LANES = 2
 READOUT_WORDS = model.SEGMENT_SAMPLES + 1
 FIRST_TRIGGER = 40
 STREAM_TAIL = 64
+FLUSH_LATENCY = 2                 # run end (last write-back) to the flush of the correlator, measured on the RTL
+LAST_TEMPLATE_READ = 257          # correlation start to the last template read of its first pass, beyond LANES
 
 CONFIG_FIELDS = ("HOPS", "TAG", "LINES", "SNAP_HOPS") + model.COUNTERS + ("SNAP_ALIGN", "SPAN")
 FOLLOWS = {"seed_b": "seed_a"}
@@ -69,6 +71,7 @@ class Case:
         self.name = name
         self.note = note
         self.template_every = None
+        self.exact = ()
         self.length = length
         self.hops_register = hops_register
         self.tag_register = tag_register
@@ -243,14 +246,64 @@ def gaps(lanes):
     return case
 
 
-BUILDERS = (workload, edges, fullscale, reject, minrepeat, seed_a, seed_b, freqoff, lagsweep, runend, tagmask, gaps)
+def runedge(lanes):
+    # The run ends with the last write-back of its second hop. The third hop is then correlating, and its
+    # trigger is placed so that the run end's flush comes one cycle after the last template read of its seventh
+    # pass. The counts of the two triggers in the run's last cycle and the cycle after rest on the exact cycle
+    # of the run end.
+    repeat = 2500
+    length = FIRST_TRIGGER + repeat + 4600
+
+    def build():
+        case = Case("runedge", length, 1, 0x0909, seed=113)
+        case.add(FIRST_TRIGGER, 8.0)
+        case.add(FIRST_TRIGGER + repeat, 6.6)
+        return case
+
+    probe = build()
+    run_end = model.run(probe.stream(), probe.hops_register, probe.tag_register, model.Schedule(lanes)).run_end
+    if run_end + STREAM_TAIL > length:
+        raise ValueError(f"runedge: the run ends at {run_end}, too late for the stream")
+    start = run_end + FLUSH_LATENCY - 1 - (lanes + LAST_TEMPLATE_READ) - 6 * (model.WINDOW + lanes)
+    third = start - (model.CORRELATION_READY_SAMPLES - 1 + model.STORE_LATENCY + model.CORRELATION_START_LATENCY)
+    case = build()
+    case.note = (f"run end in cycle {run_end}; the third hop's correlation starts in cycle {start}, so the flush "
+                 "comes one cycle after the last template read of its seventh pass")
+    case.exact = ("IGNORED", "OVERRUNS", "CANCELLED")
+    case.add(third, 7.3, expect="cancelled")
+    case.add(run_end, expect="cancelled", capture=False)
+    case.add(run_end + 1, expect="ignored", capture=False)
+    return case
+
+
+def chase(lanes):
+    # After the leading window of the second and third hops, ddc_valid is 1 in one cycle of four, so their
+    # accumulation catches up with the writer and takes each sample as it is stored. At lags 5 and 6 (i0 of -3
+    # and -2) the last record samples have no zero tap and wait for the hop's last samples.
+    sparse = 4
+    window_end = 400
+    capture = window_end + (model.SEGMENT_SAMPLES - window_end) * sparse
+    cycles = (FIRST_TRIGGER, FIRST_TRIGGER + 2500, FIRST_TRIGGER + 2600 + capture)
+    note = f"from sample {window_end} of the second and third hops on, one valid sample every {sparse} cycles"
+    case = Case("chase", cycles[-1] + capture + STREAM_TAIL, 2, 0x0A0A, seed=114, note=note)
+    for cycle in cycles[1:]:
+        slow = case.valid[cycle + window_end:cycle + capture]
+        slow[:] = 0
+        slow[sparse - 1::sparse] = 1
+    for cycle, delay in zip(cycles, (8.0, 5.0, 6.3)):
+        case.add(cycle, delay)
+    return case
+
+
+BUILDERS = (workload, edges, fullscale, reject, minrepeat, seed_a, seed_b, freqoff, lagsweep, runend, tagmask, gaps,
+            runedge, chase)
 
 
 # EXPECTATIONS
 
 def expectations(case, stream, lanes, previous=None):
     # A value that changes when the correlation or the write-back is moved by the margin rests on the exact
-    # cycle timing.
+    # cycle timing. It is don't care unless the case names it in exact, as one that tests that timing.
     results = []
     for index, schedule in enumerate(model.Schedule.variants(lanes)):
         templates = previous[index].templates if previous else None
@@ -264,7 +317,8 @@ def expectations(case, stream, lanes, previous=None):
     for result in results[1:]:
         other = [result.added] + [result.counters[name] for name in model.COUNTERS]
         other += [result.align_snapshot, result.span]
-        values = [value if value == check else DONT_CARE for value, check in zip(values, other)]
+        values = [value if value == check or name in case.exact else DONT_CARE
+                  for name, value, check in zip(CONFIG_FIELDS[3:], values, other)]
     config = [case.hops_register, case.tag_register, len(stream)] + values
     return nominal, results, config
 

@@ -779,6 +779,11 @@ module hae_tb;
     if (config_memory[11] != DONT_CARE && record_header[63:32] !== config_memory[11])
       fail($sformatf("case %s: header span %0d, expected %0d", case_name, record_header[63:32],
                      config_memory[11]));
+
+    // The copy holds until the next SNAPSHOT. Each register is read again 27 APB cycles after its first read,
+    // so at the other parity of the APB clock.
+    for (int i = 0; i <= SNAP_STATE; i++)
+      apb_expect(12'(ADDR_SNAP + 4 * i), snap[i]);
     $display("CASE %s: %0d words, %0d differ, hops %0d, ignored %0d, tag misses %0d, overruns %0d, rejected %0d, cancelled %0d, clipped %0d, align %h",
              case_name, record_words, record_mismatches, snap[SNAP_HOPS], snap[SNAP_IGNORED],
              snap[SNAP_TAG_MISSES], snap[SNAP_OVERRUNS], snap[SNAP_REJECTED], snap[SNAP_CANCELLED],
@@ -885,6 +890,31 @@ module hae_tb;
     $display("FIGURE cycles %0d", record_end_cycle - case_start_cycle);
   endtask
 
+  // ABORT IN A TEMPLATE UPDATE
+  // In seed_b the second hop writes its template update from stream cycle 4,968 to 5,249, and the third hop is
+  // captured from cycle 5,040. The ABORT is written from cycle 5,070 and taken a few APB cycles later.
+  task automatic abort_in_update();
+    start_case("seed_b", READY_ALWAYS);
+    fork
+      play_stream();
+      begin
+        wait (stream_cycle >= 5070 || stream_done);
+        if (stream_done)
+          fail("bench: seed_b ended before the ABORT");
+        stream_stop = 1'b1;
+        command(CMD_ABORT);
+      end
+    join
+    record_armed = 1'b0;
+    take_snapshot();
+    check_state("ABORT in a template update", STATE_IDLE);
+    check_counts("ABORT in a template update", 1, 0, 0, 0, 0, 2);
+    if (snap[SNAP_STATE][5:4] !== 2'b00)
+      fail($sformatf("ABORT in a template update: SNAP_STATE %h shows a segment busy", snap[SNAP_STATE]));
+    if (record_words != 0)
+      fail($sformatf("ABORT in a template update: %0d readout words", record_words));
+  endtask
+
   // CORE RESET
   task automatic core_reset_in_run(string label, string name, int trigger_number, int offset);
     start_case(name, READY_RANDOM);
@@ -903,6 +933,48 @@ module hae_tb;
     join
     check_after_core_reset(label, config_memory[0], config_memory[1]);
     $display("core reset %s: done", label);
+  endtask
+
+  // In the case reject, the second hop is added by stream cycle 7,031 and the third is rejected in cycle 7,424.
+  // The next trigger comes in cycle 7,540.
+  task automatic snapshot_in_core_reset(int offset_ns);
+    apb_result_t result;
+    logic [31:0] copied [0:8];
+    logic [31:0] value;
+    string       label;
+    label = $sformatf("core reset %0d ns into a SNAPSHOT", offset_ns);
+    copied = snap;
+    start_case("reject", READY_ALWAYS);
+    fork
+      play_stream();
+      begin
+        wait (stream_cycle >= 7470 || stream_done);
+        stream_stop = 1'b1;
+      end
+    join
+    fork
+      apb_access(1'b1, ADDR_CTRL, CMD_SNAPSHOT, result);
+      begin
+        wait (apb_psel === 1'b1);
+        #(real'(offset_ns));
+        pulse_core_reset(core_reset_ns);
+      end
+    join
+    wait_core_ready();
+    for (int i = 0; i <= SNAP_STATE; i++) begin
+      apb_read(12'(ADDR_SNAP + 4 * i), value);
+      if (result.error === 1'b1 && value !== copied[i])
+        fail($sformatf("%s: the SNAPSHOT ended with apb_pslverr and %s changed from %h to %h", label,
+                       snap_names[i], copied[i], value));
+      if (result.error === 1'b0 && i == SNAP_HOPS && value !== 32'd2)
+        fail($sformatf("%s: the SNAPSHOT completed and SNAP_HOPS is %0d, expected 2", label, value));
+      if (result.error === 1'b0 && i == SNAP_REJECTED && value !== 32'd1)
+        fail($sformatf("%s: the SNAPSHOT completed and SNAP_REJECTED is %0d, expected 1", label, value));
+      if (result.error === 1'b0 && i == SNAP_ALIGN && value === 32'd0)
+        fail($sformatf("%s: the SNAPSHOT completed and SNAP_ALIGN is 0 after an accepted hop", label));
+    end
+    $display("%s: apb_pslverr %b", label, result.error);
+    check_after_core_reset(label, config_memory[0], config_memory[1]);
   endtask
 
   task automatic test_core_reset();
@@ -991,6 +1063,35 @@ module hae_tb;
     if (result.error !== 1'b1)
       fail("a START in progress when the core reset began ended without apb_pslverr");
     check_after_core_reset("command in progress", 32'h0000_0123, 32'h00F0_0051);
+
+    // A START right behind a SNAPSHOT, which meets the SNAPSHOT's acknowledge, with the core reset swept over
+    // both transfers. Either may end with apb_pslverr, and the core is idle after the reset.
+    for (int offset_ns = 20; offset_ns <= 80; offset_ns += 3) begin
+      apb_result_t first;
+      fork
+        begin
+          apb_access(1'b1, ADDR_CTRL, CMD_SNAPSHOT, first);
+          apb_access(1'b1, ADDR_CTRL, CMD_START, result, 1'b1);
+        end
+        begin
+          wait (apb_psel === 1'b1);
+          #(real'(offset_ns));
+          pulse_core_reset(core_reset_ns);
+        end
+      join
+      if (first.timed_out || result.timed_out)
+        fail($sformatf("core reset %0d ns into a SNAPSHOT and START: a transfer did not complete", offset_ns));
+      check_after_core_reset($sformatf("core reset %0d ns into a SNAPSHOT and START", offset_ns), 32'h0000_0123,
+                             32'h00F0_0051);
+    end
+
+    // A SNAPSHOT in a run, after an accepted and a rejected hop, with the core reset swept over the transfer.
+    // One that ends with apb_pslverr changes no SNAP_* register, and one that completes holds the copy from the
+    // run. The core takes the command about 13 ns after the setup phase begins, so the steps of 2 ns also meet
+    // a command that the core has taken and that still ends with apb_pslverr.
+    for (int offset_ns = 10; offset_ns <= 20; offset_ns += 2)
+      snapshot_in_core_reset(offset_ns);
+    snapshot_in_core_reset(40);
 
     // Mid-traffic, at the minimum length
     core_reset_in_run("in capture", "workload", 1, 100);
@@ -1386,6 +1487,16 @@ module hae_tb;
     take_snapshot();
     check_cleared("CTRL with no bit or several bits");
 
+    // Commands back to back: each setup phase follows the access phase before it, so a command meets the
+    // acknowledge of the one before while it is still high
+    back_to_back_commands("START then SNAPSHOT", CMD_START, STATE_RUN);
+    back_to_back_commands("ABORT then SNAPSHOT", CMD_ABORT, STATE_IDLE);
+    back_to_back_commands("START then SNAPSHOT", CMD_START, STATE_RUN);
+    back_to_back_commands("SNAPSHOT then SNAPSHOT", CMD_SNAPSHOT, STATE_RUN);
+    back_to_back_commands("ABORT then SNAPSHOT", CMD_ABORT, STATE_IDLE);
+    take_snapshot();
+    check_cleared("commands back to back");
+
     // START refused in a run, TAG written in a run, ABORT in a run
     apb_write(ADDR_HOPS, 32'd99);
     apb_write(ADDR_TAG, 32'h0);
@@ -1587,6 +1698,17 @@ module hae_tb;
       fail("no clear of IRQ_STATUS met the edge that set it in four attempts");
   endtask
 
+  // A command and a SNAPSHOT in consecutive transfers; the SNAPSHOT shows the state that the command left
+  task automatic back_to_back_commands(string label, logic [31:0] first, int state);
+    apb_result_t result;
+    apb_access(1'b1, ADDR_CTRL, first, result);
+    check_response("write", ADDR_CTRL, result, 1'b0);
+    apb_access(1'b1, ADDR_CTRL, CMD_SNAPSHOT, result, 1'b1);
+    check_response("write", ADDR_CTRL, result, 1'b0);
+    read_snapshot();
+    check_state(label, state);
+  endtask
+
   // Logs apb_irq after each APB edge while the clears run
   bit     irq_logging = 1'b0;
   bit     irq_log [longint];
@@ -1665,6 +1787,8 @@ module hae_tb;
     // About three times the longest run seen
     if (test_name == "resets")
       limit_ns = 800_000.0;
+    else if (test_name == "core_reset")
+      limit_ns = 400_000.0;
     else
       limit_ns = 150_000.0;
     #(limit_ns);
@@ -1705,18 +1829,23 @@ module hae_tb;
       "seed": begin
         run_case("seed_a", READY_ALWAYS);
         run_case("seed_b", READY_RANDOM);
+        abort_in_update();
+        run_case("seed_b", READY_RANDOM);
       end
       "freqoff": begin
         run_case("freqoff", READY_ALWAYS);
         run_case("lagsweep", READY_RANDOM);
       end
+      // The run end of runedge flushes a correlation at the end of a pass, and tagmask's correlations come next.
       "runend": begin
         run_case("runend", READY_RANDOM);
+        run_case("runedge", READY_ALWAYS);
         run_case("tagmask", READY_ALWAYS);
       end
       "gaps": begin
         run_case("gaps", READY_RANDOM);
         run_case("gaps", READY_STALLS);
+        run_case("chase", READY_RANDOM);
       end
       "core_reset":
         test_core_reset();
