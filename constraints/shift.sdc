@@ -37,17 +37,23 @@ set core_reference [at_mean_arrival core_clk]
 set apb_reference [at_mean_arrival apb_clk]
 
 # The neighbours' trees end at the 350 ps insertion cap. Core inputs get the part of it that our own
-# tree lacks on top of their budget, and core outputs lose it from their hold budget. With several
-# corners the earliest mean arrival gives the largest margin.
+# tree lacks on top of their budget, and core outputs lose it from their hold budget. Inputs bind at the
+# slow corner's setup and outputs at the fast corner's hold, so with several corners loaded the inputs
+# take the latest mean arrival and the outputs the earliest; with one corner loaded both take its own.
 if {$tree_built} {
-  set core_insertion Inf
+  set latest_insertion -Inf
+  set earliest_insertion Inf
   foreach scene [sta::scenes] {
-    set core_insertion [expr {min($core_insertion, [mean_clock_arrival core_clk $scene])}]
+    set arrival [mean_clock_arrival core_clk $scene]
+    set latest_insertion [expr {max($latest_insertion, $arrival)}]
+    set earliest_insertion [expr {min($earliest_insertion, $arrival)}]
   }
 } else {
-  set core_insertion $pre_cts_insertion
+  set latest_insertion $pre_cts_insertion
+  set earliest_insertion $pre_cts_insertion
 }
-set neighbour_margin [expr {350 - $core_insertion}]
+set input_margin [expr {350 - $latest_insertion}]
+set output_margin [expr {350 - $earliest_insertion}]
 
 # SCAN PORT CLOCKS
 # The pins of a list that are also in a reference list.
@@ -86,23 +92,23 @@ set core_inputs [concat [get_ports {ddc_* hop_* dma_ready test_mode scan_en}] $c
 set core_outputs [concat [get_ports {dma_valid dma_data* dma_last}] $core_scan_outputs]
 set apb_inputs [concat [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}] $apb_scan_inputs]
 set apb_outputs [concat [get_ports {apb_prdata* apb_pready apb_pslverr apb_irq}] $apb_scan_outputs]
-set_input_delay {*}$core_reference -max [expr {4000 + $neighbour_margin}] $core_inputs
+set_input_delay {*}$core_reference -max [expr {4000 + $input_margin}] $core_inputs
 set_input_delay {*}$core_reference -min 0 $core_inputs
 set_output_delay {*}$core_reference -max 4000 $core_outputs
-set_output_delay {*}$core_reference -min [expr {0 - $neighbour_margin}] $core_outputs
+set_output_delay {*}$core_reference -min [expr {0 - $output_margin}] $core_outputs
 set_input_delay {*}$apb_reference -max 4000 $apb_inputs
 set_input_delay {*}$apb_reference -min 0 $apb_inputs
 set_output_delay {*}$apb_reference -max 4000 $apb_outputs
 set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
 # RESETS
-set_input_delay {*}$core_reference -max [expr {4000 + $neighbour_margin}] [get_ports core_rst_n]
+set_input_delay {*}$core_reference -max [expr {4000 + $input_margin}] [get_ports core_rst_n]
 set_input_delay {*}$core_reference -min 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_reference -max 4000 [get_ports apb_rst_n]
 set_input_delay {*}$apb_reference -min 0 [get_ports apb_rst_n]
 # Both resets are asynchronous at the pins and enter two-stage reset synchronizers. Each is bounded
 # to its outside budget plus one core period inside, instead of being timed against its clock edge.
-set_max_delay [expr {5000 + $neighbour_margin}] -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay [expr {5000 + $input_margin}] -ignore_clock_latency -from [get_ports core_rst_n]
 # A reset synchronizer has no hold requirement against the pin.
 set_false_path -hold -from [get_ports core_rst_n]
 # The APB reset gets the same bound.

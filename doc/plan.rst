@@ -347,5 +347,9 @@ their own branches, balanced to arrive about 30 ps before the mean of the flops,
 hold and leaves read data its time. The targets hold at every corner: insertion at most 350 ps from the port
 to every flop and macro clock pin, and skew at most 80 ps over all of them. Hold buffers stay under 10% of the
 standard-cell area. The SDC adds 350 ps less our mean port-register arrival to every core input's -max and
-subtracts it from every core output's -min, because the neighbours' trees end at the 350 ps cap. Before the
-tree is built the clock is ideal with 300 ps of latency, so that port paths see the same margin.
+subtracts it from every core output's -min, because the neighbours' trees end at the 350 ps cap. We take the
+cap at every corner, so at FF, where our tree ends near 170 ps, every core output must hold about 180 ps
+longer than our own clock needs, and the flow gives each output a short chain of hold buffers. With one corner
+loaded the margin uses that corner's arrival. With several loaded, inputs take the latest arrival (they bind
+at the slow corner's setup) and outputs the earliest (they bind at the fast corner's hold). Before the tree is
+built the clock is ideal with 300 ps of latency, so that port paths see the same margin.
