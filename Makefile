@@ -179,3 +179,34 @@ handoff:
 	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/hae.spef
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
 	$(MAKE) --no-print-directory clock-report > $(HANDOFF_DIR)/clock_report.txt
+
+# SIGN-OFF
+# Everything from a clean checkout to GDS, then the sign-off command and our own scripts for what it
+# doesn't judge. Each step runs even when an earlier one failed, and the last line counts them.
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+SIGNOFF_STEPS = signoff-command signoff-scan signoff-xprop signoff-clocks signoff-targets signoff-floorplan
+
+.PHONY: signoff signoff-command signoff-scan signoff-xprop signoff-clocks signoff-targets signoff-floorplan
+
+signoff-command:
+	$(SIGNOFF) run signoff/hae.toml -j $(NUM_CORES)
+
+signoff-scan:
+	sh scripts/scan_flush.sh $(FINAL_ODB) $(FLOW_RESULTS)/scan_chains.txt
+
+signoff-xprop: xprop
+
+signoff-clocks:
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB)
+
+signoff-targets:
+	$(MAKE) --no-print-directory report-targets CHECK_ODB=$(FINAL_ODB)
+
+signoff-floorplan:
+	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB)
+
+signoff: final
+	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "SIGNOFF STEP $$step: pass"; \
+	  else failed=$$((failed + 1)); echo "SIGNOFF STEP $$step: FAIL"; fi; \
+	done; echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

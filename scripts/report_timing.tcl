@@ -2,11 +2,25 @@ source $::env(FLOW_HOME)/scripts/util.tcl
 source $::env(FLOW_HOME)/scripts/read_liberty.tcl
 read_db $::env(CHECK_ODB)
 
-# Sign-off's view of the functional mode: scan enable held at 0.
-unset -nocomplain ::env(HAE_FLOW_SCAN_FREE)
-read_sdc $::env(HAE_SDC)
+# Parasitics come before the SDC, which measures the tree's mean arrival.
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[regexp {/[56]_[^/]*\.odb$} $::env(CHECK_ODB)]} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+
+# Sign-off's view of the functional mode: scan enable held at 0. From the clock tree on, clocks are
+# propagated and the port budgets follow the built tree.
+unset -nocomplain ::env(HAE_FLOW_SCAN_FREE)
+set tree_built [regexp {/[456]_[^/]*\.odb$} $::env(CHECK_ODB)]
+if {$tree_built} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(HAE_SDC)
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # SLACK BY CORNER
 foreach scene {slow fast} {
