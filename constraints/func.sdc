@@ -21,7 +21,7 @@ if {[info exists ::env(HAE_FLOW_SCAN_FREE)]} {
   # The scan enable settles within a shift period, so the flow gives it ten core periods.
   set_multicycle_path 10 -setup -from [get_ports scan_en]
   # Hold stays at the launch edge.
-  set_multicycle_path 9 -hold -from [get_ports scan_en]
+  set_multicycle_path 9 -hold -end -from [get_ports scan_en]
 } else {
   # Functional mode: scan shift is off
   set_case_analysis 0 [get_ports scan_en]

@@ -7,9 +7,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The tree is built of SLVT buffers, whose delay at SS is about a quarter below LVT's. They are a few
 # hundred cells against the SLVT limit.
 export HAE_TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
+export HAE_TRUNK_REPEATERS = 3
 export HAE_CLOCK_BUFFERS = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 export HAE_MACRO_BUFFER = BUFx8_ASAP7_75t_L
-export HAE_PAD_BUFFER = BUFx4_ASAP7_75t_L
+# Pads that balance the subtrees; a small SLVT buffer gives steps of about 15 ps at SS.
+export HAE_PAD_BUFFER = BUFx2_ASAP7_75t_SL
 # Flops a leaf buffer of the tree builder drives
 export HAE_CLUSTER_SIZE = 30
 # Macro clock pins this close (um) in one row share a buffer.
@@ -20,6 +22,17 @@ export HAE_MACRO_LEAD = 30
 export MIN_CLK_ROUTING_LAYER = M5
 
 # TIMING REPAIR
+# Output hold chains, and the chain buffer's delay (ps) at FF in Liberty, for a first count
+export HAE_OUTPUT_HOLD_BUFFER = BUFx2_ASAP7_75t_L
+export HAE_OUTPUT_HOLD_STEP = 13
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
+
+# ROUTING
+# Signals stay on M2 to M7 (MIN_ROUTING_LAYER and MAX_ROUTING_LAYER in the main settings), clock
+# nets on M5 to M7. M8 and M9 carry supply only.
+
+# FINISHING
+export PRE_FINAL_REPORT_TCL = $(HAE_ROOT)/flow/final_layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(HAE_ROOT)/flow/final_figures.tcl

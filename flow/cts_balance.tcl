@@ -38,12 +38,12 @@ proc mean_arrival {iterms} {
 }
 
 # A pad buffer in front of a pin, beside it; the pin's net then drives the pad.
-proc insert_pad {iterm master} {
+proc insert_pad {iterm master {prefix clock_pad} {type CLOCK}} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
-  set name clock_pad_[incr ::clock_pad_count]
+  set name ${prefix}_[incr ::pad_count($prefix)]
   lassign [[$iterm getInst] getLocation] x y
-  set output [clock_buffer $name $master [$iterm getNet] [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
+  set output [clock_buffer $name $master [$iterm getNet] [expr {double($x) / $micron}] [expr {double($y) / $micron}] $type]
   $iterm disconnect
   $iterm connect $output
   return [$block findInst $name]
@@ -84,7 +84,6 @@ proc pad_to_target {root sinks target master} {
   return [list [llength $pads] $arrival]
 }
 
-set ::clock_pad_count 0
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -198,6 +197,55 @@ if {[info exists ::env(HAE_FLOW_SCAN_FREE)]} {
   set_multicycle_path 9 -hold -end -from [get_ports scan_en]
 }
 estimate_parasitics -placement
+
+# OUTPUT HOLD
+# Our tree ends well ahead of the neighbours' 350 ps at FF, so every core_clk output must hold for the
+# difference after our clock. Repair met it with buffers shared with other paths, 80 ps past the
+# need, and broke setup at SS. Each output gets its own chain here, ahead of its port buffer. The
+# chain is LVT, whose delay at SS is about 2.2 times that at FF; SLVT's is 3 times.
+set hold_master [[ord::get_db] findMaster $::env(HAE_OUTPUT_HOLD_BUFFER)]
+set hold_target $::env(HOLD_SLACK_MARGIN)
+set chains {}
+foreach port [get_ports -filter "direction == output"] {
+  set slack [get_property $port slack_min]
+  set driver [[[$block findBTerm [get_full_name $port]] getNet] getFirstOutput]
+  if {$slack eq "" || $slack >= $hold_target || $driver eq "NULL"} continue
+  if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  dict set chains [get_full_name $port] [list [[$driver getInst] findITerm A] $slack {}]
+}
+
+# Sets a port's chain to a count of pads, adding or removing them at its upstream end.
+proc set_chain {chain count master} {
+  lassign $chain root slack pads
+  while {[llength $pads] < $count} {
+    set pin [expr {[llength $pads] ? [[lindex $pads end] findITerm A] : $root}]
+    lappend pads [insert_pad $pin $master output_hold SIGNAL]
+  }
+  while {[llength $pads] > $count} {
+    set pad [lindex $pads end]
+    set pads [lrange $pads 0 end-1]
+    remove_pad $pad [expr {[llength $pads] ? [[lindex $pads end] findITerm A] : $root}]
+  }
+  return [list $root $slack $pads]
+}
+
+# The first count comes from the pad's Liberty delay at the fast corner. The second comes from
+# each chain's own measured delay.
+set library_step [expr {$::env(HAE_OUTPUT_HOLD_STEP)}]
+dict for {port chain} $chains {
+  dict set chains $port [set_chain $chain [expr {int(ceil(($hold_target - [lindex $chain 1]) / $library_step))}] $hold_master]
+}
+estimate_parasitics -placement
+dict for {port chain} $chains {
+  lassign $chain root slack pads
+  set step [expr {([get_property [get_ports $port] slack_min] - $slack) / max(1, [llength $pads])}]
+  if {$step > 1} {
+    dict set chains $port [set_chain $chain [expr {int(ceil(($hold_target - $slack) / $step))}] $hold_master]
+  }
+}
+estimate_parasitics -placement
+set inserted [tcl::mathop::+ 0 {*}[lmap chain [dict values $chains] { llength [lindex $chain 2] }]]
+utl::info FLW 945 "[dict size $chains] outputs padded for hold with $inserted buffers."
 
 # TIMING REPAIR
 repair_timing_helper

@@ -53,8 +53,20 @@ set port_x [expr {$port_x / $micron}]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $micron}]
 
 # TRUNK
-# The root buffer sits below the port, and the trunk runs straight down to the centre of the band.
-set trunk [clock_buffer clock_root $trunk_master $port_net $port_x [expr {[$core yMax] / $micron - 2 * $row_height}]]
+# The root buffer sits below the port, and the trunk runs straight down to the centre of the band,
+# with repeaters at even steps. The repeaters also set the insertion delay. The SDC holds every
+# core_clk output for 350 ps less our insertion at FF, and a hold chain costs about twice its FF
+# delay at SS, where the output budget is fixed. Below about 300 ps at SS the two can't both be met.
+set root_y [expr {[$core yMax] / $micron - 2 * $row_height}]
+set trunk [clock_buffer clock_root $trunk_master $port_net $port_x $root_y]
+set trunk_nets [list $trunk]
+set repeaters $::env(HAE_TRUNK_REPEATERS)
+for {set index 1} {$index <= $repeaters} {incr index} {
+  set fraction [expr {double($index) / ($repeaters + 1)}]
+  set trunk [clock_buffer clock_trunk_$index $trunk_master $trunk \
+    [expr {$port_x + $fraction * ($centre_x - $port_x)}] [expr {$root_y + $fraction * ($centre_y - $root_y)}]]
+  lappend trunk_nets $trunk
+}
 set centre [clock_buffer clock_centre $trunk_master $trunk $centre_x $centre_y]
 
 # H TREE
@@ -93,8 +105,10 @@ foreach iterm $gates {
 }
 
 # NON-DEFAULT RULE
-create_ndr -name clock_trunk -width {M5:M7 *2} -spacing {M5:M7 *2}
-foreach net [list $trunk $centre] {
+# Double width and spacing, but M5 keeps its own width: a wide M5 wire bends where the trunk drops
+# to a buffer pin, and M5 must not bend (the router's Rect Only rule, seen on the centre net).
+create_ndr -name clock_trunk -width {M5 *1 M6:M7 *2} -spacing {M5:M7 *2}
+foreach net [concat $trunk_nets $centre] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 

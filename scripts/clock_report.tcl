@@ -24,13 +24,14 @@ foreach library [concat $::env([dict get $prefixes $corner]_NLDM_LIB_FILES) $::e
 }
 read_db $::env(CLOCK_ODB)
 
-# CONSTRAINTS AND PARASITICS
-# The sign-off view of the functional mode: the scan enable is held at 0 and the tree is built.
+# PARASITICS AND CONSTRAINTS
+# The parasitics come first, since the SDC measures the tree's mean arrival. The constraints are the
+# sign-off view of the functional mode: the scan enable is held at 0 and the tree is built.
+set spef [expr {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne "" ? $::env(CLOCK_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
+read_spef $spef
 unset -nocomplain ::env(HAE_FLOW_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(HAE_SDC)
-set spef [expr {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne "" ? $::env(CLOCK_SPEF) : "$::env(RESULTS_DIR)/6_final.spef"}]
-read_spef $spef
 puts "clock report at $corner: [file tail $::env(CLOCK_ODB)], parasitics [file normalize $spef]"
 
 # ARRIVALS
@@ -131,8 +132,8 @@ figure "core_clk port register mean" [mean $port_arrivals] -Inf 350 ps
 puts [format "%-52s %9.1f ps" "core_clk port register mean less register mean" [expr {[mean $port_arrivals] - $register_mean}]]
 
 # HOLD BUFFERS
-# Hold buffers are the timing repair's hold* instances. Standard-cell area leaves out macros, fill,
-# decaps and taps.
+# Hold buffers are the timing repair's hold* instances and the output hold chains of the clock tree
+# step. Standard-cell area leaves out macros, fill, decaps and taps.
 set micron [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set hold_area 0.0
@@ -142,7 +143,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} continue
   set area [expr {double([$master getWidth]) * [$master getHeight] / $micron / $micron}]
   set cell_area [expr {$cell_area + $area}]
-  if {[string match hold* [$inst getName]]} {
+  if {[regexp {^(hold|output_hold_)} [$inst getName]]} {
     set hold_area [expr {$hold_area + $area}]
     incr hold_count
   }
