@@ -15,7 +15,8 @@ proc figure {name value low high} {
 
 # CELL MIX
 # Standard cells only: macros, taps, fill and decap are left out. The repair step names its hold buffers
-# hold*, which is how they are told from other buffers.
+# hold*, and the tree script the output hold chains output_hold*, which is how they are told from other
+# buffers.
 set cells 0
 set slvt_cells 0
 set cell_area 0.0
@@ -30,7 +31,7 @@ foreach inst [$block getInsts] {
   if {[string match *_SL [$master getName]]} {
     incr slvt_cells
   }
-  if {[string match hold* [$inst getName]]} {
+  if {[string match hold* [$inst getName]] || [string match output_hold* [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $area}]
   }

@@ -9,24 +9,27 @@ ASAP7, with a 1.0 GHz core clock, two correlator lanes, about 61,000 cells and 1
 
 ![Placed layout: two macro rows of nine, logic band and pin channels](runs/placement.png)
 
-The design is **not signed off**. The figures below come from commit `COMMIT` unless a row says otherwise.
+The design is **not signed off**. The figures below come from runs of commit `9ec431f` (the two-lane design at global route after the clock tree, rebuilt with the trunk rule of run 006; run 007 records the run before it) unless a row names another run.
 
 ## Targets
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock | 1.0 GHz | setup WNS +79.9 ps at SS after placement (ideal clock, 300 ps) | run 005 |
-| hold at SS and FF | 0 ps | -5.1 ps (SS), -15.3 ps (FF) before the clock tree | run 005 |
+| core clock | 1.0 GHz at SS with 5% OCV and 30 ps uncertainty | setup WNS +2.3 ps at SS after the tree, at global route | 9ec431f |
+| hold at SS and FF | no violation, 8 ps uncertainty | +10.4 ps (SS), +7.1 ps (FF) at global route | 9ec431f |
 | throughput | hops of 2,048 samples every 2,500 cycles, no gap | hop interval 2,500 cycles, 0 overruns | bench `test=workload` |
-| clock insertion, skew | at most 350 ps, at most 80 ps | not built yet | |
-| hold buffers | under 10% of standard-cell area | not built yet | |
-| port budgets | samples 400 ps, trigger and tag 500 ps, readout 450 ps, APB 4.0 ns | in the SDC; timed after placement | run 005 |
-| outline | about 1.6:1, 53% starting utilization | 204.444 x 128.520 um core, 1.591:1, 52.8% | run 005 |
+| clock insertion | at most 350 ps to every flop and macro pin | flop mean 292.6 ps, macro mean 262.6 ps at SS, flow's estimate after the tree; routed figures open | run 007 |
+| clock skew | at most 80 ps | open: not measured on a routed design yet | |
+| hold buffers | under 10% of standard-cell area | 3.0% (3,273 buffers, output chains included) at global route; routed design open | 9ec431f |
+| port budgets | samples 400 ps, trigger and tag 500 ps, readout 450 ps, APB 4.0 ns | in the SDC, with the neighbours' 350 ps margin; met at global route | run 007 |
+| outline | about 1.6:1, 53% starting utilization | core 204.444 x 128.520 um, 1.591:1, 52.8% | run 005 |
 | pin edges | samples west, readout east, clock, APB and trigger north | as required (floorplan check) | run 005 |
-| layers | signals M1 to M7, M8 and M9 power only | routing limited to M2 to M7 in the flow; not routed yet | |
-| SLVT share | at most 35% of cells | 0.0% after placement | run 005 |
-| static IR drop | at most 3% a rail | 1.09% (VDD), 1.07% (VSS) at floorplan, flow's analysis, estimate | run 004 |
-| scan | full scan, chains of at most 400 | 30 core and 2 APB chains, longest 179; flush passes on the placed netlist | run 005 |
+| layers | signals M1 to M7, M8 and M9 power only | flow routes signals on M2 to M7; no overflow at global route (19.8% used) | 9ec431f |
+| SLVT share | at most 35% of cells | 0.5% (313 of 64,849 cells) at global route | 9ec431f |
+| static IR drop | at most 3% a rail | 1.09% (VDD), 1.07% (VSS) at floorplan, flow's own analysis, an estimate | run 004 |
+| scan | full scan, chains of at most 400 flops | 30 core and 2 APB chains, longest 179; flush passes through every chain | run 005 |
+| bench | every run passes; mutants 85% and 70% | 12 of 12 runs; mutants 28 of 30 and 19 of 20 | CI |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | CI draft run, not in CI yet |
 
 Figures that rest on the fakeram macros' typical-only, abstract timing models are estimates.
 
@@ -34,20 +37,32 @@ Figures that rest on the fakeram macros' typical-only, abstract timing models ar
 
 Closed:
 
-- Specification (doc/interface.rst), plan with the datapath arithmetic (doc/plan.rst) and the review table
-  (doc/design_review.rst).
-- Bit-exact reference model (model/) and twelve cases written from it (tests/cases/).
-- RTL of every unit at full size, ``LANES`` = 2 (rtl/).
-- Self-checking bench with twelve runs (tb/), passing; four-state reset check in Icarus.
-- Constraints for the functional and shift modes; flow through detailed placement on the designed floorplan.
+- Specification (doc/interface.rst), plan with the datapath arithmetic, schedule, floorplan and clocking
+  (doc/plan.rst), review table (doc/design_review.rst) and integration notes (doc/integration.rst).
+- Bit-exact reference model (model/), calibrated cycle for cycle against the RTL, and fourteen cases written
+  from it (tests/cases/).
+- RTL of every unit at full size, with ``LANES`` = 2 chosen from the first cell counts (rtl/).
+- Self-checking bench with twelve runs (tb/), all passing, mutants in CI; four-state reset check in Icarus.
+- Constraints for the functional and shift modes; flow through placement, clock tree and global route on the
+  designed floorplan, with our own macro, pin, tap, grid, scan and clock-tree scripts.
 
 Open:
 
-- Clock tree, routing, GDS and the first whole sign-off run.
-- Coverage in CI and RTL freeze.
-- The flow alone gives ``scan_en`` ten core periods (a multicycle from the port) so that its net gets
-  buffered during repair. Sign-off's functional mode holds ``scan_en`` at 0 and its shift mode times it at
-  10 ns, so the multicycle is in no sign-off view, but it has no proof of its own.
+- Detailed routing, GDS and the first whole sign-off run (`make signoff`); every item that it judges is open
+  until then, and the design is not signed off. The first detailed route stopped at 48 markers on the clock
+  trunk's M5 (run 007); the tree script was changed for it, and the route of the rebuilt tree had not
+  finished when these figures were taken.
+- Clock skew, insertion and hold-buffer share on the routed design (scripts/clock_report.tcl,
+  scripts/report_targets.tcl are in place).
+- Coverage is not in CI yet, and the RTL is not frozen.
+- A second draw of mutants (`--seed 2`) catches 24 of 30, under the 85% bar. The survivors left change no
+  output at two lanes (coefficient reloads that two lanes never make, a sample path that no hop reaches
+  outside a capture), so no test can catch them.
+- The flow alone gives `scan_en` ten core periods (a multicycle from the port) so that its net gets buffered
+  during repair. Sign-off's functional mode holds `scan_en` at 0 and its shift mode times it at 10 ns, so the
+  multicycle is in no sign-off view, but it has no proof of its own.
+- We take the neighbours' 350 ps insertion at every corner, so at FF every core output is padded by about
+  180 ps of hold buffers. If the neighbours' trees scale with the corner, that padding is pessimistic.
 - The locked planned size (96,000 cells) is twice the requirements' 48,000; listed in signoff/pending.
 
 ## Tools
