@@ -46,7 +46,7 @@ proc insert_pad {iterm master {prefix clock_pad} {type CLOCK}} {
   set output [clock_buffer $name $master [$iterm getNet] [expr {double($x) / $micron}] [expr {double($y) / $micron}] $type]
   $iterm disconnect
   $iterm connect $output
-  return [$block findInst $name]
+  return [$block findInst ${name}_buffer]
 }
 
 proc remove_pad {pad iterm} {
@@ -58,6 +58,21 @@ proc remove_pad {pad iterm} {
   $iterm connect $input
 }
 
+# Sets the chain of pads in front of a root pin to a count, adding or removing pads at its upstream
+# end, and returns the chain from the root up.
+proc set_pads {root pads count master {prefix clock_pad} {type CLOCK}} {
+  while {[llength $pads] < $count} {
+    set pin [expr {[llength $pads] ? [[lindex $pads end] findITerm A] : $root}]
+    lappend pads [insert_pad $pin $master $prefix $type]
+  }
+  while {[llength $pads] > $count} {
+    set pad [lindex $pads end]
+    set pads [lrange $pads 0 end-1]
+    remove_pad $pad [expr {[llength $pads] ? [[lindex $pads end] findITerm A] : $root}]
+  }
+  return $pads
+}
+
 # Pads a root pin with the count of pads that brings its sinks' mean arrival nearest the target.
 # The count is found from the mean delay of the pads inserted so far.
 proc pad_to_target {root sinks target master} {
@@ -66,15 +81,7 @@ proc pad_to_target {root sinks target master} {
   set pads {}
   set count [expr {$unpadded < $target ? 1 : 0}]
   for {set round 0} {$round < 4 && $count != [llength $pads]} {incr round} {
-    while {[llength $pads] < $count} {
-      set pin [expr {[llength $pads] ? [[lindex $pads end] findITerm A] : $root}]
-      lappend pads [insert_pad $pin $master]
-    }
-    while {[llength $pads] > $count} {
-      set pad [lindex $pads end]
-      set pads [lrange $pads 0 end-1]
-      remove_pad $pad [expr {[llength $pads] ? [[lindex $pads end] findITerm A] : $root}]
-    }
+    set pads [set_pads $root $pads $count $master]
     estimate_parasitics -placement
     set arrival [mean_arrival $sinks]
     if {![llength $pads] || $arrival <= $unpadded} break
@@ -174,7 +181,7 @@ foreach cluster $clusters {
   foreach member $members {
     [lindex $member 2] connect $net
   }
-  lappend cluster_roots [list clock_macro_$index [[$block findInst clock_macro_$index] findITerm A] [lmap member $members { lindex $member 2 }]]
+  lappend cluster_roots [list clock_macro_$index [[$block findInst clock_macro_${index}_buffer] findITerm A] [lmap member $members { lindex $member 2 }]]
   incr index
 }
 
@@ -190,12 +197,6 @@ utl::info FLW 944 "[llength $macro_pins] macro clock pins in [llength $clusters]
 # Port budgets count from the tree's mean arrival, so the constraints are read again now.
 set ::clock_tree_built 1
 read_sdc $::env(HAE_SDC)
-# The flow's hold multicycle from the free scan enable counts core periods by default, which puts
-# the hold check at an APB register 81 ns late. Counted in periods of the capturing clock, the hold
-# check stays at the launch edge, as the constraint intends.
-if {[info exists ::env(HAE_FLOW_SCAN_FREE)]} {
-  set_multicycle_path 9 -hold -end -from [get_ports scan_en]
-}
 estimate_parasitics -placement
 
 # OUTPUT HOLD
@@ -214,33 +215,21 @@ foreach port [get_ports -filter "direction == output"] {
   dict set chains [get_full_name $port] [list [[$driver getInst] findITerm A] $slack {}]
 }
 
-# Sets a port's chain to a count of pads, adding or removing them at its upstream end.
-proc set_chain {chain count master} {
-  lassign $chain root slack pads
-  while {[llength $pads] < $count} {
-    set pin [expr {[llength $pads] ? [[lindex $pads end] findITerm A] : $root}]
-    lappend pads [insert_pad $pin $master output_hold SIGNAL]
-  }
-  while {[llength $pads] > $count} {
-    set pad [lindex $pads end]
-    set pads [lrange $pads 0 end-1]
-    remove_pad $pad [expr {[llength $pads] ? [[lindex $pads end] findITerm A] : $root}]
-  }
-  return [list $root $slack $pads]
-}
-
 # The first count comes from the pad's Liberty delay at the fast corner. The second comes from
 # each chain's own measured delay.
 set library_step [expr {$::env(HAE_OUTPUT_HOLD_STEP)}]
 dict for {port chain} $chains {
-  dict set chains $port [set_chain $chain [expr {int(ceil(($hold_target - [lindex $chain 1]) / $library_step))}] $hold_master]
+  lassign $chain root slack pads
+  set count [expr {int(ceil(($hold_target - $slack) / $library_step))}]
+  dict set chains $port [list $root $slack [set_pads $root $pads $count $hold_master output_hold SIGNAL]]
 }
 estimate_parasitics -placement
 dict for {port chain} $chains {
   lassign $chain root slack pads
   set step [expr {([get_property [get_ports $port] slack_min] - $slack) / max(1, [llength $pads])}]
   if {$step > 1} {
-    dict set chains $port [set_chain $chain [expr {int(ceil(($hold_target - $slack) / $step))}] $hold_master]
+    set count [expr {int(ceil(($hold_target - $slack) / $step))}]
+    dict set chains $port [list $root $slack [set_pads $root $pads $count $hold_master output_hold SIGNAL]]
   }
 }
 estimate_parasitics -placement

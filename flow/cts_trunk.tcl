@@ -48,7 +48,7 @@ set centre_x [expr {($core_lx + $core_ux) / 2}]
 set centre_y [expr {($band_ly + $band_uy) / 2}]
 set quarter_x [expr {($core_ux - $core_lx) / 4}]
 set quarter_y [expr {($band_uy - $band_ly) / 4}]
-lassign [[$block findBTerm core_clk] getFirstPinLocation] found port_x port_y
+lassign [[$block findBTerm core_clk] getFirstPinLocation] found port_x
 set port_x [expr {$port_x / $micron}]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / $micron}]
 

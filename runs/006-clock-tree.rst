@@ -6,7 +6,7 @@ The tree is built by ``flow/cts_trunk.tcl`` ahead of the tree builder and finish
 below the port drives a trunk with three repeaters down to a centre buffer in the middle of the logic band.
 The centre drives one tap in each quadrant that holds ungated flops (the south-east quadrant has none), the
 six clock gates and four macro branches. The trunk and the centre net carry a non-default rule of double
-width and spacing, and every clock net routes on M5 to M7. The tree builder then builds the leaf trees
+width and spacing (on M5 double spacing alone since run 008), and every clock net routes on M5 to M7. The tree builder then builds the leaf trees
 below the taps, the six gated nets and ``apb_clk`` (``-clk_nets``), from SLVT buffers, 30 flops a leaf. The
 18 macro clock pins are taken off before and hung after it, on ten cluster buffers beside the pins. The
 subtrees are then padded at their roots to the latest one's mean arrival, and the macro clusters to 30 ps
@@ -26,10 +26,9 @@ These runs decided the structure.
 
   The flow's hold multicycle from the free scan enable counts launch (core) periods by default, so at an
   APB register it moves the hold check 9 ns back from 90 ns. Hold repair chased it with over 1,600
-  buffers before it was stopped. ``flow/cts_balance.tcl`` now sets the multicycle again with ``-end``
-  after it reads the SDC, which puts the check at the launch edge as the SDC's comment intends. Sign-off
-  holds the scan enable at 0 and never sees these paths. ``constraints/func.sdc`` should carry the
-  ``-end`` itself.
+  buffers before it was stopped. The multicycle in ``constraints/func.sdc`` now has ``-end``, which puts
+  the check at the launch edge as its comment intends. Sign-off holds the scan enable at 0 and never sees
+  these paths.
 * With a mean of 241 ps at SS and 159 ps at FF, setup ended at -124.9 ps (TNS -1,634 ps) after hold
   repair. Every ``core_clk`` output must hold for 350 ps less our mean arrival at FF (191 ps), and
   repair met that with LVT buffers shared with other paths, 80 ps past the need:

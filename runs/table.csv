@@ -6,6 +6,11 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 004-placement,detailed placement,-51.1,-621.6,-14.8,,,8409.1,68861,earlier RTL without setup repair; hold at FF
 004-placement,detailed placement,-0.4,-0.4,-14.1,0,,9006.9,75480,later RTL with setup repair; hold at FF; overflow from a trial global route
 005-two-lanes,detailed placement,79.9,0,-15.3,,,7519.6,61261,LANES 2; outline 204.444 x 128.520; hold at FF before the tree
+006-clock-tree,clock tree,-124.9,-1634.5,9.7,,,,,LANES 4; first SLVT tree (mean 241 ps at SS); output hold repair broke setup; flow view
+006-clock-tree,clock tree,-72.0,-1370.1,9.6,,,,,LANES 4; own LVT output hold chains before trunk repeaters; flow view
 006-clock-tree,clock tree,-1.9,-4.9,9.7,,,,,LANES 4; own trunk and macro branches; output hold chains
 007-two-lane-route,global route,4.2,0,4.1,0,,,64874,LANES 2 after the tree; sign-off view; hold at FF
 007-two-lane-route,detailed route,,,,,48,,,stopped at 48 Rect Only markers on the M5 trunk; tree rebuilt
+008-four-lane-route,global route,0.5,0,10.0,0,,,,LANES 4 tree of run 006; after repair; 20.7% of M2 to M7; flow view
+008-four-lane-route,detailed route,,,,0,6,,,stopped at iteration 20; Rect Only on the double-width M5 trunk
+008-four-lane-route,final,11.8,0,2.5,0,0,9345.5,78871,M5 at its own width; sign-off view per corner; hold at FF; 19.8% SLVT

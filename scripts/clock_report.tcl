@@ -62,7 +62,7 @@ foreach inst [$block getInsts] {
 proc flop_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![string match ICG* [get_property [get_property $pin lib_pin] lib_cell]]} {
+    if {![string match ICG* [[[$pin instance] cell] name]]} {
       lappend pins $pin
     }
   }
@@ -101,14 +101,14 @@ foreach clock {core_clk apb_clk} {
 set register_mean [mean [lmap pin [flop_pins core_clk] { arrival $pin }]]
 set core_flops {}
 foreach pin [flop_pins core_clk] {
-  dict set core_flops [get_full_name [get_property $pin instance]] $pin
+  dict set core_flops [get_full_name [$pin instance]] $pin
 }
 set port_registers {}
 set held [get_ports {core_clk apb_clk test_mode scan_en}]
 foreach port [all_inputs] {
   if {[lsearch -exact [lmap held_port $held { get_full_name $held_port }] [get_full_name $port]] >= 0} continue
   foreach pin [get_fanout -from $port -endpoints_only -flat] {
-    set name [get_full_name [get_property $pin instance]]
+    set name [get_full_name [$pin instance]]
     if {[dict exists $core_flops $name]} {
       dict set port_registers $name [dict get $core_flops $name]
     }
@@ -116,7 +116,7 @@ foreach port [all_inputs] {
 }
 foreach port [all_outputs] {
   foreach pin [get_fanin -to $port -startpoints_only -flat] {
-    set name [get_full_name [get_property $pin instance]]
+    set name [get_full_name [$pin instance]]
     if {[dict exists $core_flops $name]} {
       dict set port_registers $name [dict get $core_flops $name]
     }
