@@ -9,7 +9,7 @@ ASAP7, with a 1.0 GHz core clock, two correlator lanes, about 61,000 cells and 1
 
 ![Placed layout: two macro rows of nine, logic band and pin channels](runs/placement.png)
 
-The design is **not signed off**. The figures below come from runs of commit `9ec431f` (the two-lane design at global route after the clock tree, rebuilt with the trunk rule of run 006; run 007 records the run before it) unless a row names another run.
+The design is **not signed off**. The figures below come from runs of commit `9ec431f` (the two-lane design at global route after the clock tree, rebuilt with the trunk rule of run 006; run 007 records the run before it; the tree step also had the buffer naming of commit `dd88123`) unless a row names another run.
 
 ## Targets
 
@@ -18,8 +18,8 @@ The design is **not signed off**. The figures below come from runs of commit `9e
 | core clock | 1.0 GHz at SS with 5% OCV and 30 ps uncertainty | setup WNS +2.3 ps at SS after the tree, at global route | 9ec431f |
 | hold at SS and FF | no violation, 8 ps uncertainty | +10.4 ps (SS), +7.1 ps (FF) at global route | 9ec431f |
 | throughput | hops of 2,048 samples every 2,500 cycles, no gap | hop interval 2,500 cycles, 0 overruns | bench `test=workload` |
-| clock insertion | at most 350 ps to every flop and macro pin | flop mean 292.6 ps, macro mean 262.6 ps at SS, flow's estimate after the tree; routed figures open | run 007 |
-| clock skew | at most 80 ps | open: not measured on a routed design yet | |
+| clock insertion | at most 350 ps to every flop and macro pin | two lanes: flop mean 292.6 ps, macro mean 262.6 ps at SS, estimate after the tree; routed four-lane trial: at most 295.9 ps (SS) | run 007, run 008 |
+| clock skew | at most 80 ps | routed four-lane trial: 68.7 ps (SS), 58.6 ps (TT), 60.7 ps (FF); two-lane design open | run 008 |
 | hold buffers | under 10% of standard-cell area | 3.0% (3,273 buffers, output chains included) at global route; routed design open | 9ec431f |
 | port budgets | samples 400 ps, trigger and tag 500 ps, readout 450 ps, APB 4.0 ns | in the SDC, with the neighbours' 350 ps margin; met at global route | run 007 |
 | outline | about 1.6:1, 53% starting utilization | core 204.444 x 128.520 um, 1.591:1, 52.8% | run 005 |
@@ -52,8 +52,8 @@ Open:
   until then, and the design is not signed off. The first detailed route stopped at 48 markers on the clock
   trunk's M5 (run 007); the tree script was changed for it, and the route of the rebuilt tree had not
   finished when these figures were taken.
-- Clock skew, insertion and hold-buffer share on the routed design (scripts/clock_report.tcl,
-  scripts/report_targets.tcl are in place).
+- Clock skew, insertion and hold-buffer share on the routed two-lane design. The same scripts met every
+  clock target on a routed trial of the four-lane placement (run 008), which is not the built design.
 - Coverage is not in CI yet, and the RTL is not frozen.
 - A second draw of mutants (`--seed 2`) catches 24 of 30, under the 85% bar. The survivors left change no
   output at two lanes (coefficient reloads that two lanes never make, a sample path that no hop reaches
