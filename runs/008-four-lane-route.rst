@@ -96,6 +96,5 @@ Not done here
 -------------
 
 Signoff was not run on this database (its configuration names the main flow's results). The KLayout deck,
-LVS, IR drop at sign-off power and the shift mode were not checked. The fix of the trunk rule and of the net
-names was applied to this database by edits, not by the tree step; a full run from placement with both fixes
-in the scripts is the check of them.
+LVS, IR drop at sign-off power and the shift mode were not checked. The fixes of the trunk rule and of the net
+names were applied to this database by edits; run 009 went through the scripts with both.

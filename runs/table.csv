@@ -14,3 +14,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 008-four-lane-route,global route,0.5,0,10.0,0,,,,LANES 4 tree of run 006; after repair; 20.7% of M2 to M7; flow view
 008-four-lane-route,detailed route,,,,0,6,,,stopped at iteration 20; Rect Only on the double-width M5 trunk
 008-four-lane-route,final,11.8,0,2.5,0,0,9345.5,78871,M5 at its own width; sign-off view per corner; hold at FF; 19.8% SLVT
+009-four-lane-full-run,clock tree,-2.5,-5.8,9.7,,,,,LANES 4; fixed tree scripts from placement; flow view
+009-four-lane-full-run,global route,1.7,0,10.0,0,,,,after repair; 20.7% of M2 to M7; flow view
+009-four-lane-full-run,final,7.3,0,4.0,0,0,9350.5,78947,flow extraction; sign-off view per corner; hold at FF; 19.7% SLVT
