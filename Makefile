@@ -134,7 +134,7 @@ CI_STEPS = ci-function ci-model ci-xprop ci-flow
 .PHONY: ci ci-function ci-model ci-xprop
 
 ci-function:
-	$(SIGNOFF) run signoff/hae.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 8
+	$(SIGNOFF) run signoff/hae.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
 
 ci-model: model-check
 

@@ -45,3 +45,38 @@ reason = "reset pins are asynchronous and enter through hae_reset_sync"
 
 [power]
 workload = "test=workload"
+
+# FAULTS
+# Each of our own sign-off scripts must fail on a copy of the project with one deliberate bug.
+
+[[fault]]
+name = "scan_wrong_length"
+build = "sh tests/faults/scan_wrong_length.sh"
+command = "make signoff-scan"
+says = "SCAN FAIL"
+
+[[fault]]
+name = "xprop_lost_reset"
+patch = "tests/faults/xprop_lost_reset.patch"
+command = "make signoff-xprop"
+says = "XPROP FAIL"
+
+[[fault]]
+name = "weak_macro_clock"
+build = "FAULT_IN=build/flow/results/asap7/hae/base/6_final.odb FAULT_OUT=build/flow/results/asap7/hae/base/6_final.odb openroad -no_init -no_splash -exit tests/faults/weak_macro_clock.tcl"
+command = "make signoff-clocks"
+says = "misses"
+needs = ["build/flow/results/asap7/hae/base/6_final.spef"]
+
+[[fault]]
+name = "targets_all_slvt"
+build = "FAULT_IN=build/flow/results/asap7/hae/base/6_final.odb FAULT_OUT=build/flow/results/asap7/hae/base/6_final.odb openroad -no_init -no_splash -exit tests/faults/targets_all_slvt.tcl"
+command = "make signoff-targets"
+says = "failures"
+
+[[fault]]
+name = "misplaced_macro"
+build = "FAULT_IN=build/flow/results/asap7/hae/base/6_final.odb FAULT_OUT=build/flow/results/asap7/hae/base/6_final.odb openroad -no_init -no_splash -exit tests/faults/misplaced_macro.tcl"
+command = "make signoff-floorplan"
+says = "FAIL"
+needs = ["build/flow/results/asap7/hae/base/2_floorplan.odb"]
