@@ -188,8 +188,11 @@ SIGNOFF_STEPS = signoff-command signoff-scan signoff-xprop signoff-clocks signof
 
 .PHONY: signoff signoff-command signoff-scan signoff-xprop signoff-clocks signoff-targets signoff-floorplan
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+SIGNOFF_ARGS ?=
+
 signoff-command:
-	$(SIGNOFF) run signoff/hae.toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/hae.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
 signoff-scan:
 	sh scripts/scan_flush.sh $(FINAL_ODB) $(FLOW_RESULTS)/scan_chains.txt

@@ -41,6 +41,33 @@ from = ["core_rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "reset pins are asynchronous and enter through hae_reset_sync"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.acknowledge", "u_regs.core_ready"]
+reason = "command handshake between the APB and core domains: a level request, a level acknowledge and the core's out-of-reset flag, each through hae_sync (interface, Commands)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.state_run", "u_control.state_readout", "u_control.state_done"]
+reason = "run state flags read in STATUS, each a level through hae_sync; a read may see a flag one APB period late"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.command_code", "u_regs.cfg_hops", "u_regs.cfg_tag"]
+reason = "held in APB registers while the request is up; the core takes them in the cycle that its synchronized request is first seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control.snap_*", "u_regs.acknowledge_error"]
+reason = "the core holds its snapshot and refusal while the acknowledge is up; the APB side loads them once its synchronized acknowledge is seen"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32-bit words on word addresses; the byte address bits are ignored (interface, Registers)"
+
 # POWER
 
 [power]
