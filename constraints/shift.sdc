@@ -102,19 +102,17 @@ set_output_delay {*}$apb_reference -max 4000 $apb_outputs
 set_output_delay {*}$apb_reference -min 0 $apb_outputs
 
 # RESETS
+# In scan shift the test bypass takes each reset pin straight to its registers, past the reset
+# synchronizers, so a reset pin is timed like any other input of its domain, with the same 4.0 ns
+# budget, and has no bound or hold exception of its own.
 set_input_delay {*}$core_reference -max [expr {4000 + $input_margin}] [get_ports core_rst_n]
 set_input_delay {*}$core_reference -min 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_reference -max 4000 [get_ports apb_rst_n]
 set_input_delay {*}$apb_reference -min 0 [get_ports apb_rst_n]
-# Both resets are asynchronous at the pins and enter two-stage reset synchronizers. Each is bounded
-# to its outside budget plus one core period inside, instead of being timed against its clock edge.
-set_max_delay [expr {5000 + $input_margin}] -ignore_clock_latency -from [get_ports core_rst_n]
-# A reset synchronizer has no hold requirement against the pin.
-set_false_path -hold -from [get_ports core_rst_n]
-# The APB reset gets the same bound.
-set_max_delay 5000 -ignore_clock_latency -from [get_ports apb_rst_n]
-# A reset synchronizer has no hold requirement against the pin.
-set_false_path -hold -from [get_ports apb_rst_n]
+# Each pin still enters its two-stage reset synchronizer, as in the functional mode, and the first
+# stage has no hold requirement against the asynchronous pin. Only that stage is left out of hold.
+set_false_path -hold -from [get_ports core_rst_n] -to [get_pins {u_core_reset_sync.first_stage*/D}]
+set_false_path -hold -from [get_ports apb_rst_n] -to [get_pins {u_apb_reset_sync.first_stage*/D}]
 
 # CLOCK DOMAIN CROSSINGS
 # The receiving registers of each crossing are found from the fan-out of the other domain's
