@@ -1,5 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF ?= signoff
+# A Python with the klayout module, for the layout picture
+PYTHON_EXE ?= python3
 
 # FLOW
 # OpenROAD-flow-scripts runs on flow/config.mk from its own folder and writes under FLOW_WORK.
@@ -156,6 +158,15 @@ IMAGE_PNG ?= runs/placement.png
 layout-image:
 	IMAGE_ODB=$(IMAGE_ODB) IMAGE_PNG=$(IMAGE_PNG) QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui scripts/layout_image.tcl
 	convert $(IMAGE_PNG) -resize 600x -colors 16 $(IMAGE_PNG)
+
+# The routed layout's M2 to M7 from the GDS, for the README
+GDS_IMAGE_IN ?= $(FLOW_RESULTS)/6_final.gds
+GDS_IMAGE_PNG ?= runs/routed.png
+
+gds-image:
+	$(PYTHON_EXE) scripts/gds_image.py $(GDS_IMAGE_IN) $(GDS_IMAGE_PNG).full.png
+	convert $(GDS_IMAGE_PNG).full.png -resize 600x -colors 32 $(GDS_IMAGE_PNG)
+	rm $(GDS_IMAGE_PNG).full.png
 
 report-targets:
 	$(CHECK_RUN)=$(CURDIR)/scripts/report_targets.tcl

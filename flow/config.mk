@@ -50,6 +50,8 @@ export POST_GLOBAL_PLACE_TCL = $(HAE_ROOT)/flow/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(HAE_ROOT)/flow/place_repair.tcl
 export HAE_SCAN_CHAINS = 32
 export HAE_SCAN_MAX_LENGTH = 400
+# The buffer that the stitch script puts at each scan port
+export HAE_SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_L
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
