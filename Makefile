@@ -6,7 +6,8 @@ PYTHON_EXE ?= python3
 # FLOW
 # OpenROAD-flow-scripts runs on flow/config.mk from its own folder and writes under FLOW_WORK.
 FLOW_WORK ?= $(CURDIR)/build/flow
-NUM_CORES ?= 8
+# The flow's results repeat exactly only at one thread count, so it is fixed here.
+NUM_CORES = 8
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hae/base
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan
