@@ -17,3 +17,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 009-four-lane-full-run,clock tree,-2.5,-5.8,9.7,,,,,LANES 4; fixed tree scripts from placement; flow view
 009-four-lane-full-run,global route,1.7,0,10.0,0,,,,after repair; 20.7% of M2 to M7; flow view
 009-four-lane-full-run,final,7.3,0,4.0,0,0,9350.5,78947,flow extraction; sign-off view per corner; hold at FF; 19.7% SLVT
+010-first-full-pass,clock tree,-0.15,,7.1,,,,65640,LANES 2 from a clean checkout; flow view
+010-first-full-pass,global route,,0,,0,,8005.4,68961,19.8% of M2 to M7; flow view
+010-first-full-pass,final,16.3,0,4.1,0,0,7885.5,64849,flow extraction; hold at FF; 0.5% SLVT
+010-first-full-pass,sign-off,15.8,,-5.3,,1,7885.5,64849,signoff FAIL: electrical (scan_in[13]); hold at scan_out[2] FF; one M3 corner spacing
