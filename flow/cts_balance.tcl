@@ -204,15 +204,20 @@ estimate_parasitics -placement
 # difference after our clock. Repair met it with buffers shared with other paths, 80 ps past the
 # need, and broke setup at SS. Each output gets its own chain here, ahead of its port buffer. The
 # chain is LVT, whose delay at SS is about 2.2 times that at FF; SLVT's is 3 times.
+# The chains aim at their own hold margin, since the data outputs have little setup to give at SS. A
+# scan output is one flop's path to the port, with setup to spare, so it aims higher.
 set hold_master [[ord::get_db] findMaster $::env(HAE_OUTPUT_HOLD_BUFFER)]
-set hold_target $::env(HOLD_SLACK_MARGIN)
 set chains {}
+set targets {}
 foreach port [get_ports -filter "direction == output"] {
+  set name [get_full_name $port]
+  set hold_target [expr {[string match scan_out* $name] ? $::env(HAE_SCAN_OUTPUT_HOLD_MARGIN) : $::env(HAE_OUTPUT_HOLD_MARGIN)}]
   set slack [get_property $port slack_min]
-  set driver [[[$block findBTerm [get_full_name $port]] getNet] getFirstOutput]
+  set driver [[[$block findBTerm $name] getNet] getFirstOutput]
   if {$slack eq "" || $slack >= $hold_target || $driver eq "NULL"} continue
   if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  dict set chains [get_full_name $port] [list [[$driver getInst] findITerm A] $slack {}]
+  dict set chains $name [list [[$driver getInst] findITerm A] $slack {}]
+  dict set targets $name $hold_target
 }
 
 # The first count comes from the pad's Liberty delay at the fast corner. The second comes from
@@ -220,7 +225,7 @@ foreach port [get_ports -filter "direction == output"] {
 set library_step [expr {$::env(HAE_OUTPUT_HOLD_STEP)}]
 dict for {port chain} $chains {
   lassign $chain root slack pads
-  set count [expr {int(ceil(($hold_target - $slack) / $library_step))}]
+  set count [expr {int(ceil(([dict get $targets $port] - $slack) / $library_step))}]
   dict set chains $port [list $root $slack [set_pads $root $pads $count $hold_master output_hold SIGNAL]]
 }
 estimate_parasitics -placement
@@ -228,7 +233,7 @@ dict for {port chain} $chains {
   lassign $chain root slack pads
   set step [expr {([get_property [get_ports $port] slack_min] - $slack) / max(1, [llength $pads])}]
   if {$step > 1} {
-    set count [expr {int(ceil(($hold_target - $slack) / $step))}]
+    set count [expr {int(ceil(([dict get $targets $port] - $slack) / $step))}]
     dict set chains $port [list $root $slack [set_pads $root $pads $count $hold_master output_hold SIGNAL]]
   }
 }

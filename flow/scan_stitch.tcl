@@ -144,16 +144,25 @@ proc port_buffer {port net direction} {
   set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set port_net [odb::dbNet_create $block "${name}_port"]
-  [$block findBTerm $port] disconnect
-  [$block findBTerm $port] connect $port_net
+  # The net at the port takes the port's name, so that no inner net of the netlist shares it.
   if {$direction eq "input"} {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
+    set inner [odb::dbNet_create $block "${name}_out"]
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $inner
+    return $inner
   }
+  [$block findBTerm $port] disconnect
+  set port_net [$block findNet $port]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block $port]
+  }
+  [$block findBTerm $port] connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
   return $net
 }
 set chain_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
