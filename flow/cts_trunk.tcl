@@ -105,9 +105,11 @@ foreach iterm $gates {
 }
 
 # NON-DEFAULT RULE
-# Double width and spacing, but M5 keeps its own width: a wide M5 wire bends where the trunk drops
-# to a buffer pin, and M5 must not bend (the router's Rect Only rule, seen on the centre net).
-create_ndr -name clock_trunk -width {M5 *1 M6:M7 *2} -spacing {M5:M7 *2}
+# Double spacing, and at least double width. The kit's deck forbids a width of an even multiple of the
+# minimum on M4 to M7 (M6.W.3 flagged the doubled centre net in run 011), so M6 and M7 take three times
+# the minimum. M5 keeps its own width: a wide M5 wire bends where the trunk drops to a buffer pin, and
+# M5 must not bend (the router's Rect Only rule, seen on the centre net).
+create_ndr -name clock_trunk -width {M5 *1 M6:M7 *3} -spacing {M5:M7 *2}
 foreach net [concat $trunk_nets $centre] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
