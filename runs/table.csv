@@ -21,3 +21,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 010-first-full-pass,global route,,0,,0,,8005.4,68961,19.8% of M2 to M7; flow view
 010-first-full-pass,final,16.3,0,4.1,0,0,7885.5,64849,flow extraction; hold at FF; 0.5% SLVT
 010-first-full-pass,sign-off,15.8,,-5.3,,1,7885.5,64849,signoff FAIL: electrical (scan_in[13]); hold at scan_out[2] FF; one M3 corner spacing
+011-scan-port-buffers,final,2.8,0,-5.3,0,0,,,flow extraction; hold at FF on scan_out[31]
+011-scan-port-buffers,sign-off,7.7,,-14.5,,2,7877.0,64746,signoff FAIL: structure (scan_in net names); hold at FF; drc M6.W.3 on the doubled trunk
