@@ -58,20 +58,21 @@ Test
 
 ``test_mode`` and ``scan_en`` must be tied low in operation. In scan shift both are 1: the reset
 synchronizers pass their pins, the clock gates are open, and 32 chains (30 on ``core_clk``, 2 on ``apb_clk``,
-at most 400 flops each) run from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop inverts, so a chain of odd
+at most 400 flops each) run from ``scan_in[i]`` to ``scan_out[i]``, each port through a buffer of its own. Every scan flop inverts, so a chain of odd
 length returns its pattern inverted. The chain list is written by the flow (``scan_chains.txt``).
 
 Power
 -----
 
 The supply pins are the block's M9 straps, VDD and VSS. The top's grid lands on them from above. The static
-drop inside the block at the stated macro power is about 1% a rail, so the 3% budget leaves the rest to the
+drop inside the block at the stated macro power is about 1.2% a rail (signoff's IR check, runs 010 and 011), so the 3% budget leaves the rest to the
 top's grid. The macros' 8 mW and 4 mW are estimates.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block into build/handoff: GDS, the LEF abstract, Liberty timing
-models for the slow, typical and fast corners (each written in a session of its own, from an SDC without the
-input driving cell), the routed netlist, the SPEF of each corner, the SDC of each mode, and the clock report.
-Timing through the macros rests on the fakeram models' single typical view, derated by 10%, and is an estimate.
+``make handoff`` writes the views of the routed block into build/handoff: GDS, the LEF abstract, Liberty
+timing models for the slow, typical and fast corners (each written in a session of its own, from an SDC
+without the input driving cell), the routed netlist, the SPEF (the kit has one set of RC rules for every
+corner), the SDC of each mode, and the clock report. Timing through the macros rests on the fakeram models'
+single typical view, derated by 10%, and is an estimate.

@@ -310,6 +310,27 @@ An outline at exactly 1.6:1 would hold 52.2% with 476 rows or 55.6% with 468, so
 ratio for a utilization within 0.2 points of the target. The die adds 2.16 um on each side for the pins:
 208.764 by 132.840 um.
 
+RTL freeze
+^^^^^^^^^^
+
+The RTL is frozen as it stands since commit ``4e6d790`` (two lanes). The first full pass (run 010, a clean
+checkout at commit ``33c111d`` through ``make signoff``) built it to GDS. Its bench, gatesim, coverage, mutants,
+equiv and rtl checks passed, and every miss of that run lay in the flow's scan port buffers and in routing. After freeze an RTL change needs a reason from a
+report, a review or a failing test, and the outline below stands unless such a change moves the cell area.
+
+Synthesis of the frozen RTL gives 62,085 cells on 6,915 um2 besides the macros; the scan swap makes that
+7,568.6 um2. The frozen outline:
+
+============================  ========================================================
+die                           208.764 x 132.840 um, 27,732.2 um2
+core                          204.444 x 128.520 um, 26,275.1 um2 (476 rows, 3,786 sites)
+macros                        18, 11,938.1 um2
+core less the macros          14,337.1 um2
+starting utilization          7,568.6 / 14,337.1 = 52.8% (target 53%)
+aspect, east-west over        204.444 / 128.520 = 1.591 (target 1.6)
+north-south
+============================  ========================================================
+
 Floorplan
 ---------
 
@@ -341,10 +362,13 @@ drop is one too. The flow's own analysis at floorplan gave 1.09% on VDD and 1.07
 Clock tree
 ----------
 
-``core_clk`` enters at the north centre. A buffered trunk on M5 to M7, with a double-width and double-spacing
-rule, runs to the centre of the band and splits into an H to four quadrants. The 18 macro clock pins hang on
+``core_clk`` enters at the north centre. A buffered trunk on M5 to M7, with a double-spacing rule, runs to the
+centre of the band and splits into an H to four quadrants. The 18 macro clock pins hang on
 their own branches, balanced to arrive about 30 ps before the mean of the flops, which eases the macros' 50 ps
-hold and leaves read data its time. The targets hold at every corner: insertion at most 350 ps from the port
+hold and leaves read data its time. The trunk's rule widens M6 and M7 to three times the minimum: the kit's
+deck forbids a width of an even multiple of the minimum on M4 to M7 (rule W.3), so a doubled wire is illegal
+there. M5 keeps its own width, since a wide M5 wire bends where the trunk drops to a buffer pin, which the
+router's Rect Only rule forbids. The targets hold at every corner: insertion at most 350 ps from the port
 to every flop and macro clock pin, and skew at most 80 ps over all of them. Hold buffers stay under 10% of the
 standard-cell area. The SDC adds 350 ps less our mean port-register arrival to every core input's -max and
 subtracts it from every core output's -min, because the neighbours' trees end at the 350 ps cap. We take the

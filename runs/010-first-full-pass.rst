@@ -92,5 +92,7 @@ What followed
 
 The stitch script now puts a buffer of its own at every scan port, so that the scan outputs take the tree
 script's output hold chains (commit ``4194b56``), and the flow was run again from a clean clone (run 011).
-The Corner Spacing marker has a routing ECO script of its own (``flow/eco_route.tcl``) for the case that it
-comes back.
+A routing ECO for the Corner Spacing marker (the two nets' wires destroyed, then the detailed router on the
+routed database at 4 threads) was tried twice on this run's database, from the filled and from the unfilled
+route: both stopped after about 25 minutes on DRT-1231 (a pin of an untouched flop without an access point),
+so no ECO stage was kept. Run 011's routing had no such marker.
