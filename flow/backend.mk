@@ -25,10 +25,11 @@ export MIN_CLK_ROUTING_LAYER = M5
 # Output hold chains, and the chain buffer's delay (ps) at FF in Liberty, for a first count
 export HAE_OUTPUT_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export HAE_OUTPUT_HOLD_STEP = 13
-# Repair holds 20 ps of hold margin in the flow's view, since sign-off's extraction read hold at FF up to
-# 11 ps worse (run 011). The output chains aim at 10 ps, since a data output's setup at SS has no more to
-# give, and the scan outputs' at 30 ps (their setup has hundreds of ps to spare).
-export HOLD_SLACK_MARGIN = 20
+# Repair holds 15 ps of hold margin in the flow's view, since sign-off's extraction read hold at FF up to
+# 11 ps worse (run 011); 20 ps took 5,650 hold buffers at the tree step and left setup at -21 ps (run 012).
+# The output chains aim at 10 ps, since a data output's setup at SS has no more to give, and the scan
+# outputs' at 30 ps (their setup has hundreds of ps to spare).
+export HOLD_SLACK_MARGIN = 15
 export HAE_OUTPUT_HOLD_MARGIN = 10
 export HAE_SCAN_OUTPUT_HOLD_MARGIN = 30
 export SETUP_SLACK_MARGIN = 0
