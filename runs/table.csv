@@ -23,3 +23,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 010-first-full-pass,sign-off,15.8,,-5.3,,1,7885.5,64849,signoff FAIL: electrical (scan_in[13]); hold at scan_out[2] FF; one M3 corner spacing
 011-scan-port-buffers,final,2.8,0,-5.3,0,0,,,flow extraction; hold at FF on scan_out[31]
 011-scan-port-buffers,sign-off,7.7,,-14.5,,2,7877.0,64746,signoff FAIL: structure (scan_in net names); hold at FF; drc M6.W.3 on the doubled trunk
+012-trunk-width-hold-20,clock tree,-24.4,-48.7,17.9,,,,,hold margin 20 ps; 5650 hold buffers; flow view
+012-trunk-width-hold-20,global route,-18.6,-24.3,19.4,0,,,,flow view
+012-trunk-width-hold-20,final,-21.1,-42.3,12.1,0,0,,68795,flow extraction; hold at FF
+012-trunk-width-hold-20,sign-off timing,-22.7,-50.7,-0.07,,,,,output setup at dma_data[57] SS; shift hold core_rst_n to u_regs.acknowledge
