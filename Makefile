@@ -76,6 +76,16 @@ rerun-route:
 rerun-final:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-finish do-gds
 
+# TIMING ECO
+# On the routed database, an output short of setup at SS gets SLVT buffers in its hold chain while its hold
+# at FF keeps its margin (flow/eco_output_vt.tcl, margins in flow/backend.mk); the GDS is then streamed
+# again. No wire moves. With nothing short it changes nothing.
+.PHONY: eco
+
+eco: final
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_output_vt.tcl
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-gds
+
 # Insertion delay and skew at every flop and macro clock pin, one corner a session, on the routed
 # database with signoff's parasitics (CLOCK_SPEF) or else the flow's own. Every corner runs, and the
 # target fails if any missed.
@@ -193,8 +203,8 @@ handoff:
 	$(MAKE) --no-print-directory clock-report > $(HANDOFF_DIR)/clock_report.txt
 
 # SIGN-OFF
-# Everything from a clean checkout to GDS, then the sign-off command and our own scripts for what it
-# doesn't judge. Each step runs even when an earlier one failed, and the last line counts them.
+# Everything from a clean checkout to GDS and the timing ECO, then the sign-off command and our own
+# scripts for what it doesn't judge. Each step runs even when an earlier one failed, and the last line counts them.
 FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
 SIGNOFF_STEPS = signoff-command signoff-scan signoff-xprop signoff-clocks signoff-targets signoff-floorplan
 
@@ -220,7 +230,7 @@ signoff-targets:
 signoff-floorplan:
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB)
 
-signoff: final
+signoff: eco
 	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "SIGNOFF STEP $$step: pass"; \
 	  else failed=$$((failed + 1)); echo "SIGNOFF STEP $$step: FAIL"; fi; \

@@ -35,6 +35,12 @@ export HAE_SCAN_OUTPUT_HOLD_MARGIN = 30
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
+# TIMING ECO
+# The output ECO's aims in the flow's view (ps): signoff read output setup up to 2 ps and hold up to 6 ps
+# worse (runs 011 and 013).
+export HAE_ECO_SETUP_MARGIN = 8
+export HAE_ECO_HOLD_MARGIN = 8
+
 # ROUTING
 # Signals stay on M2 to M7 (MIN_ROUTING_LAYER and MAX_ROUTING_LAYER in the main settings), clock
 # nets on M5 to M7. M8 and M9 carry supply only.
