@@ -27,3 +27,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 012-trunk-width-hold-20,global route,-18.6,-24.3,19.4,0,,,,flow view
 012-trunk-width-hold-20,final,-21.1,-42.3,12.1,0,0,,68795,flow extraction; hold at FF
 012-trunk-width-hold-20,sign-off timing,-22.7,-50.7,-0.07,,,,,output setup at dma_data[57] SS; shift hold core_rst_n to u_regs.acknowledge
+013-hold-15,clock tree,-16.5,-16.5,13.7,,,,,hold margin 15 ps; 3004 hold buffers; flow view
+013-hold-15,global route,-1.4,-1.4,14.6,0,,,,flow view
+013-hold-15,final,-2.5,-2.5,9.1,0,0,,66149,flow extraction; hold at FF
+013-hold-15,sign-off,-4.1,-4.1,3.3,,0,7979.4,66149,signoff FAIL on slack alone: output setup at dma_data[63] SS; hold at FF in shift mode

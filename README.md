@@ -5,35 +5,47 @@ measurement ASIC. It captures each triggered synthesizer hop from the downconver
 it to a fraction of a sample by cross-correlating its leading edge against a running template, resamples and
 derotates it, and adds it into a coherent complex average of 2,048 samples, which leaves on a 64-bit
 valid/ready stream to the capture DMA. A host programs and starts each run over APB. The block is flat, in
-ASAP7, with a 1.0 GHz core clock, two correlator lanes, about 61,000 cells and 18 SRAM macros.
+ASAP7, with a 1.0 GHz core clock, two correlator lanes, about 65,000 placed cells and 18 SRAM macros.
 
-![Placed layout: two macro rows of nine, logic band and pin channels](runs/placement.png)
+![Routed layout, M2 to M7: two macro rows of nine, logic band and pin channels](runs/routed.png)
 
-The design is **not signed off**. The figures below come from runs of commit `9ec431f` (the two-lane design at global route after the clock tree, rebuilt with the trunk rule of run 006; run 007 records the run before it; the tree step also had the buffer naming of commit `dd88123`) unless a row names another run.
+The design is **not signed off**: the last `make signoff` ended in SIGNOFF FAIL, on one check. The figures below come
+from run 012, a clean checkout of commit `a682322` (its flow settings as committed in `b78db74`) built to
+GDS and through `make signoff`, unless a row names
+another source.
 
 ## Targets
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS with 5% OCV and 30 ps uncertainty | setup WNS +2.3 ps at SS after the tree, at global route | 9ec431f |
-| hold at SS and FF | no violation, 8 ps uncertainty | +10.4 ps (SS), +7.1 ps (FF) at global route | 9ec431f |
-| throughput | hops of 2,048 samples every 2,500 cycles, no gap | hop interval 2,500 cycles, 0 overruns | bench `test=workload` |
-| clock insertion | at most 350 ps to every flop and macro pin | two lanes: flop mean 292.6 ps, macro mean 262.6 ps at SS, estimate after the tree; routed four-lane trial: at most 295.9 ps (SS) | run 007, run 008 |
-| clock skew | at most 80 ps | routed four-lane trial: 68.7 ps (SS), 58.6 ps (TT), 60.7 ps (FF); two-lane design open | run 008 |
-| hold buffers | under 10% of standard-cell area | 3.0% (3,273 buffers, output chains included) at global route; routed design open | 9ec431f |
-| port budgets | samples 400 ps, trigger and tag 500 ps, readout 450 ps, APB 4.0 ns | in the SDC, with the neighbours' 350 ps margin; met at global route | run 007 |
-| outline | about 1.6:1, 53% starting utilization | core 204.444 x 128.520 um, 1.591:1, 52.8% | run 005 |
-| pin edges | samples west, readout east, clock, APB and trigger north | as required (floorplan check) | run 005 |
-| layers | signals M1 to M7, M8 and M9 power only | flow routes signals on M2 to M7; no overflow at global route (19.8% used) | 9ec431f |
-| SLVT share | at most 35% of cells | 0.5% (313 of 64,849 cells) at global route | 9ec431f |
-| static IR drop | at most 3% a rail | 1.09% (VDD), 1.07% (VSS) at floorplan, flow's own analysis, an estimate | run 004 |
-| scan | full scan, chains of at most 400 flops | 30 core and 2 APB chains, longest 179; flush passes through every chain | run 005 |
-| bench | every run passes; mutants 85% and 70% | 12 of 12 runs; mutants 28 of 30 and 19 of 20 | CI |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | CI draft run, not in CI yet |
+| core clock | 1.0 GHz at SS with 5% OCV and 30 ps uncertainty | setup -4.1 ps at `dma_data[63]` (two outputs), every other endpoint met; shift mode +208.1 ps | signoff, run 013 |
+| hold at SS and FF | no violation, 8 ps uncertainty, both modes | +27.3 ps (SS), +6.4 ps (FF); shift mode +3.3 ps (FF) | signoff, run 013 |
+| throughput | hops of 2,048 samples every 2,500 cycles, no gap | hop interval 2,500 cycles, 0 overruns | signoff goals, run 013 |
+| clock insertion | at most 350 ps to every flop and macro pin | at most 285.3 ps (SS), 229.9 ps (TT), 202.2 ps (FF) | clock report, run 013 |
+| clock skew | at most 80 ps over flops and macro pins | 66.7 ps (SS), 62.8 ps (TT), 62.2 ps (FF) | clock report, run 013 |
+| macro clock lead | macros about 30 ps before the flop mean | 30.4 ps (SS), 27.2 ps (TT), 26.7 ps (FF) | clock report, run 013 |
+| hold buffers | under 10% of standard-cell area | 4.1% (4,518 buffers, output chains included) | target report, run 013 |
+| port budgets | samples 400 ps, trigger and tag 500 ps, readout 450 ps, APB 4.0 ns | in the SDC with the neighbours' 350 ps; met but `dma_data[63]` and one other output (above) | signoff, run 013 |
+| outline | about 1.6:1, 53% starting utilization | core 204.444 x 128.520 um, 1.591:1, 52.8% (55.7% as placed) | floorplan check, run 013 |
+| pin edges | samples west, readout east, clock, APB and trigger north | as required, core_clk at the north centre | floorplan check, run 013 |
+| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7 (no overflow, 19.8% of their capacity at global route); routing check clean | signoff routing, run 013 |
+| SLVT share | at most 35% of cells | 0.47% (311 of 66,149 cells) | target report, run 013 |
+| static IR drop | at most 3% a rail | 1.21% (8.5 mV), at 204.9 mW of which the macros' stated figures are 186.9 mW | signoff ir, run 013 |
+| DRC and LVS | the kit's deck clean beyond a stock block's rules | drc 0 violations (two draws of the deck's windows), lvs passed | signoff, run 013 |
+| scan | full scan, chains of at most 400 flops, none ending on a synchronizer's first stage | 30 core and 2 APB chains, longest 177; flush through every chain of the routed netlist passes | scan flush, run 013 |
+| bench | every run passes on RTL and netlists; mutants 85% and 70% | 16 of 16 runs, gatesim 24 of 24; mutants 93.3% and 95.0% | signoff, run 013 and CI |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.7% of branches | signoff, run 013 and CI |
 
-Figures that rest on the fakeram macros' typical-only, abstract timing models are estimates.
+Figures that rest on the fakeram macros' typical-only, abstract timing models are estimates, and so are power
+and IR drop, which take the macros' stated 8 mW and 4 mW.
 
 ## Status
+
+The RTL is frozen since commit `4e6d790` (doc/plan.rst, section RTL freeze): die 208.764 x 132.840 um, core
+204.444 x 128.520 um (26,275.1 um2), 18 macros on 11,938.1 um2, and a scan netlist of 7,568.6 um2, which gives
+52.8% of the core less the macros and an aspect of 1.591:1. The first full pass (run 010) built that RTL to GDS
+from a clean checkout and ran `make signoff` to its verdict. After freeze an RTL change needs a reason from a
+report, a review or a failing test.
 
 Closed:
 
@@ -41,46 +53,66 @@ Closed:
   (doc/plan.rst), review table (doc/design_review.rst) and integration notes (doc/integration.rst).
 - Bit-exact reference model (model/), calibrated cycle for cycle against the RTL, and fourteen cases written
   from it (tests/cases/).
-- RTL of every unit at full size, with ``LANES`` = 2 chosen from the first cell counts (rtl/).
-- Self-checking bench with twelve runs (tb/), all passing, mutants in CI; four-state reset check in Icarus.
-- Constraints for the functional and shift modes; flow through placement, clock tree and global route on the
-  designed floorplan, with our own macro, pin, tap, grid, scan and clock-tree scripts.
+- RTL of every unit at full size, with `LANES` = 2 chosen from the first cell counts (rtl/), frozen.
+- Self-checking bench with twelve runs (tb/); bench, coverage and mutants in CI; four-state reset check.
+- Constraints for the functional and shift modes, with a written reason for every exception.
+- Flow from a clean checkout to GDS with our own macro, pin, tap, grid, scan, clock-tree and repair scripts
+  (about 52 minutes at 8 threads), and `make signoff` with our own scan flush, four-state check, clock report,
+  target report and floorplan check, each of which signoff's faults check sees fail on a deliberate bug.
 
 Open:
 
-- Detailed routing, GDS and the first whole sign-off run (`make signoff`); every item that it judges is open
-  until then, and the design is not signed off. The first detailed route stopped at 48 markers on the clock
-  trunk's M5 (run 007); the tree script was changed for it, and the route of the rebuilt tree had not
-  finished when these figures were taken.
-- Clock skew, insertion and hold-buffer share on the routed two-lane design. The same scripts met every
-  clock target on a routed trial of the four-lane placement (run 008), which is not the built design.
-- Coverage is not in CI yet, and the RTL is not frozen.
+- Output setup at SS: -4.1 ps at `dma_data[63]` and a second output (run 013), in signoff/pending. Each data
+  output carries a chain of hold buffers, because the SDC takes the neighbours' 350 ps insertion at every
+  corner and our tree ends near 180 ps at FF; the chain then costs setup at SS. `make signoff` now runs a
+  timing ECO on the routed database (`make eco`: chain buffers of the short outputs swapped to SLVT while FF
+  hold keeps 8 ps). On a copy of run 013's database it raised `dma_data[63]` from -2.5 to +9.0 ps in the
+  flow's view; its sign-off run is not recorded here.
+- If the neighbours' trees scale with the corner, the 180 ps of output padding at FF is pessimistic; the
+  integration notes state the assumption.
+- signoff's drc checks a sample of the die's 10 um windows (62 of 308 a draw). Two draws passed on run 013;
+  the whole die has not been checked in one run. The first draw of run 010 missed an M6 width marker on the
+  clock trunk that run 011's draw found, since fixed.
+- The router's own check reported no violation where signoff's routing check found one Corner Spacing marker
+  on M3 (run 010); runs 011 and 013 had none. A routing ECO tried on that marker stopped on DRT-1231 and
+  was not kept.
+- The clock trunk's rule is double spacing with three times the minimum width on M6 and M7 and the minimum
+  width on M5, not double width: the kit's deck forbids widths of even multiples of the minimum on M4 to M7,
+  and the router's Rect Only rule forbids a wide M5 wire that bends.
+- Shift-mode hold at FF has 3.3 ps (run 013); the flow repairs hold in the functional view only, with the
+  scan enable left free.
 - A second draw of mutants (`--seed 2`) catches 24 of 30, under the 85% bar. The survivors left change no
   output at two lanes (coefficient reloads that two lanes never make, a sample path that no hop reaches
   outside a capture), so no test can catch them.
 - The flow alone gives `scan_en` ten core periods (a multicycle from the port) so that its net gets buffered
-  during repair. Sign-off's functional mode holds `scan_en` at 0 and its shift mode times it at 10 ns, so the
-  multicycle is in no sign-off view, but it has no proof of its own.
-- We take the neighbours' 350 ps insertion at every corner, so at FF every core output is padded by about
-  180 ps of hold buffers. If the neighbours' trees scale with the corner, that padding is pessimistic.
-- The locked planned size (96,000 cells) is twice the requirements' 48,000; listed in signoff/pending.
+  during repair. Sign-off's functional mode holds `scan_en` at 0 and its shift mode at 1, so the multicycle
+  is in no sign-off view, but it has no proof of its own.
+- Timing through the SRAM macros rests on the fakeram models' single typical view, derated by 10%.
+- The locked planned size (96,000 cells) is twice the requirements' 48,000; listed in signoff/pending. The
+  synthesized netlist has 62,067 cells (59,509 logic cells), within 1.5 times either figure.
+- The SDC sets no clock-path transition limit, so no clock slew is measured.
+- signoff's lock check needs the locked folder beside the checkout; in a checkout without it the check has
+  nothing to compare (runs 010 to 013 ran so).
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` signs the block
-off. It also needs OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys, OpenROAD, Verilator,
-Icarus Verilog and Python 3.
+off. It also needs OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys, OpenROAD, KLayout with
+its Python module (`PYTHON_EXE`, for the layout picture), Verilator, Icarus Verilog and Python 3.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,mutants`, the model's self-checks, the four-state reset check, and the flow through global placement with our floorplan and constraint checks and `signoff run --early` |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the model's self-checks, the four-state reset check, and the flow through global placement with our floorplan and constraint checks and `signoff run --early` |
+| `make final` | synthesis, floorplan, placement, clock tree, routing, fill and GDS (build/flow) |
+| `make signoff` | `make final`, then `signoff run signoff/hae.toml` and our own scripts: scan flush, four-state check, clock report, target report, floorplan check |
 | `make sim` | builds the bench in Verilator and runs every run |
 | `make xprop` | four-state reset check in Icarus |
 | `make cases` | writes the bench's cases from the reference model |
-| `make place` | synthesis, floorplan, placement (build/flow) |
-| `make check-floorplan`, `make check-constraints`, `make report-timing` | our own checks and reports of a placed database |
-| `sh scripts/scan_flush.sh ODB CHAINS` | flushes a pattern through every scan chain of a netlist |
+| `make clock-report`, `make report-targets`, `make check-floorplan` | our own reports of the routed database |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF, SDC and clock report in build/handoff |
+| `make gds-image` | the layout picture above, from the GDS |
 
-Build results go to build/, which may be a link to a cache folder.
+The flow's thread count is fixed at 8, since its results repeat exactly only at one count. Build results go
+to build/, which may be a link to a cache folder.
