@@ -43,9 +43,10 @@ and IR drop, which take the macros' stated 8 mW and 4 mW.
 
 The RTL is frozen since commit `4e6d790` (doc/plan.rst, section RTL freeze): die 208.764 x 132.840 um, core
 204.444 x 128.520 um (26,275.1 um2), 18 macros on 11,938.1 um2, and a scan netlist of 7,568.6 um2, which gives
-52.8% of the core less the macros and an aspect of 1.591:1. The first full pass (run 010) built that RTL to GDS
-from a clean checkout and ran `make signoff` to its verdict. After freeze an RTL change needs a reason from a
-report, a review or a failing test.
+52.8% of the core less the macros and an aspect of 1.591:1. The outline was derived in commit `4e6d790` from
+the scan netlist's area, and the floorplan check of run 013 measured it again. The first full pass (run 010, a
+clean checkout of commit `33c111d`) built that RTL to GDS and ran `make signoff` to its verdict. After freeze
+an RTL change needs a reason from a report, a review or a failing test.
 
 Closed:
 
