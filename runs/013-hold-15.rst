@@ -10,7 +10,10 @@ Flow
 
 The tree step's repair inserted 3,004 hold buffers and global route's 298, beside 1,216 in the 96 output
 chains. Setup was -16.5 ps after the tree and -1.4 ps after global route (flow's view), and detailed route
-went 13,040, 1,127, ..., 19, then 0 violations. The flow's final report: setup -2.5 ps at SS
+went 13,040, 1,127, ..., 19, then 0 violations. Global route had no overflow: M2 44.8%, M3 34.8%, M4 18.6%,
+M5 9.3%, M6 13.4%, M7 0.2% (19.9% of M2 to M7); ``runs/congestion.png`` is the flow's own congestion
+picture of this layout, with the macro rows blocked and the band and channels below their capacity. The
+flow's final report: setup -2.5 ps at SS
 (``dma_data[63]``), hold +27.3 ps at SS and +9.1 ps at FF; 66,149 cells, 311 of them SLVT.
 
 Sign-off command

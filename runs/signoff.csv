@@ -13,7 +13,7 @@ hae,hold_slack_ns,0.00331
 hae,max_delays_ns,7.5856
 hae,period_ns,1
 hae,power_mw,204.859
-hae,setup_slack_ns,-0.004089
+hae,setup_slack_ns,0.010839
 hae,synth_cells,62067
 hae,timed_endpoints,25368
 hae,wire_length_um,319400

@@ -31,3 +31,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 013-hold-15,global route,-1.4,-1.4,14.6,0,,,,flow view
 013-hold-15,final,-2.5,-2.5,9.1,0,0,,66149,flow extraction; hold at FF
 013-hold-15,sign-off,-4.1,-4.1,3.3,,0,7979.4,66149,signoff FAIL on slack alone: output setup at dma_data[63] SS; hold at FF in shift mode
+014-output-eco,sign-off,10.8,0,3.3,,0,7979.4,66149,SIGNOFF PASS after the output ECO (10 chain buffers to SLVT); hold at FF in shift mode
