@@ -108,3 +108,89 @@ assertion or flow run that covers it. Bench runs are named by their plusargs (``
      - When the last hop of the run is added, every later hop is cancelled, its segment freed and counted in
        ``CANCELLED``.
      - ``test=runend``: triggers keep coming after the run's last hop; cancellation count and a following run.
+
+Second mutant draw
+------------------
+
+The mutation check passes with its default draw. To test the benches further we also ran a second draw,
+``signoff run signoff/hae.toml --only mutants --seed 2`` (signoff 1.6d, ``-j 4``). It caught 24 of the 30
+mutants drawn over all modules and 19 of the 20 in control logic, against bars of 26 and 14. We answered every
+survivor either with a test or with the reason that no input reaches it at ``LANES`` = 2. With the additions
+below the same command catches 25 of 30 and 19 of 20, so the draw over all modules stays one short of its bar.
+The default draw (``--only design,bench,coverage,mutants``) still passes with 28 of 30 and 19 of 20, lines at
+99.6% and branches at 98.9%.
+
+Three survivors need the next hop's alignment result to be taken while the accumulator still works on the hop
+before it. At two lanes that never happens. A correlation starts at the earliest one cycle after the take of
+the hop before, and an accepted result is taken 2,073 + 79 + 1 cycles after that, so two takes lie at least
+2,154 cycles apart. The accumulation of a stored hop starts one cycle after its take and ends with its last
+write-back at most 2,068 cycles later (i0 = 6), and the accumulator is free one cycle after that. The next take
+therefore comes at least 84 cycles after the accumulator is free. A hop that waits for its writer is fully
+stored before the next trigger, and its accumulation ends about 20 cycles after its last sample, long before
+the next hop's result. So no aligned hop waits for the accumulator, and the coefficient register is never
+reloaded during an accumulation. At four and eight lanes the correlation (1,051 and 543 cycles) is shorter than
+the accumulation, so this bound does not hold there. We did not run other lane counts.
+
+The case ``pairs`` comes closest. The second hop of each pair waits for the first one's take, and the first hop
+lies at lag 14 with a positive fraction, so the model gives exactly the 84 cycles. It runs in ``test=minrepeat``
+and catches none of the three.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 6 30 44
+
+   * - #
+     - module
+     - line
+     - mutation (as signoff reports it)
+     - outcome
+   * - 0
+     - ``hae_control``
+     - 254
+     - bit 2 of ``slot_next[~head]`` stuck at 0 in ``slot_next[~head] != SLOT_EMPTY`` (logic of ``head``)
+     - Unreachable at ``LANES`` = 2. It keeps ``head`` on an emptied slot only while the other slot is READY, and
+       no slot is READY when the head hop's accumulation ends (reason above). Not caught by ``pairs``.
+   * - 5
+     - ``hae_accum``
+     - 51
+     - constant in ``hop_active <= 1'b0;`` inverted
+     - No output changes at any lane count. ``hop_active`` then stays at 1 from a hop's last sum to the next start
+       or the run end's flush, and the derotator sends no sample in that time, so only the accumulator's clock
+       gate stays open. No case can come closer.
+   * - 11
+     - ``hae_reset_sync`` (``u_apb_reset_sync``)
+     - 19
+     - ``rst_n`` stuck at 0 in ``~rst_n`` (logic of ``rst``)
+     - Caught by ``test=apb_reset``. Its new test mode step raises ``test_mode`` with ``scan_en`` at 0 and needs an
+       APB transfer to complete, and the APB reset to end on the first edge after its pin rises.
+   * - 16
+     - ``hae_clock_gate`` (``u_gate_resample``)
+     - 9
+     - ``test_enable`` inverted at pin SE
+     - No output changes at any lane count. The interpolator and derotator clock then runs in every cycle. The
+       gate's enable is already up in every cycle that moves a sample, a valid bit or a hop setting, and the
+       free-running registers are read only together with a valid bit. No case can come closer.
+   * - 20
+     - ``hae_control``
+     - 322
+     - ``accum_cos[0]`` inverted at the register output
+     - Unreachable at ``LANES`` = 2. The inverted bit is fed back when the register holds, so the value is right
+       in every second cycle after a load, which includes the cycle in which the accumulation start takes it.
+       It is wrong only when an aligned hop waits an odd number of cycles for the accumulator (reason above).
+       Not caught by ``pairs``.
+   * - 28
+     - ``hae_control``
+     - 410
+     - ``abort`` stuck at 0 in ``readout_pending & ~abort`` (logic of ``readout_start``)
+     - No output changes at any lane count. An ABORT in the cycle after the run end then gives the readout its
+       start and its flush in one cycle. The flush keeps it inactive, and every register that the start loads is
+       loaded again by the next start. The closest test is the ABORT sweep in ``test=runend`` (case ``seed_a``),
+       whose twelve ABORTs meet six cycles before the run end to five after it, this cycle included. Not caught.
+   * - 104
+     - ``hae_interp`` (control draw)
+     - 60
+     - ``starting`` stuck at 1 as the condition of ``if (starting)`` (logic of ``shortfall``)
+     - Unreachable at ``LANES`` = 2. ``shortfall`` then follows the coefficient register, which is not reloaded
+       while a hop is filtered (reason above). Not caught by ``pairs``.
+
+Signoff's equivalence proof settled none of them within its time limit, so each stays a survivor in its report.

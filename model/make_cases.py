@@ -295,8 +295,30 @@ def chase(lanes):
     return case
 
 
+def pairs(lanes):
+    # The second hop of each pair is stored before the first one's alignment result is taken, so its
+    # correlation starts in the cycle after that take. At lag 14 with a positive fraction (i0 = 6) the first
+    # hop's accumulation ends as late as it can, and the second hop's result is taken the fewest cycles after
+    # it. The next pair waits until the segment of the pair's first hop is free.
+    spacing = model.SEGMENT_SAMPLES + 32
+    between = 2540
+    plan = ((14.3, 6.8), (14.45, 9.4), (14.1, 4.2))
+    cycles = [FIRST_TRIGGER, FIRST_TRIGGER + 2500]
+    for _ in plan[1:]:
+        cycles += [cycles[-1] + spacing, cycles[-1] + spacing + between]
+    cycles.append(cycles[-1] + spacing)
+    note = (f"pairs {spacing} cycles apart, and {between} cycles from a pair's second trigger to the next pair\n"
+            "the second hop of a pair is correlated from the cycle after the first one's take")
+    case = Case("pairs", stream_end(cycles[-1]), 2 * len(plan), 0x0B0B, seed=115, note=note)
+    case.add(cycles[0], 8.0)
+    delays = [delay for pair in plan for delay in pair]
+    for cycle, delay in zip(cycles[1:], delays):
+        case.add(cycle, delay, frequency=float(case.random.uniform(-3e-6, 3e-6)))
+    return case
+
+
 BUILDERS = (workload, edges, fullscale, reject, minrepeat, seed_a, seed_b, freqoff, lagsweep, runend, tagmask, gaps,
-            runedge, chase)
+            runedge, chase, pairs)
 
 
 # EXPECTATIONS

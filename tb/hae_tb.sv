@@ -162,7 +162,8 @@ module hae_tb;
 
   // RESET SYNCHRONIZER MODELS
   // Each reset acts on the flops from the third rising edge after its pin falls, and on the second edge after the
-  // pin rises for the last time, so the outputs that it clears are 0 after each of those edges.
+  // pin rises for the last time, so the outputs that it clears are 0 after each of those edges. With test_mode at
+  // 1 the synchronizers pass their pins, and a reset acts on every edge at which its pin is low.
   real  core_reset_ns;
   real  apb_reset_ns;
   logic core_sync_first   = 1'b1;
@@ -175,16 +176,16 @@ module hae_tb;
   bit   apb_reset_acted   = 1'b0;
 
   always @(posedge core_clk) begin
-    core_reset_effect <= !core_sync_second;
-    if (!core_sync_second)
+    core_reset_effect <= test_mode === 1'b1 ? !core_rst_n : !core_sync_second;
+    if (!core_sync_second || (test_mode === 1'b1 && !core_rst_n))
       core_reset_acted <= 1'b1;
     core_sync_second <= core_sync_first;
     core_sync_first <= core_rst_n;
   end
 
   always @(posedge apb_clk) begin
-    apb_reset_effect <= !apb_sync_second;
-    if (!apb_sync_second)
+    apb_reset_effect <= test_mode === 1'b1 ? !apb_rst_n : !apb_sync_second;
+    if (!apb_sync_second || (test_mode === 1'b1 && !apb_rst_n))
       apb_reset_acted <= 1'b1;
     apb_sync_second <= apb_sync_first;
     apb_sync_first <= apb_rst_n;
@@ -915,6 +916,66 @@ module hae_tb;
       fail($sformatf("ABORT in a template update: %0d readout words", record_words));
   endtask
 
+  // ABORT AROUND THE RUN END
+  // The ABORT write begins a fixed number of core cycles after the START, and the stream of seed_a is delayed by
+  // 0 to 11 cycles, so the core takes the ABORT in twelve consecutive cycles, from six before the run end (the
+  // last write-back of the first hop) to five after it. Up to the run end's own cycle the added hop is cancelled
+  // with the other one. From the next cycle on the run has ended, and the readout stops without dma_last, having
+  // sent its first words or none.
+  localparam int ABORT_START_CYCLES = 2100;
+
+  task automatic abort_at_run_end();
+    int    in_run;
+    int    in_readout;
+    string label;
+    in_run = 0;
+    in_readout = 0;
+    for (int delay = 0; delay < 12; delay++) begin
+      label = $sformatf("ABORT with the stream %0d cycles late", delay);
+      start_case("seed_a", READY_ALWAYS);
+      fork
+        begin
+          repeat (delay)
+            @(posedge core_clk);
+          play_stream();
+        end
+        begin
+          repeat (ABORT_START_CYCLES)
+            @(posedge core_clk);
+          stop_allowed = 1'b1;
+          command(CMD_ABORT);
+          repeat (4)
+            @(posedge core_clk);
+          if (dma_valid !== 1'b0)
+            fail($sformatf("%s: dma_valid stays 1 after the ABORT", label));
+          record_armed = 1'b0;
+        end
+      join
+      stop_allowed = 1'b0;
+      if (record_complete)
+        fail($sformatf("%s: the record ended with dma_last", label));
+      take_snapshot();
+      check_state(label, STATE_IDLE);
+      if (snap[SNAP_STATE][5:4] !== 2'b00)
+        fail($sformatf("%s: SNAP_STATE %h shows a segment busy", label, snap[SNAP_STATE]));
+      if (snap[SNAP_HOPS] === 32'd0) begin
+        in_run++;
+        check_counts(label, 0, 0, 0, 0, 0, 2);
+        if (record_words != 0)
+          fail($sformatf("%s: %0d readout words in a run that was aborted", label, record_words));
+      end
+      else begin
+        in_readout++;
+        check_counts(label, 1, 0, 0, 0, 0, 1);
+      end
+      $display("%s: hops %0d, cancelled %0d, %0d readout words", label, snap[SNAP_HOPS], snap[SNAP_CANCELLED],
+               record_words);
+    end
+    if (in_run == 0 || in_readout == 0)
+      fail($sformatf("ABORT sweep: %0d in the run and %0d after its end, so it missed the run end", in_run,
+                     in_readout));
+  endtask
+
   // CORE RESET
   task automatic core_reset_in_run(string label, string name, int trigger_number, int offset);
     start_case(name, READY_RANDOM);
@@ -1240,6 +1301,55 @@ module hae_tb;
       command(CMD_ABORT);
     else if (snap[SNAP_STATE][1:0] != 2'(STATE_DONE))
       fail($sformatf("APB reset in a START left state %0d", snap[SNAP_STATE][1:0]));
+    run_case("seed_a", READY_RANDOM);
+  endtask
+
+  // SCAN TEST MODE
+  // With test_mode at 1 and scan_en at 0 the block works as in operation, except that each reset comes straight
+  // from its pin. The APB side is therefore out of reset on the first edge after its pin rises, where in
+  // operation the synchronizer holds it for two more edges.
+  task automatic test_mode_resets();
+    apb_result_t result;
+
+    apb_write(ADDR_HOPS, 32'h0000_0A5A);
+    apb_write(ADDR_TAG, 32'h0000_00A0);
+    test_mode = 1'b1;
+    repeat (2)
+      @(posedge apb_clk);
+    apb_expect(ADDR_HOPS, 32'h0000_0A5A);
+    apb_expect(ADDR_STATUS, STATUS_CORE_READY, STATUS_CORE_READY);
+
+    // APB reset, then a transfer whose setup is on the first edge after the pin rises
+    after_apb_edge();
+    apb_rst_n = 1'b0;
+    #1.0;
+    if (apb_pready !== 1'b0 || apb_irq !== 1'b0)
+      fail("test mode: apb_pready or apb_irq is 1 while the APB reset pin is low");
+    #(apb_reset_ns - 1.0);
+    after_apb_edge();
+    apb_rst_n = 1'b1;
+    apb_access(1'b0, ADDR_HOPS, 32'h0, result, 1'b1);
+    if (result.timed_out || result.aborted)
+      fail("test mode: a read in the first APB cycle after the reset did not complete");
+    else begin
+      check_response("read", ADDR_HOPS, result, 1'b0);
+      if (result.rdata !== 32'h0)
+        fail($sformatf("test mode: HOPS read in the first APB cycle after the reset gave %h", result.rdata));
+    end
+    apb_expect(ADDR_TAG, 32'h0);
+    apb_write(ADDR_TAG, 32'h0000_00A0);
+
+    // Core reset in a run
+    command(CMD_START);
+    take_snapshot();
+    check_state("test mode, START", STATE_RUN);
+    after_core_edge();
+    pulse_core_reset(core_reset_ns);
+    check_after_core_reset("test mode, core reset in a run", 32'h0, 32'h0000_00A0);
+
+    test_mode = 1'b0;
+    repeat (2)
+      @(posedge apb_clk);
     run_case("seed_a", READY_RANDOM);
   endtask
 
@@ -1824,8 +1934,10 @@ module hae_tb;
         run_case("fullscale", READY_ALWAYS);
         run_case("reject", READY_RANDOM);
       end
-      "minrepeat":
+      "minrepeat": begin
         run_case("minrepeat", READY_RANDOM);
+        run_case("pairs", READY_ALWAYS);
+      end
       "seed": begin
         run_case("seed_a", READY_ALWAYS);
         run_case("seed_b", READY_RANDOM);
@@ -1841,6 +1953,7 @@ module hae_tb;
         run_case("runend", READY_RANDOM);
         run_case("runedge", READY_ALWAYS);
         run_case("tagmask", READY_ALWAYS);
+        abort_at_run_end();
       end
       "gaps": begin
         run_case("gaps", READY_RANDOM);
@@ -1849,8 +1962,10 @@ module hae_tb;
       end
       "core_reset":
         test_core_reset();
-      "apb_reset":
+      "apb_reset": begin
         test_apb_reset();
+        test_mode_resets();
+      end
       "resets":
         test_resets();
       "registers":
