@@ -53,8 +53,17 @@ check-constraints:
 # settings and hooks are in flow/backend.mk.
 .PHONY: cts route final rerun-cts rerun-grt rerun-route rerun-final clock-report
 
+# Hold repair in the shift mode's view follows the tree in a session of its own
+# (flow/shift_hold.tcl). It writes 4_cts.odb, from which global route starts.
+SHIFT_HOLD_DONE = $(FLOW_RESULTS)/4_2_shift_hold.done
+
 cts: place
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" cts
+	$(MAKE) --no-print-directory $(SHIFT_HOLD_DONE)
+
+$(SHIFT_HOLD_DONE): $(FLOW_RESULTS)/4_1_cts.odb constraints/shift.sdc flow/shift_hold.tcl
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_LOG_NAME_STEM=4_2_shift_hold run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl
+	touch $@
 
 route: cts
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" route
@@ -66,6 +75,8 @@ final: route
 # settings. The flow's file dependencies do not see the hooks.
 rerun-cts:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-cts
+	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" RUN_LOG_NAME_STEM=4_2_shift_hold run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl
+	touch $(SHIFT_HOLD_DONE)
 
 rerun-grt:
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-5_1_grt

@@ -18,7 +18,8 @@ set_case_analysis 0 [get_ports test_mode]
 # The flow leaves the scan enable free (HAE_FLOW_SCAN_FREE), so that its net is buffered and the
 # scan paths are timed during repair.
 if {[info exists ::env(HAE_FLOW_SCAN_FREE)]} {
-  # The scan enable settles within a shift period, so the flow gives it ten core periods.
+  # The scan enable changes only between scan shifts, so the flow gives it ten core periods. The
+  # shift mode in sign-off times the same paths at 10 ns against a 4.0 ns budget, which is tighter.
   set_multicycle_path 10 -setup -from [get_ports scan_en]
   # Hold stays at the launch edge.
   set_multicycle_path 9 -hold -end -from [get_ports scan_en]

@@ -13,10 +13,10 @@ if {!$tree_built} {
 }
 
 # MODE
-# Scan shift mode: every scan flop takes its scan input
-set_case_analysis 1 [get_ports scan_en]
 # Scan shift mode: the test bypasses of resets and clock gates are on
 set_case_analysis 1 [get_ports test_mode]
+# The scan enable is left free and timed as a port of the shift clock, so that this mode times the
+# scan-enable tree to every SE pin at 10 ns as well as the capture cycle between shifts.
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

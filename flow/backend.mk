@@ -27,19 +27,22 @@ export HAE_OUTPUT_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export HAE_OUTPUT_HOLD_STEP = 13
 # Repair holds 15 ps of hold margin in the flow's view, since sign-off's extraction read hold at FF up to
 # 11 ps worse (run 011); 20 ps took 5,650 hold buffers at the tree step and left setup at -21 ps (run 012).
-# The output chains aim at 10 ps, since a data output's setup at SS has no more to give, and the scan
-# outputs' at 30 ps (their setup has hundreds of ps to spare).
+# The output chains are sized on the legalized placement. From there to sign-off, data outputs lost
+# about 6 ps of hold at FF and scan outputs about 28 ps (run 014, long nets to the south edge), so the
+# data chains aim at 40 ps and the scan chains at 55 ps. No chain takes setup at SS below 20 ps.
 export HOLD_SLACK_MARGIN = 15
-export HAE_OUTPUT_HOLD_MARGIN = 10
-export HAE_SCAN_OUTPUT_HOLD_MARGIN = 30
+export HAE_OUTPUT_HOLD_MARGIN = 40
+export HAE_SCAN_OUTPUT_HOLD_MARGIN = 55
+export HAE_OUTPUT_SETUP_FLOOR = 20
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # TIMING ECO
-# The output ECO's aims in the flow's view (ps): signoff read output setup up to 2 ps and hold up to 6 ps
-# worse (runs 011 and 013).
-export HAE_ECO_SETUP_MARGIN = 8
+# The ECO centres each output's window in the flow's view of the routed database: chain buffers go to
+# SLVT while setup at SS is below both hold at FF and the goal, and hold keeps its margin. That view read
+# output setup within 1 ps of sign-off and hold 3 to 13 ps below it (run 014).
 export HAE_ECO_HOLD_MARGIN = 8
+export HAE_ECO_SETUP_GOAL = 50
 
 # ROUTING
 # Signals stay on M2 to M7 (MIN_ROUTING_LAYER and MAX_ROUTING_LAYER in the main settings), clock

@@ -204,42 +204,56 @@ estimate_parasitics -placement
 # difference after our clock. Repair met it with buffers shared with other paths, 80 ps past the
 # need, and broke setup at SS. Each output gets its own chain here, ahead of its port buffer. The
 # chain is LVT, whose delay at SS is about 2.2 times that at FF; SLVT's is 3 times.
-# The chains aim at their own hold margin, since the data outputs have little setup to give at SS. A
-# scan output is one flop's path to the port, with setup to spare, so it aims higher.
+# The chains aim at their own hold margin and stop where setup at SS would fall below its floor.
 set hold_master [[ord::get_db] findMaster $::env(HAE_OUTPUT_HOLD_BUFFER)]
+set setup_floor $::env(HAE_OUTPUT_SETUP_FLOOR)
 set chains {}
 set targets {}
 foreach port [get_ports -filter "direction == output"] {
   set name [get_full_name $port]
   set hold_target [expr {[string match scan_out* $name] ? $::env(HAE_SCAN_OUTPUT_HOLD_MARGIN) : $::env(HAE_OUTPUT_HOLD_MARGIN)}]
-  set slack [get_property $port slack_min]
+  set hold [get_property $port slack_min]
+  set setup [get_property $port slack_max]
   set driver [[[$block findBTerm $name] getNet] getFirstOutput]
-  if {$slack eq "" || $slack >= $hold_target || $driver eq "NULL"} continue
+  if {$hold eq "" || $hold >= $hold_target || $driver eq "NULL"} continue
   if {![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  dict set chains $name [list [[$driver getInst] findITerm A] $slack {}]
+  dict set chains $name [list [[$driver getInst] findITerm A] $hold $setup {}]
   dict set targets $name $hold_target
 }
 
-# The first count comes from the pad's Liberty delay at the fast corner. The second comes from
-# each chain's own measured delay.
+# The first count comes from the pad's Liberty delay at the fast corner. Later counts come from each
+# chain's own delay, measured once the chains are legalized: chains stacked on one spot measured
+# 40 ps at FF short of the same chains placed (run 014).
 set library_step [expr {$::env(HAE_OUTPUT_HOLD_STEP)}]
 dict for {port chain} $chains {
-  lassign $chain root slack pads
-  set count [expr {int(ceil(([dict get $targets $port] - $slack) / $library_step))}]
-  dict set chains $port [list $root $slack [set_pads $root $pads $count $hold_master output_hold SIGNAL]]
+  lassign $chain root hold setup pads
+  set count [expr {int(ceil(([dict get $targets $port] - $hold) / $library_step))}]
+  dict set chains $port [list $root $hold $setup [set_pads $root $pads $count $hold_master output_hold SIGNAL]]
 }
-estimate_parasitics -placement
-dict for {port chain} $chains {
-  lassign $chain root slack pads
-  set step [expr {([get_property [get_ports $port] slack_min] - $slack) / max(1, [llength $pads])}]
-  if {$step > 1} {
-    set count [expr {int(ceil(([dict get $targets $port] - $slack) / $step))}]
-    dict set chains $port [list $root $slack [set_pads $root $pads $count $hold_master output_hold SIGNAL]]
+for {set round 1} {$round <= 2} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  dict for {port chain} $chains {
+    lassign $chain root hold setup pads
+    if {![llength $pads]} continue
+    set hold_step [expr {([get_property [get_ports $port] slack_min] - $hold) / [llength $pads]}]
+    set setup_step [expr {($setup - [get_property [get_ports $port] slack_max]) / [llength $pads]}]
+    if {$hold_step <= 1} continue
+    set count [expr {int(ceil(([dict get $targets $port] - $hold) / $hold_step))}]
+    if {$setup_step > 1} {
+      set count [expr {min($count, int(floor(($setup - $setup_floor) / $setup_step)))}]
+    }
+    set count [expr {max(0, $count)}]
+    dict set chains $port [list $root $hold $setup [set_pads $root $pads $count $hold_master output_hold SIGNAL]]
   }
 }
+detailed_placement
 estimate_parasitics -placement
-set inserted [tcl::mathop::+ 0 {*}[lmap chain [dict values $chains] { llength [lindex $chain 2] }]]
+set inserted [tcl::mathop::+ 0 {*}[lmap chain [dict values $chains] { llength [lindex $chain 3] }]]
 utl::info FLW 945 "[dict size $chains] outputs padded for hold with $inserted buffers."
+foreach port [get_ports -filter "direction == output"] {
+  utl::info FLW 946 [format "%-16s setup %6.1f ps, hold %6.1f ps" [get_full_name $port] [get_property $port slack_max] [get_property $port slack_min]]
+}
 
 # TIMING REPAIR
 repair_timing_helper

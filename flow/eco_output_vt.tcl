@@ -1,17 +1,19 @@
-# Timing ECO on the routed database: an output whose setup at SS falls short gets SLVT buffers in place of
-# LVT ones in its hold chain, one at a time, while its hold at FF keeps its margin. Only masters change,
-# with the same footprint and pins, so no wire moves; the stage rewrites 6_final.odb and 6_final.def, from
-# which the GDS is streamed again.
+# Timing ECO on the routed database: an output whose setup at SS is below its hold at FF gets SLVT buffers
+# in place of LVT ones in its hold chain, one at a time, while its hold keeps its margin and its setup is
+# below the goal. Only masters change, with the same footprint and pins, so no wire moves. The stage
+# rewrites 6_final.odb and 6_final.def, from which the GDS is streamed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+# The kit has one set of RC rules, so one SPEF serves both corners. It is read ahead of the constraints,
+# which measure the tree's mean arrival: read after them, the fast corner's arrival came out 37 ps early
+# and every output's hold that much short (run 014).
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(HAE_SDC)
-# The kit has one set of RC rules, so one SPEF serves both corners.
-read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
-set setup_target $::env(HAE_ECO_SETUP_MARGIN)
 set hold_target $::env(HAE_ECO_HOLD_MARGIN)
+set setup_goal $::env(HAE_ECO_SETUP_GOAL)
 
 # The chain buffers of an output, from the port back towards its register
 proc hold_chain {port} {
@@ -37,7 +39,8 @@ set misses 0
 foreach port [get_ports -filter "direction == output"] {
   set name [get_full_name $port]
   set setup [get_property $port slack_max]
-  if {$setup eq "" || $setup >= $setup_target} continue
+  set hold [get_property $port slack_min]
+  if {$setup eq "" || $setup >= min($hold, $setup_goal)} continue
   foreach inst [hold_chain $name] {
     set master [[$inst getMaster] getName]
     if {![string match *_ASAP7_75t_L $master]} continue
@@ -49,15 +52,15 @@ foreach port [get_ports -filter "direction == output"] {
     }
     incr swapped
     set setup [get_property $port slack_max]
-    if {$setup >= $setup_target} break
+    set hold [get_property $port slack_min]
+    if {$setup >= min($hold, $setup_goal)} break
   }
-  set hold [get_property $port slack_min]
   utl::info FLW 970 [format "ECO: %-16s setup %6.1f ps, hold %6.1f ps" $name $setup $hold]
-  if {$setup < 0} {
+  if {$setup < 0 || $hold < 0} {
     incr misses
   }
 }
-utl::info FLW 971 "ECO: $swapped chain buffers swapped to SLVT, $misses outputs still short of setup."
+utl::info FLW 971 "ECO: $swapped chain buffers swapped to SLVT, $misses outputs still short of setup or hold."
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v
