@@ -193,25 +193,109 @@ gds-image:
 report-targets:
 	$(CHECK_RUN)=$(CURDIR)/scripts/report_targets.tcl
 
+# Cells and area by unit, for the plan's size table. The flow's synthesis runs with the units cut out again
+# before mapping (scripts/size_by_unit.tcl), next to a flat mapping of the same netlist.
+SIZE_WORK ?= build/size
+SIZE_RESULTS = $(abspath $(SIZE_WORK))/results/asap7/hae/base
+SIZE_REPORTS = $(abspath $(SIZE_WORK))/reports/asap7/hae/base
+
+.PHONY: size-by-unit
+
+size-by-unit:
+	rm -f $(SIZE_RESULTS)/1_2_yosys.v
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(abspath $(SIZE_WORK)) NUM_CORES=2 DONT_USE_CELLS="$(DONT_USE) *_ASAP7_75t_SL" \
+	  SYNTH_SCRIPT=$(CURDIR)/scripts/size_by_unit.tcl $(SIZE_RESULTS)/1_2_yosys.v
+	python3 scripts/size_by_unit.py table $(SIZE_REPORTS)/size_flat_stat.json $(SIZE_REPORTS)/size_unit_stat.json \
+	  $(SIZE_RESULTS)/size/units_map.json > $(SIZE_WORK)/size_by_unit.rst
+	cat $(SIZE_WORK)/size_by_unit.rst
+
 # HAND-OFF VIEWS
-# GDS, LEF abstract, one Liberty view a corner, routed netlist, SPEF, the SDC of each mode and the clock report.
-HANDOFF_DIR = build/handoff
-HANDOFF_ENV = HANDOFF_DIR=$(CURDIR)/$(HANDOFF_DIR) HANDOFF_ODB=$(FLOW_RESULTS)/6_final.odb \
-	HANDOFF_SPEF=$(FLOW_RESULTS)/6_final.spef HAE_SDC=$(CURDIR)/constraints/func.sdc \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+# GDS, LEF abstract, Liberty models of each mode at each corner, the routed netlists, sign-off's SPEF, the SDC
+# of each mode and the clock report, written afresh from the final database and sign-off's extraction. The LEF,
+# the clock report and the Liberty models are then checked, and a failed check fails the hand-off. Any variable here can be set on make's
+# command line, FLOW_RESULTS too.
+HANDOFF_DIR ?= build/handoff
+SIGNOFF_PARASITICS ?= build/signoff/hae/parasitics
+HANDOFF_THREADS ?= 1
+HANDOFF_ODB = $(abspath $(FLOW_RESULTS))/6_final.odb
+HANDOFF_RUN = $(ORFS) NUM_CORES=$(HANDOFF_THREADS) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_ODB=$(HANDOFF_ODB) \
+	HANDOFF_PARASITICS=$(abspath $(SIGNOFF_PARASITICS))
 
-.PHONY: handoff
+# The clock report reads sign-off's parasitics of each corner unless CLOCK_SPEF names one file for all.
+HANDOFF_CORNERS = slow:SS typical:TT fast:FF
+HANDOFF_CLOCK_SPEF = $(if $(CLOCK_SPEF),$(abspath $(CLOCK_SPEF)),$(abspath $(SIGNOFF_PARASITICS))/$$code.spef)
 
-handoff:
-	mkdir -p $(HANDOFF_DIR)
-	$(HANDOFF_ENV) openroad -no_init -no_splash -exit scripts/handoff_views.tcl
-	for corner in slow typical fast; do \
-	  $(HANDOFF_ENV) HANDOFF_CORNER=$$corner openroad -no_init -no_splash -exit scripts/handoff_corner.tcl || exit 1; \
-	done
+# The clock report check tells registers and macros from the cells' Liberty, one corner being enough.
+NLDM_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_LIBERTY = $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*) \
+	$(wildcard $(NLDM_DIR)/asap7sc7p5t_*_SLVT_TT_nldm_2*.lib*) $(NLDM_DIR)/fakeram_256x64.lib $(NLDM_DIR)/fakeram7_256x32.lib
+
+.PHONY: handoff handoff-layout handoff-sdc handoff-clocks handoff-liberty check-lef check-clock-report check-liberty
+
+handoff: handoff-layout handoff-sdc handoff-clocks check-lef check-clock-report
+	$(MAKE) --no-print-directory handoff-liberty
+	$(MAKE) --no-print-directory check-liberty
 	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/hae.gds
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/hae.spef
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
-	$(MAKE) --no-print-directory clock-report > $(HANDOFF_DIR)/clock_report.txt
+	for corner in SS TT FF; do cp $(SIGNOFF_PARASITICS)/$$corner.spef $(HANDOFF_DIR)/hae_$$corner.spef || exit 1; done
+
+handoff-layout:
+	mkdir -p $(HANDOFF_DIR)
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=handoff_layout run RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl
+
+handoff-sdc:
+	mkdir -p $(HANDOFF_DIR)
+	for mode in func shift; do \
+	  $(HANDOFF_RUN) HANDOFF_MODE=$$mode RUN_LOG_NAME_STEM=handoff_sdc_$$mode run \
+	    RUN_SCRIPT=$(CURDIR)/scripts/handoff_views.tcl || exit 1; \
+	done
+
+# Every corner runs, and the target fails if any missed.
+handoff-clocks:
+	mkdir -p $(HANDOFF_DIR)
+	rm -f $(HANDOFF_DIR)/clock_report.txt
+	failed=0; for pair in $(HANDOFF_CORNERS); do corner=$${pair%:*}; code=$${pair#*:}; \
+	  $(HANDOFF_RUN) CLOCK_ODB=$(HANDOFF_ODB) CLOCK_SPEF=$(HANDOFF_CLOCK_SPEF) CLOCK_CORNER=$$corner \
+	    CLOCK_SUMMARY=$(abspath $(HANDOFF_DIR))/clock_report.txt CLOCK_PINS=$(abspath $(HANDOFF_DIR))/clock_pins_$$code.txt \
+	    RUN_LOG_NAME_STEM=handoff_clock_$$code run RUN_SCRIPT=$(CURDIR)/scripts/clock_report.tcl \
+	    || failed=$$((failed + 1)); \
+	done; [ $$failed -eq 0 ]
+
+# Liberty models for each mode and corner (hae_func_SS.lib and so on), measured on the routed database with
+# sign-off's parasitics ({corner} in LIBERTY_SPEF stands for SS, TT or FF). Each is measured in an openroad
+# session of its own, since with several corners loaded the fast view takes the slow delays, and written in
+# an sta session. The corners run side by side, so at most three sessions run at once. check-liberty times
+# every port of each model against the block.
+LIBERTY_WORK ?= build/liberty
+LIBERTY_SPEF ?= $(SIGNOFF_PARASITICS)/{corner}.spef
+LIBERTY_MODES = func shift
+LIBERTY_CORNERS = SS TT FF
+LIBERTY_ENV = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) LIBERTY_WORK=$(abspath $(LIBERTY_WORK)) LIBERTY_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb \
+	LIBERTY_SPEF=$(abspath $(LIBERTY_SPEF)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HAE_ROOT=$(CURDIR)
+
+handoff-liberty:
+	@mkdir -p $(HANDOFF_DIR) $(LIBERTY_WORK)
+	@jobs=""; for corner in $(LIBERTY_CORNERS); do \
+	  ( for mode in $(LIBERTY_MODES); do \
+	      log=$(LIBERTY_WORK)/handoff_$${mode}_$$corner.log; \
+	      export $(LIBERTY_ENV) LIBERTY_MODE=$$mode LIBERTY_CORNER=$$corner; \
+	      LIBERTY_STEP=block openroad -no_init -no_splash -threads 1 -exit scripts/handoff_corner.tcl > $$log 2>&1 && \
+	      LIBERTY_STEP=model sta -no_init -no_splash -threads 1 -exit scripts/handoff_corner.tcl >> $$log 2>&1 && \
+	      tail -n 1 $$log || { echo "handoff-liberty: $$mode $$corner failed, see $$log"; exit 1; }; \
+	    done ) & jobs="$$jobs $$!"; \
+	done; failed=0; for job in $$jobs; do wait $$job || failed=1; done; [ $$failed -eq 0 ]
+
+.PHONY: check-liberty
+
+check-liberty:
+	@$(LIBERTY_ENV) LIBERTY_MODES="$(LIBERTY_MODES)" LIBERTY_CORNERS="$(LIBERTY_CORNERS)" sh scripts/check_liberty.sh
+
+check-lef: handoff-layout
+	python3 scripts/check_lef.py $(HANDOFF_DIR)/hae.lef $(FLOW_RESULTS)/6_final.def
+
+check-clock-report: handoff-layout handoff-clocks
+	python3 scripts/check_clock_report.py $(HANDOFF_DIR)/hae.v $(HANDOFF_DIR)/clock_pins_SS.txt \
+	  $(HANDOFF_DIR)/clock_pins_TT.txt $(HANDOFF_DIR)/clock_pins_FF.txt $(CHECK_LIBERTY)
 
 # SIGN-OFF
 # Everything from a clean checkout to GDS and the timing ECO, then the sign-off command and our own

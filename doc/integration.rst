@@ -1,78 +1,516 @@
 HERAT-HAE integration notes
 ===========================
 
-The ASIC carries two instances of HERAT-HAE, one for each receive channel. Each sits between its channel's
-downconverter on the west and the capture DMA on the east, and is placed as a hard block with its outline and
-pin edges fixed. These notes give what the top level must provide and what it gets. The behaviour at the ports
-is in the interface specification.
+HERAT-HAE averages the synthesizer hops of one receive channel. It takes the downconverter's sample stream on
+its west edge, hands the averaged record to the capture DMA on its east edge, and takes its clock, APB and hop
+trigger on its north edge, where the spine root that also clocks both neighbours stands. The chip carries two
+instances, one for each receive channel. Each is a flat hard block in ASAP7 whose outline and pin edges are
+frozen. What the ports do is in the interface specification, and the floorplan and clock tree are derived in
+the plan.
+
+The figures below come from run 014 (commit ``0a7ebc5``), the signed-off run. Each table and paragraph of
+figures names its run and the report it was read from, so that a later run can replace them one by one.
+Budgets and rules taken from the constraints or the specification carry no run.
+
+Outline and pins
+----------------
+
+The outline is the block's die, 208.764 by 132.840 um, around a core of 204.444 by 128.520 um. In run 014's
+routed database the ring of 2.16 um between the core and the outline holds only the pins and the wires that
+reach them. Every pin lies on the outline, on M4 on the west and east edges and on M5 on the north and south
+edges, 0.024 um wide and 0.24 um deep.
+
+.. list-table:: Pin places in the R0 orientation, from the block's lower left corner (routed database, run 014)
+   :header-rows: 1
+   :widths: 10 40 8 24 18
+
+   * - edge
+     - ports, in order
+     - layer
+     - span (um)
+     - pitch (um)
+   * - west
+     - ``ddc_valid``, ``ddc_data[0]`` to ``ddc_data[31]``
+     - M4
+     - y 46.14 to 86.70
+     - about 1.27
+   * - east
+     - ``dma_valid``, ``dma_ready``, ``dma_last``, ``dma_data[0]`` to ``dma_data[63]``
+     - M4
+     - y 46.14 to 86.70
+     - about 0.61
+   * - north
+     - ``hop_trigger``, ``hop_tag[0]`` to ``hop_tag[15]``, ``core_rst_n``
+     - M5
+     - x 87.08 to 103.40
+     - 0.96
+   * - north
+     - ``core_clk``
+     - M5
+     - x 104.364
+     -
+   * - north
+     - ``apb_clk``, ``apb_rst_n``, the APB controls and ``apb_irq``, ``apb_paddr``, ``apb_pwdata``,
+       ``apb_prdata``
+     - M5
+     - x 105.32 to 185.00
+     - 0.96
+   * - south
+     - ``test_mode``, ``scan_en``
+     - M5
+     - x 103.40, 105.32
+     -
+   * - south
+     - ``scan_in[i]`` beside ``scan_out[i]``, chain 0 at the west and chain 31 at the east
+     - M5
+     - x 2.80 to 205.98
+     - 0.96 within a pair
+
+The samples and the readout enter the logic band between the two macro rows, which is why the west and east
+pins keep to its height.
+
+Placement of the two instances
+------------------------------
+
+We ask for both instances in R0. It is the only orientation that keeps the samples on the west, the readout
+on the east and the clock, APB and trigger on the north. MY also keeps the north edge on top, but it mirrors
+the block about its vertical axis. MX and R180 turn the north edge to the south and are not usable.
+
+.. list-table:: Pin edges by orientation
+   :header-rows: 1
+   :widths: 10 36 12 12 30
+
+   * - orientation
+     - north edge
+     - west edge
+     - east edge
+     - south edge
+   * - R0
+     - hop sequencer and ``core_rst_n`` west of ``core_clk``, APB east of it
+     - samples
+     - readout
+     - test ports, chain 0 at the west
+   * - MY
+     - the same ports in reverse order, APB west of ``core_clk``
+     - readout
+     - samples
+     - test ports, chain 0 at the east
+
+MY therefore suits only a channel whose downconverter lies east of the block and whose DMA lies west of it.
+The timing views do not depend on the orientation. ``core_clk`` stays at the north centre in either one
+(104.364 um from the west edge in R0, 104.400 um in MY).
+
+The pins land on the kit's M4 and M5 routing tracks (offset 0.012 um, pitch 0.048 um) when an R0 instance's
+origin is a multiple of 0.048 um in x and in y. An MY instance needs an x origin 0.012 um above such a multiple,
+because the outline's width is not a whole number of pitches. The supply straps set a coarser grid (see Power).
+With both instances in R0 and their x origins a multiple of 10.8 um apart, one top grid at a 10.8 um pitch
+lands on the straps of both.
+
+Spacing and keep-outs:
+
+* The block needs no halo. Its cells stand at least 2.16 um inside the outline, and the LEF abstract
+  obstructs M1 to M9 over the whole outline, so the top's router keeps its own spacing to the block.
+* The top keeps a routing channel free of placement and routing blockages in front of each pin span in the
+  table above. The channel widths follow from the pin counts and pitches there and are the top's to size. No
+  run of ours measured them.
+* The two instances must not abut edge to edge. Stacked north over south, the north pins of the lower
+  instance would face the test pins of the upper one with no room for either.
+
+Over the block the top routes no signal on any layer up to M9. Inside, our signals use M2 to M7 and our clock
+nets M5 to M7. Run 014's sign-off routing check found no net above M7 and no wire on M8 or M9. M8 and M9 carry
+only our supply straps.
+
+* M8 holds horizontal straps (12 of VDD and 12 of VSS, 1.6 um wide at a 10.8 um pitch). They are not pins, and
+  the top puts nothing on M8 over the outline.
+* M9 holds the vertical straps that are the block's supply pins. The top's grid connects to every one of them
+  and puts no other shape on M9 over the outline.
+* The block draws nothing above M9.
 
 Clocks
 ------
 
-* ``core_clk`` comes from the spine root at the north edge, shared with the downconverter and the DMA. Our
-  tree's insertion from the pin to every flop and macro clock pin is at most 350 ps, the neighbours' fixed
-  insertion, so the three blocks' interfaces stay synchronous at 1 GHz.
-* ``apb_clk`` runs at 100 MHz and has no phase relation to ``core_clk``. The block synchronizes every
-  crossing itself, so the top needs no constraint between the two clocks beyond keeping them asynchronous.
-* In scan shift both clocks run at 10 ns.
+``core_clk`` enters at the north centre. A buffered trunk on M5 to M7 runs down to the centre of the logic band
+and splits in an H to four quadrants. The 18 macro clock pins hang on branches of their own, balanced to arrive
+about 30 ps ahead of the mean of the flops, which eases the macros' 50 ps input hold and leaves read data its
+time. Insertion counts from the pin, driven by BUFx4_ASAP7_75t_L as the SDC assumes, to every flop and macro
+clock pin, taken midway between early and late arrival.
+
+.. list-table:: Clock tree in run 014 (clock report with the flow's extraction, mean arrivals from sign-off's)
+   :header-rows: 1
+   :widths: 40 12 12 12 24
+
+   * - figure (ps)
+     - SS
+     - TT
+     - FF
+     - target
+   * - ``core_clk`` insertion, maximum
+     - 285.3
+     - 229.9
+     - 202.2
+     - at most 350
+   * - ``core_clk`` insertion, minimum
+     - 218.6
+     - 167.1
+     - 140.0
+     -
+   * - ``core_clk`` skew over flops and macro clock pins
+     - 66.7
+     - 62.8
+     - 62.2
+     - at most 80
+   * - macro clock pins' mean ahead of the flops' mean
+     - 30.4
+     - 27.2
+     - 26.7
+     - about 30
+   * - ``core_clk`` mean register arrival, sign-off
+     - 264.4
+     - 207.7
+     - 178.9
+     -
+   * - ``apb_clk`` insertion, maximum
+     - 135.5
+     - 111.8
+     - 100.2
+     - at most 350
+   * - ``apb_clk`` skew
+     - 29.9
+     - 30.1
+     - 30.8
+     - at most 80
+
+Sign-off's own skew figure, which counts registers alone and leaves the macro pins out, was 40.4 ps at worst
+over both clocks, both modes and all corners in run 014.
+
+``apb_clk`` runs at 100 MHz with no phase relation to ``core_clk``. The block synchronizes every crossing
+itself and bounds each one in its SDC, so the top only declares the two clocks asynchronous. In scan shift both
+clocks run at 10 ns.
+
+Neighbours' trees
+^^^^^^^^^^^^^^^^^
+
+The port budgets count from the mean arrival of our registers (the SDC takes the register nearest the mean as
+its reference). The constraints assume that the downconverter's and the DMA's trees end at the 350 ps cap at
+every corner. Each core input's maximum delay therefore gets 350 ps less our mean arrival on top of its budget,
+and each core output's minimum delay loses the same amount. Sign-off times one corner a session, so each corner
+takes its own mean.
+
+.. list-table:: Neighbour margin in run 014 (sign-off's effective SDC)
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - our mean register arrival (ps)
+     - added to input maximum, taken from output minimum (ps)
+   * - SS
+     - 264.4
+     - 85.6
+   * - TT
+     - 207.7
+     - 142.3
+   * - FF
+     - 178.9
+     - 171.1
+
+In run 014 every core output must hold 171.1 ps longer at FF than our own clock needs, and the flow gives
+each output a short chain of hold buffers for it. The chains cost setup at SS, which is why output setup is the
+block's tightest setup figure (see Port budgets).
+
+If the neighbours' insertion scales with the corner, reaching 350 ps only at SS:
+
+* The added input margin and the output hold padding are larger than needed at TT and FF. Both are
+  pessimistic and safe. A later run of ours could take corner-scaled insertion into the SDC and shed part of
+  the output chains.
+* Input hold and output setup rest on the neighbours' insertion being no shorter than our mean arrival at
+  that corner (264.4, 207.7 and 178.9 ps in run 014). Inputs are allowed to change from our mean arrival, and
+  outputs are checked against a capture edge at our mean arrival. Where a neighbour's tree ends earlier than
+  that, the difference comes off input hold and output setup, and the top must time the interface with the
+  timing views and the neighbours' real trees.
+
+Port budgets
+------------
+
+Every input is driven by BUFx4_ASAP7_75t_L and every output drives 10 fF in both SDCs. An input's budget is the
+time after the neighbours' clock edge at which its new value may still arrive, and its value may not change
+before our mean register arrival. An output's budget is the time that the receiver needs ahead of its next
+edge. A core output holds its value until the neighbours' edge at 350 ps.
+
+.. list-table:: Functional mode (``core_clk`` 1.0 ns, ``apb_clk`` 10 ns, ``test_mode`` and ``scan_en`` at 0)
+   :header-rows: 1
+   :widths: 42 12 22 24
+
+   * - ports
+     - clock
+     - budget
+     - hold
+   * - ``ddc_valid``, ``ddc_data``
+     - core
+     - 400 ps in
+     - from our mean arrival
+   * - ``hop_trigger``, ``hop_tag``
+     - core
+     - 500 ps in
+     - from our mean arrival
+   * - ``dma_ready``
+     - core
+     - 450 ps in
+     - from our mean arrival
+   * - ``dma_valid``, ``dma_data``, ``dma_last``
+     - core
+     - 450 ps out
+     - to the neighbours' edge
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr``, ``apb_pwdata``
+     - APB
+     - 4.0 ns in
+     - from our mean arrival
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``
+     - APB
+     - 4.0 ns out
+     - to our mean arrival
+   * - ``core_rst_n``
+     - none
+     - 500 ps in, bounded to 1.5 ns
+     - none
+   * - ``apb_rst_n``
+     - none
+     - 4.0 ns in, bounded to 5.0 ns
+     - none
+   * - ``test_mode``, ``scan_en``, ``scan_in`` of core chains
+     - core
+     - 500 ps in
+     - from our mean arrival
+   * - ``scan_out`` of core chains
+     - core
+     - 450 ps out
+     - to the neighbours' edge
+   * - ``scan_in[13]``, ``scan_in[20]``
+     - APB
+     - 500 ps in
+     - from our mean arrival
+   * - ``scan_out[13]``, ``scan_out[20]``
+     - APB
+     - 450 ps out
+     - to our mean arrival
+
+The reset pins are asynchronous. Each is bounded from its clock edge, outside delay included, to its reset
+synchronizer (the core reset's bound also takes the neighbour margin), and neither has a hold check.
+
+In scan shift (both clocks at 10 ns, ``test_mode`` at 1) every port has 4.0 ns on either side against the
+clock of the registers behind it, and core ports keep the neighbour margin. ``scan_en`` is an ordinary core
+input there, so the mode times the scan-enable tree to every SE pin and the capture cycle between shifts. The test bypass takes
+each reset pin straight to its registers, so the reset pins are timed there as ordinary inputs with the same
+4.0 ns.
+
+.. list-table:: Worst slack at the ports in run 014 (sign-off, 5% OCV, sign-off's extraction)
+   :header-rows: 1
+   :widths: 26 20 14 40
+
+   * - check
+     - mode, corner
+     - slack
+     - path
+   * - input to register, setup
+     - func, SS
+     - +24.1 ps
+     - ``dma_ready`` to ``u_readout.count[2]``
+   * - output setup
+     - func, SS
+     - +10.8 ps
+     - ``u_readout.dma_data[16]`` to ``dma_data[16]``
+   * - output hold
+     - func, FF
+     - +6.4 ps
+     - ``u_derotate.high_sum[23]`` to ``scan_out[31]``
+   * - input to register, hold
+     - shift, FF
+     - +3.3 ps
+     - ``core_rst_n`` to ``u_regs.acknowledge``
+   * - output setup
+     - shift, SS
+     - +1423.2 ps
+     - ``core_rst_n`` to ``dma_last``
+
+The Liberty views are written from these SDCs without the input driving cell, because the timing model would
+otherwise count it into every arc. The top's own drivers and loads then take their places in the views'
+tables. Each view carries our clock tree inside its arcs, with a source latency of 0, and is written in a
+session with one corner loaded. The functional views assume the functional mode above and the shift views the
+shift mode.
 
 Resets
 ------
 
-Both resets are active low and asynchronous at the pins. Each must be held for its minimum length, given in the
-interface specification (section Resets): 50 ns for ``core_rst_n`` and 40 ns for ``apb_rst_n`` at the
-nominal clocks, with both clocks running. Either may be asserted alone.
-
-Port timing
------------
+Both resets are active low and asynchronous at the pins. Each enters a reset synchronizer in its own domain,
+takes effect two rising edges of its clock after the pin falls and ends two rising edges after the pin rises.
+The flops reset synchronously, so each reset needs its own clock running. The core reset's length also counts
+``apb_clk`` periods, so both clocks must run through it. Either reset may be asserted alone.
+The rows below restate the interface specification, section Resets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 44
+   :widths: 14 22 34 30
 
-   * - ports
-     - outside delay
-     - counted from
-   * - ``ddc_valid``, ``ddc_data``
-     - 400 ps in
-     - ``core_clk`` at the neighbours' 350 ps insertion
-   * - ``hop_trigger``, ``hop_tag``
-     - 500 ps in
-     - the same
-   * - ``dma_valid``, ``dma_data``, ``dma_last`` out, ``dma_ready`` in
-     - 450 ps
-     - the same
-   * - APB
-     - 4.0 ns both ways
-     - ``apb_clk``
-   * - test ports
-     - 4.0 ns in shift
-     - the shift clocks
+   * - reset
+     - minimum length
+     - alone
+     - first access after it ends
+   * - ``core_rst_n``
+     - 50 ns, and at least 5 ``apb_clk`` and 8 ``core_clk`` periods
+     - The run or readout stops (``dma_valid`` falls with no ``dma_last``), both segments are freed, and
+       counters, template state and latched configuration clear. APB accesses to ``CTRL`` and ``SNAP_*`` end
+       with ``apb_pslverr`` once the APB side sees the reset. A command in progress ends with
+       ``apb_pslverr`` if the core had not taken it, and otherwise may end either way, the core being idle
+       after the reset in both cases. The APB registers keep their values.
+     - Samples, triggers and ``dma_ready`` are seen from the third ``core_clk`` rising edge after the pin
+       rises. The core is then idle, so a trigger is ignored and counted until a START. ``CTRL`` and
+       ``SNAP_*`` accesses end with ``apb_pslverr`` until ``STATUS.CORE_READY`` reads 1.
+   * - ``apb_rst_n``
+     - 40 ns, and at least 4 ``apb_clk`` periods
+     - The APB registers return to their reset values and ``apb_irq`` falls. ``apb_pready`` is 0 until the
+       reset ends, so no transfer is accepted. A command in progress is either taken by the core or dropped.
+       A run in progress goes on, and so does its readout.
+     - The APB inputs are seen from the third ``apb_clk`` rising edge after the pin rises. ``SNAP_*`` read 0
+       until the first SNAPSHOT.
+   * - both
+     - each its own minimum
+     - The block returns to its state after power-up.
+     - as for each reset alone
 
-Our SDC adds the difference between 350 ps and our own mean port-register arrival to every core input's
-maximum delay and takes it from every core output's minimum delay, so the budgets hold against neighbours
-whose trees end at the cap. Inputs are taken as driven by BUFx4_ASAP7_75t_L and outputs as loaded by 10 fF.
+From the edge on which a reset takes effect until it ends, ``dma_valid`` and ``dma_last`` (core reset) or
+``apb_pready`` and ``apb_irq`` (APB reset) are 0.
 
-Test
+Scan
 ----
 
-``test_mode`` and ``scan_en`` must be tied low in operation. In scan shift both are 1: the reset
-synchronizers pass their pins, the clock gates are open, and 32 chains (30 on ``core_clk``, 2 on ``apb_clk``,
-at most 400 flops each) run from ``scan_in[i]`` to ``scan_out[i]``, each port through a buffer of its own. Every scan flop inverts, so a chain of odd
-length returns its pattern inverted. The chain list is written by the flow (``scan_chains.txt``).
+Every flop is a scan flop on one of 32 chains, and each chain lies in one clock domain. Chain i runs from
+``scan_in[i]`` to ``scan_out[i]``, and each scan port meets its chain through a buffer of its own. The flow
+writes the order of every chain to ``scan_chains.txt`` in its results.
+
+.. list-table:: Scan chains in run 014 (flow's chain list)
+   :header-rows: 1
+   :widths: 40 16 20 24
+
+   * - chains
+     - clock
+     - flops a chain
+     - flops in all
+   * - 0 to 12, 14 to 19, 21 to 31 (30 chains)
+     - ``core_clk``
+     - 176 or 177
+     - 5,290
+   * - 13 and 20
+     - ``apb_clk``
+     - 174
+     - 348
+
+Every scan flop inverts from its scan input to its output, so a chain of odd length returns its pattern
+inverted. In run 014 these are the chains of 177 flops, numbers 1, 4, 7, 10, 14, 17, 21, 24, 27 and 30. Our scan
+flush of run 014's routed netlist passed on all 32 chains (32,762 bits compared).
+
+* In shift, ``test_mode`` and ``scan_en`` are 1 and both clocks run at 10 ns (100 MHz). The reset
+  synchronizers pass their pins and every clock gate is open, since its test enable is ``scan_en``.
+  Between shifts ``scan_en`` falls for the capture cycle, also at 10 ns.
+* No chain crosses between the clocks and none needs a lockup latch, so the two shift clocks need no phase
+  relation to each other.
+* The reset pins should be held high through shift. Where they toggle, they are timed as inputs of their
+  domain, and the thinnest hold of the shift mode is on ``core_rst_n`` (+3.3 ps at FF in run 014).
+* The macros are not held off in shift. Their enables follow the shifting flops, as run 014's scan flush shows,
+  so the macros' contents are lost in scan test and shift power includes macro accesses. Shift power was not
+  measured.
+* Sign-off's shift mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so it times shift and capture
+  together at 10 ns. The functional mode holds both at 0.
+* In operation ``test_mode`` and ``scan_en`` must be tied to 0.
 
 Power
 -----
 
-The supply pins are the block's M9 straps, VDD and VSS. The top's grid lands on them from above. The static
-drop inside the block at the stated macro power is about 1.2% a rail (signoff's IR check, runs 010 and 011), so the 3% budget leaves the rest to the
-top's grid. The macros' 8 mW and 4 mW are estimates.
+The supply pins are the block's M9 straps, 19 of VDD and 19 of VSS, 1.6 um wide at a 10.8 um pitch, running
+north to south over the core (y 2.151 to 130.689 um). In R0 the VSS straps start at x = 3.36 + 10.8 k um and
+the VDD straps at x = 6.56 + 10.8 k um (k = 0 to 18). In MY the order within each pair flips, with VDD at
+x = 6.204 + 10.8 k um and VSS at 9.404 + 10.8 k um. Strap places are from run 014's routed database. Below them
+the grid runs M8 to M5 straps over the whole core, the macro rows included, and M1 rails with M2 followpins.
+
+.. list-table:: Power at the sustained workload in run 014 (sign-off, TT, functional mode)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - mW
+   * - clock tree
+     - 5.2
+   * - sequential cells
+     - 5.6
+   * - combinational cells
+     - 7.1
+   * - 18 SRAM macros (estimate)
+     - 186.9
+   * - total for one instance
+     - 204.9
+
+The workload repeats hops of 2,048 samples every 2,500 cycles at 1 GHz, and its activity comes from a
+simulation of the final netlist without cell delays, so glitches are left out. Leakage is 2.4 mW of the total.
+The macros' part is an estimate. It holds the 136 mW stated for them (8 mW for each 256x64 macro and 4 mW for
+each 256x32 macro at 1 GHz, plan, section Power grid) and 50.9 mW that the kit's macro Liberty gives with the
+workload's activity. The two instances draw about 410 mW together.
+
+Static IR drop in run 014 (sign-off, at the power above, every M9 strap held at the supply):
+
+* VDD 1.21% (8.49 mV), VSS 1.18% (8.25 mV), both worst at accumulator bank 3 in the north-east corner
+  (``u_accum.u_bank_3``).
+
+The drops of the levels add, so the block takes 1.21% of VDD's and 1.18% of VSS's 3% budget a rail. The top's
+grid, from the chip's supply down to the block's M9 straps, has the rest, 1.79% on VDD and 1.82% on VSS
+(12.5 mV and 12.8 mV of TT's 0.70 V). The block's figure assumes that the top feeds every strap along its
+length. A top that lands on only some of them raises the drop inside the block. Since the macros' power is an
+estimate, so is the drop.
+
+What rests on the SRAM models
+-----------------------------
+
+The 18 macros are the kit's fakeram views. Their models are abstract and typical only, with a clock-to-output of
+218 ps, setup and hold of 50 ps and one timing view for every corner, which the SDC derates by 10%. Everything
+below is an estimate until real SRAM views replace them.
+
+* Every timing path that starts or ends at a macro, at every corner and in both modes. Sign-off marks these
+  paths as estimates in run 014.
+* The macro clock lead of about 30 ps, which was set against the model's 50 ps hold.
+* The macros' power (186.9 mW of 204.9 mW in run 014) and therefore the IR drop.
+* The layout inside the macros. The block's GDS holds the two macro cells empty, so the chip's GDS merge must
+  supply the SRAM layout. Sign-off's DRC and LVS took the macros as their LEF pins alone.
+* The macro abstract itself, with signal pins on M4 along one edge and M1 to M4 blocked over it. A real SRAM
+  with other pins, blockages or supply stripes would need our macro placement, grid and routing to be redone,
+  since our M5 straps land on the macros' M4 stripes.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block into build/handoff: GDS, the LEF abstract, Liberty
-timing models for the slow, typical and fast corners (each written in a session of its own, from an SDC
-without the input driving cell), the routed netlist, the SPEF (the kit has one set of RC rules for every
-corner), the SDC of each mode, and the clock report. Timing through the macros rests on the fakeram models'
-single typical view, derated by 10%, and is an estimate.
+``make handoff`` writes the views of the signed-off routed block into build/handoff.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - contents
+   * - ``hae.gds``
+     - layout after the timing ECO, with the two SRAM cells empty
+   * - ``hae.lef``
+     - LEF abstract, with the signal pins, the M9 supply pins and M1 to M9 obstructed over the outline
+   * - ``hae.v``
+     - timing netlist, without physical-only cells
+   * - ``hae.pg.v``
+     - physical netlist, with every cell's VDD and VSS connections
+   * - ``hae_SS.spef``, ``hae_TT.spef``, ``hae_FF.spef``
+     - parasitics from sign-off's extraction at each corner (the kit has one set of RC rules, so the three
+       files hold the same values)
+   * - ``hae_func_SS.lib``, ``hae_func_TT.lib``, ``hae_func_FF.lib``
+     - timing models of the functional mode
+   * - ``hae_shift_SS.lib``, ``hae_shift_TT.lib``, ``hae_shift_FF.lib``
+     - timing models of the scan shift mode
+   * - ``hae_func.sdc``, ``hae_shift.sdc``
+     - the constraints of each mode as OpenSTA writes them on the routed block, with the neighbours' insertion
+       stated once at the head of each file
+   * - ``clock_report.txt``
+     - insertion delay, skew, macro lead and mean port-register arrival at SS, TT and FF
+   * - ``clock_pins_SS.txt``, ``clock_pins_TT.txt``, ``clock_pins_FF.txt``
+     - the clock arrival at every flop and macro clock pin, one file a corner

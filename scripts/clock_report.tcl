@@ -2,12 +2,21 @@ source $::env(SCRIPTS_DIR)/util.tcl
 set corner $::env(CLOCK_CORNER)
 set failures 0
 
+# The summary also goes to CLOCK_SUMMARY when it is set, appended after the other corners.
+set summary [expr {[info exists ::env(CLOCK_SUMMARY)] ? [open $::env(CLOCK_SUMMARY) a] : ""}]
+proc say {line} {
+  puts $line
+  if {$::summary ne ""} {
+    puts $::summary $line
+  }
+}
+
 # Prints a figure and counts it as a failure when it is outside its bounds.
 proc figure {name value low high unit} {
   upvar #0 failures failures
   set verdict [expr {$value >= $low && $value <= $high ? "ok" : "FAIL"}]
   set bounds [expr {$low == -Inf ? "at most $high" : ($high == Inf ? "at least $low" : "$low to $high")}]
-  puts [format "%-52s %9.1f %-4s %-4s (%s)" $name $value $unit $verdict $bounds]
+  say [format "%-52s %9.1f %-4s %-4s (%s)" $name $value $unit $verdict $bounds]
   if {$verdict eq "FAIL"} {
     incr failures
   }
@@ -32,7 +41,7 @@ read_spef $spef
 unset -nocomplain ::env(HAE_FLOW_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(HAE_SDC)
-puts "clock report at $corner: [file tail $::env(CLOCK_ODB)], parasitics [file normalize $spef]"
+say "clock report at $corner: [file tail $::env(CLOCK_ODB)], parasitics [file normalize $spef]"
 
 # ARRIVALS
 # Each pin's rising-edge arrival is taken midway between its early and late arrival, that is
@@ -58,11 +67,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Register clock pins of a clock, clock gates left out.
+# Register clock pins of a clock. all_registers also returns the clock gates and the macros, which are
+# left out here.
 proc flop_pins {clock} {
   set pins {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {![string match ICG* [[[$pin instance] cell] name]]} {
+    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+    if {![string match ICG* [$master getName]] && ![$master isBlock]} {
       lappend pins $pin
     }
   }
@@ -71,6 +82,7 @@ proc flop_pins {clock} {
 
 # INSERTION AND SKEW
 # Skew is the spread of arrivals over all flops and macro clock pins of the clock.
+set listing {}
 foreach clock {core_clk apb_clk} {
   set flops [flop_pins $clock]
   set macros [expr {$clock eq "core_clk" ? $macro_pins : {}}]
@@ -79,10 +91,17 @@ foreach clock {core_clk apb_clk} {
   }
   set flop_arrivals [lmap pin $flops { arrival $pin }]
   set macro_arrivals [lmap pin $macros { arrival $pin }]
+  set flop_mean [mean $flop_arrivals]
+  foreach pin $flops time $flop_arrivals {
+    lappend listing [list $clock register [get_full_name $pin] $time [expr {$time - $flop_mean}]]
+  }
+  foreach pin $macros time $macro_arrivals {
+    lappend listing [list $clock macro [get_full_name $pin] $time [expr {$time - $flop_mean}]]
+  }
   set all [concat $flop_arrivals $macro_arrivals]
   set latest [tcl::mathfunc::max {*}$all]
   set earliest [tcl::mathfunc::min {*}$all]
-  puts "$clock: [llength $flops] flops, [llength $macros] macro clock pins"
+  say "$clock: [llength $flops] flops, [llength $macros] macro clock pins"
   figure "$clock insertion delay, maximum" $latest -Inf 350 ps
   figure "$clock insertion delay, mean" [mean $all] -Inf 350 ps
   figure "$clock insertion delay, minimum" $earliest 0 350 ps
@@ -93,6 +112,22 @@ foreach clock {core_clk apb_clk} {
     # The clock plan puts the macros about 30 ps ahead of the flops.
     figure "$clock macro mean ahead of flop mean" [expr {[mean $flop_arrivals] - [mean $macro_arrivals]}] 15 45 ps
   }
+}
+
+# PER-PIN LISTING
+# Every flop and macro clock pin with its arrival, for the hand-off, when CLOCK_PINS names a file. The
+# last line counts the pins, so that a cut file can be told from a whole one.
+if {[info exists ::env(CLOCK_PINS)]} {
+  set file [open $::env(CLOCK_PINS) w]
+  puts $file "# clock arrivals at $corner in ps, midway between early and late: clock, kind, pin, arrival, arrival less the clock's flop mean"
+  set counts {register 0 macro 0}
+  foreach row $listing {
+    lassign $row clock kind pin time offset
+    puts $file [format "%s %s %s %.1f %.1f" $clock $kind $pin $time $offset]
+    dict incr counts $kind
+  }
+  puts $file "# end: [dict get $counts register] register and [dict get $counts macro] macro clock pins"
+  close $file
 }
 
 # PORT REGISTERS
@@ -126,10 +161,10 @@ if {![dict size $port_registers]} {
   error "clock_report: no core_clk register on a port path"
 }
 set port_arrivals [lmap pin [dict values $port_registers] { arrival $pin }]
-puts "core_clk port registers: [dict size $port_registers]"
+say "core_clk port registers: [dict size $port_registers]"
 figure "core_clk register mean (the SDC's reference)" $register_mean -Inf 350 ps
 figure "core_clk port register mean" [mean $port_arrivals] -Inf 350 ps
-puts [format "%-52s %9.1f ps" "core_clk port register mean less register mean" [expr {[mean $port_arrivals] - $register_mean}]]
+say [format "%-52s %9.1f ps" "core_clk port register mean less register mean" [expr {[mean $port_arrivals] - $register_mean}]]
 
 # HOLD BUFFERS
 # Hold buffers are the timing repair's hold* instances and the output hold chains of the clock tree
@@ -148,11 +183,17 @@ foreach inst [$block getInsts] {
     incr hold_count
   }
 }
-puts [format "standard cells %.1f um2, hold buffers %d on %.1f um2" $cell_area $hold_count $hold_area]
+say [format "standard cells %.1f um2, hold buffers %d on %.1f um2" $cell_area $hold_count $hold_area]
 figure "hold buffer share of standard-cell area" [expr {100 * $hold_area / $cell_area}] -Inf 10 %
 
 if {$failures} {
-  puts "clock report at $corner: $failures misses"
+  say "clock report at $corner: $failures misses"
+} else {
+  say "clock report at $corner: every figure within its target"
+}
+if {$summary ne ""} {
+  close $summary
+}
+if {$failures} {
   exit 1
 }
-puts "clock report at $corner: every figure within its target"

@@ -107,3 +107,27 @@ build = "FAULT_IN=build/flow/results/asap7/hae/base/6_final.odb FAULT_OUT=build/
 command = "make signoff-floorplan"
 says = "FAIL"
 needs = ["build/flow/results/asap7/hae/base/2_floorplan.odb"]
+
+[[fault]]
+name = "lef_pin_on_m8"
+build = "FAULT_IN=build/flow/results/asap7/hae/base/6_final.odb FAULT_OUT=build/flow/results/asap7/hae/base/6_final.odb openroad -no_init -no_splash -exit tests/faults/lef_pin_on_m8.tcl"
+command = "make check-lef"
+says = "LEF FAIL"
+needs = ["build/flow/results/asap7/hae/base/6_final.def"]
+
+# The listing's coverage does not depend on the parasitics, so this one reads the flow's own SPEF.
+[[fault]]
+name = "clock_listing_without_macros"
+patch = "tests/faults/clock_listing_without_macros.patch"
+command = "make check-clock-report CLOCK_SPEF=build/flow/results/asap7/hae/base/6_final.spef"
+says = "CLOCK REPORT FAIL"
+needs = ["build/flow/results/asap7/hae/base/6_final.spef"]
+
+# The Liberty check of one mode and corner is enough to show the fault, and the parasitics do not change
+# what it compares, so this one reads the flow's own SPEF.
+[[fault]]
+name = "liberty_early_arc_late"
+patch = "tests/faults/liberty_early_arc_late.patch"
+command = "make handoff-liberty check-liberty LIBERTY_MODES=func LIBERTY_CORNERS=SS LIBERTY_SPEF=build/flow/results/asap7/hae/base/6_final.spef"
+says = "LIBERTY FAIL"
+needs = ["build/flow/results/asap7/hae/base/6_final.spef"]
