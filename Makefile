@@ -193,6 +193,11 @@ gds-image:
 report-targets:
 	$(CHECK_RUN)=$(CURDIR)/scripts/report_targets.tcl
 
+# Windows of the die that signoff's drc draws covered, over the --out folders of the draws in DRC_OUTS
+DRC_OUTS ?= build/signoff/hae
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py 208.764 132.840 $(DRC_OUTS)
+
 # Cells and area by unit, for the plan's size table. The flow's synthesis runs with the units cut out again
 # before mapping (scripts/size_by_unit.tcl), next to a flat mapping of the same netlist.
 SIZE_WORK ?= build/size

@@ -194,3 +194,44 @@ and catches none of the three.
        while a hop is filtered (reason above). Not caught by ``pairs``.
 
 Signoff's equivalence proof settled none of them within its time limit, so each stays a survivor in its report.
+
+Closure findings
+----------------
+
+The closing runs turned up the findings below, each fixed at its cause in the scripts. The row names the run
+that showed it and the check that now covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 29 30
+
+   * - #
+     - finding
+     - fix
+     - covered by
+   * - C1
+     - The flow gives ``scan_en`` ten core periods (a multicycle from the port) so that its net is buffered during
+       repair, and no sign-off view timed those paths: the shift mode held ``scan_en`` at 1.
+     - The shift mode leaves ``scan_en`` free as a core input with the 4.0 ns shift budget, so it times the
+       scan-enable tree to every SE pin at 10 ns, tighter than the flow's 9.5 ns.
+     - signoff's slack check, shift mode at SS, TT and FF (runs 016 and 017).
+   * - C2
+     - Hold was repaired in the functional view alone. The reset pins reach the logic past their
+       synchronizers only through the test bypass, so their paths were timed only in signoff's shift mode
+       (+3.3 ps at FF, run 014).
+     - A hold repair in the shift mode's view after the tree, on a global route in a session of its own.
+     - signoff's slack check, shift mode at FF.
+   * - C3
+     - Output chains were sized with their buffers stacked on one spot; legalized, the data outputs carried 40
+       ps of hold too much and the scan outputs too little (run 015).
+     - Chains sized on the legalized placement, with aims read from how far each view lay from signoff's.
+     - The margin table in the plan (Timing margins); signoff's output setup and hold.
+   * - C4
+     - The output ECO read the constraints before the SPEF and measured the tree's mean arrival without wires, so
+       it read every output's hold 37 ps short at FF (run 015).
+     - The SPEF is read first, and the ECO centres each output's window.
+     - The ECO's own report lines against signoff's output slack (run 016).
+   * - C5
+     - The locked ``cells`` was read as a planned size. It is the setting that the size check holds synthesis to.
+     - The plan gives the measured size by unit; the pending row went.
+     - signoff's size check.

@@ -514,3 +514,23 @@ Hand-off views
      - insertion delay, skew, macro lead and mean port-register arrival at SS, TT and FF
    * - ``clock_pins_SS.txt``, ``clock_pins_TT.txt``, ``clock_pins_FF.txt``
      - the clock arrival at every flop and macro clock pin, one file a corner
+
+Using the Liberty models
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each model is written from the block's own timing on the routed database with sign-off's extraction, one
+mode and corner a session, and ``make handoff`` compares every port arc with the block again (within 2 ps or 2%).
+The top must read them as follows.
+
+* The arcs carry the block's 5% derates already. The top sets ``set_timing_derate -cell_delay 1.0`` on the
+  instance, or clock-to-output counts the derate twice.
+* Setup and hold are scalar. They are exact for the SDC's BUFx4_ASAP7_75t_L into the pin's capacitance and do
+  not follow the top's input slew. Output arcs follow the load from the block's own curve, exact at 10 fF.
+* Each output has a late and an early clock-to-output arc for each clock edge, told apart by ``sdf_cond``
+  ``late`` and ``early`` so that OpenSTA keeps both. Another timer may read that pair differently.
+* The clock insertion arcs are used only with ideal clocks. A top that times with ideal clocks is off by up to
+  the block's insertion spread, about 100 ps at SS; the top should propagate its clocks.
+* The reset pins' arcs leave out the clock latency, because our SDC bounds them with
+  ``set_max_delay -ignore_clock_latency``. The top must apply the same bound.
+* In the shift models ``scan_en`` has its own arcs, and the reset pins pass through the test bypass to
+  ``dma_valid``, ``dma_last``, ``apb_irq`` and ``apb_pready`` as combinational arcs.

@@ -588,6 +588,9 @@ target or port budget is eased to make room.
 The outputs bind at two corners at once: setup at SS against a 450 ps budget, and hold at FF against the
 neighbours' 350 ps insertion less our own mean arrival, about 170 ps. A chain buffer moves both, about 26 ps
 at SS for 11.5 ps at FF, so the chains are sized where the view is closest to sign-off and the ECO then
-trades any spare hold for setup at about 2.5 to 1. The readout registers' own clock arrives about 26 ps after
+trades any spare hold for setup at about 2.5 to 1. With these aims a clean run gave output setup +28.3 ps at
+SS and output hold +12.8 ps at FF in signoff's view, against +10.8 ps and +6.4 ps before (runs 016 and 014),
+and the shift mode's hold went from +3.3 ps to +7.8 ps. The thinnest hold left, at an APB scan input, is one
+that the flow's view had at 15 ps or more. The readout registers' own clock arrives about 26 ps after
 the mean at SS and 10 ps before it at FF (run 014); moving it was not tried, because it also moves the
 registers' internal paths.
