@@ -8,8 +8,9 @@ instances, one for each receive channel. Each is a flat hard block in ASAP7 whos
 frozen. What the ports do is in the interface specification, and the floorplan and clock tree are derived in
 the plan.
 
-The figures below come from run 014 (commit ``0a7ebc5``), the signed-off run. Each table and paragraph of
-figures names its run and the report it was read from, so that a later run can replace them one by one.
+The figures below come from run 017 (commit ``f6185a2``), the closing and release run, except where a table
+names run 014 (commit ``0a7ebc5``), whose pin places and scan chains we read before it. Each table and
+paragraph of figures names its run and the report it was read from.
 Budgets and rules taken from the constraints or the specification carry no run.
 
 Outline and pins
@@ -135,7 +136,7 @@ about 30 ps ahead of the mean of the flops, which eases the macros' 50 ps input 
 time. Insertion counts from the pin, driven by BUFx4_ASAP7_75t_L as the SDC assumes, to every flop and macro
 clock pin, taken midway between early and late arrival.
 
-.. list-table:: Clock tree in run 014 (clock report with the flow's extraction, mean arrivals from sign-off's)
+.. list-table:: Clock tree in run 017 (our clock report with the flow's extraction, mean arrivals from sign-off)
    :header-rows: 1
    :widths: 40 12 12 12 24
 
@@ -145,43 +146,43 @@ clock pin, taken midway between early and late arrival.
      - FF
      - target
    * - ``core_clk`` insertion, maximum
-     - 285.3
-     - 229.9
-     - 202.2
+     - 286.4
+     - 231.1
+     - 203.5
      - at most 350
    * - ``core_clk`` insertion, minimum
-     - 218.6
-     - 167.1
-     - 140.0
+     - 219.0
+     - 167.4
+     - 140.2
      -
    * - ``core_clk`` skew over flops and macro clock pins
-     - 66.7
-     - 62.8
-     - 62.2
+     - 67.4
+     - 63.8
+     - 63.4
      - at most 80
    * - macro clock pins' mean ahead of the flops' mean
-     - 30.4
-     - 27.2
-     - 26.7
+     - 31.1
+     - 27.9
+     - 27.6
      - about 30
    * - ``core_clk`` mean register arrival, sign-off
-     - 264.4
-     - 207.7
-     - 178.9
+     - 264.3
+     - 207.4
+     - 178.5
      -
    * - ``apb_clk`` insertion, maximum
-     - 135.5
-     - 111.8
-     - 100.2
+     - 136.9
+     - 113.1
+     - 101.5
      - at most 350
    * - ``apb_clk`` skew
-     - 29.9
-     - 30.1
      - 30.8
+     - 31.0
+     - 31.8
      - at most 80
 
-Sign-off's own skew figure, which counts registers alone and leaves the macro pins out, was 40.4 ps at worst
-over both clocks, both modes and all corners in run 014.
+Sign-off's own skew figure, which counts registers alone and leaves the macro pins out, was 41.1 ps at worst
+over both clocks, both modes and all corners in run 017.
 
 ``apb_clk`` runs at 100 MHz with no phase relation to ``core_clk``. The block synchronizes every crossing
 itself and bounds each one in its SDC, so the top only declares the two clocks asynchronous. In scan shift both
@@ -196,7 +197,7 @@ every corner. Each core input's maximum delay therefore gets 350 ps less our mea
 and each core output's minimum delay loses the same amount. Sign-off times one corner a session, so each corner
 takes its own mean.
 
-.. list-table:: Neighbour margin in run 014 (sign-off's effective SDC)
+.. list-table:: Neighbour margin in run 017 (sign-off's mean arrivals)
    :header-rows: 1
    :widths: 20 40 40
 
@@ -204,16 +205,16 @@ takes its own mean.
      - our mean register arrival (ps)
      - added to input maximum, taken from output minimum (ps)
    * - SS
-     - 264.4
-     - 85.6
+     - 264.3
+     - 85.7
    * - TT
-     - 207.7
-     - 142.3
+     - 207.4
+     - 142.6
    * - FF
-     - 178.9
-     - 171.1
+     - 178.5
+     - 171.5
 
-In run 014 every core output must hold 171.1 ps longer at FF than our own clock needs, and the flow gives
+In run 017 every core output must hold 171.5 ps longer at FF than our own clock needs, and the flow gives
 each output a short chain of hold buffers for it. The chains cost setup at SS, which is why output setup is the
 block's tightest setup figure (see Port budgets).
 
@@ -223,7 +224,7 @@ If the neighbours' insertion scales with the corner, reaching 350 ps only at SS:
   pessimistic and safe. A later run of ours could take corner-scaled insertion into the SDC and shed part of
   the output chains.
 * Input hold and output setup rest on the neighbours' insertion being no shorter than our mean arrival at
-  that corner (264.4, 207.7 and 178.9 ps in run 014). Inputs are allowed to change from our mean arrival, and
+  that corner (264.3, 207.4 and 178.5 ps in run 017). Inputs are allowed to change from our mean arrival, and
   outputs are checked against a capture edge at our mean arrival. Where a neighbour's tree ends earlier than
   that, the difference comes off input hold and output setup, and the top must time the interface with the
   timing views and the neighbours' real trees.
@@ -302,7 +303,7 @@ input there, so the mode times the scan-enable tree to every SE pin and the capt
 each reset pin straight to its registers, so the reset pins are timed there as ordinary inputs with the same
 4.0 ns.
 
-.. list-table:: Worst slack at the ports in run 014 (sign-off, 5% OCV, sign-off's extraction)
+.. list-table:: Worst slack at the ports in run 017 (sign-off, 5% OCV, sign-off's extraction)
    :header-rows: 1
    :widths: 26 20 14 40
 
@@ -312,24 +313,24 @@ each reset pin straight to its registers, so the reset pins are timed there as o
      - path
    * - input to register, setup
      - func, SS
-     - +24.1 ps
+     - +29.5 ps
      - ``dma_ready`` to ``u_readout.count[2]``
    * - output setup
      - func, SS
-     - +10.8 ps
-     - ``u_readout.dma_data[16]`` to ``dma_data[16]``
+     - +28.3 ps
+     - ``u_correlator.g_lane[0].u_lane.product_ii[1]`` to ``scan_out[19]``
    * - output hold
      - func, FF
-     - +6.4 ps
-     - ``u_derotate.high_sum[23]`` to ``scan_out[31]``
+     - +12.8 ps
+     - ``u_readout.dma_valid`` to ``dma_valid``
    * - input to register, hold
-     - shift, FF
-     - +3.3 ps
-     - ``core_rst_n`` to ``u_regs.acknowledge``
+     - func and shift, FF
+     - +7.8 ps
+     - ``scan_in[13]`` to ``u_regs.shadow_align[9]/SI``
    * - output setup
      - shift, SS
-     - +1423.2 ps
-     - ``core_rst_n`` to ``dma_last``
+     - +1423.7 ps
+     - ``core_rst_n`` to ``dma_valid``
 
 The Liberty views are written from these SDCs without the input driving cell, because the timing model would
 otherwise count it into every arc. The top's own drivers and loads then take their places in the views'
@@ -413,7 +414,8 @@ flush of run 014's routed netlist passed on all 32 chains (32,762 bits compared)
 * No chain crosses between the clocks and none needs a lockup latch, so the two shift clocks need no phase
   relation to each other.
 * The reset pins should be held high through shift. Where they toggle, they are timed as inputs of their
-  domain, and the thinnest hold of the shift mode is on ``core_rst_n`` (+3.3 ps at FF in run 014).
+  domain, with hold repaired in the shift mode's own view. The thinnest hold of the shift mode is at the APB
+  chain's ``scan_in[13]`` (+7.8 ps at FF in run 017).
 * The macros are not held off in shift. Their enables follow the shifting flops, as run 014's scan flush shows,
   so the macros' contents are lost in scan test and shift power includes macro accesses. Shift power was not
   measured.
@@ -430,7 +432,7 @@ the VDD straps at x = 6.56 + 10.8 k um (k = 0 to 18). In MY the order within eac
 x = 6.204 + 10.8 k um and VSS at 9.404 + 10.8 k um. Strap places are from run 014's routed database. Below them
 the grid runs M8 to M5 straps over the whole core, the macro rows included, and M1 rails with M2 followpins.
 
-.. list-table:: Power at the sustained workload in run 014 (sign-off, TT, functional mode)
+.. list-table:: Power at the sustained workload in run 017 (sign-off, TT, functional mode)
    :header-rows: 1
    :widths: 60 40
 
@@ -453,7 +455,7 @@ The macros' part is an estimate. It holds the 136 mW stated for them (8 mW for e
 each 256x32 macro at 1 GHz, plan, section Power grid) and 50.9 mW that the kit's macro Liberty gives with the
 workload's activity. The two instances draw about 410 mW together.
 
-Static IR drop in run 014 (sign-off, at the power above, every M9 strap held at the supply):
+Static IR drop in run 017 (sign-off, at the power above, every M9 strap held at the supply):
 
 * VDD 1.21% (8.49 mV), VSS 1.18% (8.25 mV), both worst at accumulator bank 3 in the north-east corner
   (``u_accum.u_bank_3``).
@@ -474,7 +476,7 @@ below is an estimate until real SRAM views replace them.
 * Every timing path that starts or ends at a macro, at every corner and in both modes. Sign-off marks these
   paths as estimates in run 014.
 * The macro clock lead of about 30 ps, which was set against the model's 50 ps hold.
-* The macros' power (186.9 mW of 204.9 mW in run 014) and therefore the IR drop.
+* The macros' power (186.9 mW of 204.9 mW in run 017) and therefore the IR drop.
 * The layout inside the macros. The block's GDS holds the two macro cells empty, so the chip's GDS merge must
   supply the SRAM layout. Sign-off's DRC and LVS took the macros as their LEF pins alone.
 * The macro abstract itself, with signal pins on M4 along one edge and M1 to M4 blocked over it. A real SRAM
@@ -529,7 +531,7 @@ The top must read them as follows.
 * Each output has a late and an early clock-to-output arc for each clock edge, told apart by ``sdf_cond``
   ``late`` and ``early`` so that OpenSTA keeps both. Another timer may read that pair differently.
 * The clock insertion arcs are used only with ideal clocks. A top that times with ideal clocks is off by up to
-  the block's insertion spread, about 100 ps at SS; the top should propagate its clocks.
+  the block's insertion spread, about 100 ps at SS in run 017's models; the top should propagate its clocks.
 * The reset pins' arcs leave out the clock latency, because our SDC bounds them with
   ``set_max_delay -ignore_clock_latency``. The top must apply the same bound.
 * In the shift models ``scan_en`` has its own arcs, and the reset pins pass through the test bypass to

@@ -32,3 +32,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 013-hold-15,final,-2.5,-2.5,9.1,0,0,,66149,flow extraction; hold at FF
 013-hold-15,sign-off,-4.1,-4.1,3.3,,0,7979.4,66149,signoff FAIL on slack alone: output setup at dma_data[63] SS; hold at FF in shift mode
 014-output-eco,sign-off,10.8,0,3.3,,0,7979.4,66149,SIGNOFF PASS after the output ECO (10 chain buffers to SLVT); hold at FF in shift mode
+015-output-window,global route,-4.3,,12.8,0,,8209.2,,trial on run 014's placement (4 threads): chains sized on the legalized placement and shift-mode hold repair; no detailed route
+016-closing-candidate,sign-off,28.3,0,7.8,0,0,7987.3,66261,SIGNOFF PASS from a clean checkout of dedb58e with the lock compared; output hold 12.8 ps; shift hold 7.8 ps
+017-closing-release,sign-off,28.3,0,7.8,0,0,7987.3,66261,closing and release run of f6185a2: SIGNOFF PASS; release bars PASS; make handoff with its three checks
