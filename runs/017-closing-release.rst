@@ -80,3 +80,11 @@ Not checked
 
 * The whole die in one drc run: 174 of 294 windows were checked over seven draws.
 * Timing through the macros rests on their typical-only models, and power and IR drop on their stated power.
+
+After the release
+-----------------
+
+A later commit moved the loading of the block, which the Liberty generator and its check had each written
+out, into one file (``scripts/liberty_block.tcl``), and renewed the fault patch's line numbers. On this run's
+build ``make handoff-liberty check-liberty`` with the new scripts wrote six models byte-identical to the
+release's, the check printed ``LIBERTY PASS: 6 views``, and ``signoff run --only faults`` passed 8 of 8.

@@ -50,7 +50,9 @@ drawn, all but one lie in the two macro rows, over the macros and the channels b
 Release 1.0 is commit `f6185a2`, built in run 017 from a clean checkout with the locked limits compared:
 `make signoff` gave SIGNOFF PASS with our five scripts passing, `signoff run signoff/hae.toml --release` on
 the same build gave SIGNOFF PASS with nothing open, and `make handoff` wrote the views below from that
-database and sign-off's extraction, with its three view checks passing. The targets above are that run's figures.
+database and sign-off's extraction, with its three view checks passing. The targets above are that run's
+figures. A later commit only shares the Liberty scripts' block loading; on run 017's build it writes the same
+models, and its check and the faults check pass.
 
 | view | file in build/handoff |
 |---|---|
