@@ -9,6 +9,11 @@ FLOW_WORK ?= $(CURDIR)/build/flow
 # The flow's results repeat exactly only at one thread count, so it is fixed here.
 NUM_CORES = 8
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hae/base
+# Release 1.1 is an ECO on release 1.0's routed database, in a flow variant of its own (section RELEASE 1.1).
+# Sign-off, reports and views take release 1.1's layout unless RELEASE=1.0 is given.
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/hae/eco
+RELEASE ?= 1.1
+FINAL_RESULTS = $(if $(filter 1.0,$(RELEASE)),$(FLOW_RESULTS),$(ECO_RESULTS))
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan
 # twin, and synthesis maps to LVT alone so that SLVT is left to timing repair.
@@ -100,7 +105,7 @@ eco: final
 # Insertion delay and skew at every flop and macro clock pin, one corner a session, on the routed
 # database with signoff's parasitics (CLOCK_SPEF) or else the flow's own. Every corner runs, and the
 # target fails if any missed.
-CLOCK_ODB ?= $(FLOW_RESULTS)/6_final.odb
+CLOCK_ODB ?= $(FINAL_RESULTS)/6_final.odb
 CLOCK_SPEF ?=
 
 clock-report:
@@ -115,7 +120,8 @@ clock-report:
 SIM_WORK = build/sim
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
-BENCH_MODELS = tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv tb/fakeram7_256x32.sv
+# The macro models' package of release 1.1 comes first where it exists (in the ECO's copy).
+BENCH_MODELS = $(wildcard tb/hae_macro_check.sv) tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv tb/fakeram7_256x32.sv
 
 .PHONY: sim sim-build xprop cases model-check
 
@@ -137,10 +143,11 @@ sim: sim-build
 # Four-state reset check in Icarus: no control output is unknown after the resets.
 XPROP_WORK ?= build/xprop
 XPROP_RTL ?= $(RTL_FILES)
+XPROP_MODELS ?= $(BENCH_MODELS)
 
 xprop:
 	mkdir -p $(XPROP_WORK)
-	iverilog -g2012 -o $(XPROP_WORK)/hae_xprop.vvp -s hae_xprop_tb $(XPROP_RTL) $(BENCH_MODELS) tests/xprop/hae_xprop_tb.sv
+	iverilog -g2012 -o $(XPROP_WORK)/hae_xprop.vvp -s hae_xprop_tb $(XPROP_RTL) $(XPROP_MODELS) tests/xprop/hae_xprop_tb.sv
 	vvp -n $(XPROP_WORK)/hae_xprop.vvp > $(XPROP_WORK)/hae_xprop.log
 	grep "^XPROP" $(XPROP_WORK)/hae_xprop.log | tail -n 3
 	grep -qx "XPROP PASS" $(XPROP_WORK)/hae_xprop.log
@@ -157,12 +164,12 @@ CI_STEPS = ci-function ci-model ci-xprop ci-flow
 
 .PHONY: ci ci-function ci-model ci-xprop
 
-ci-function:
+ci-function: eco-sources
 	$(SIGNOFF) run signoff/hae.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
 
 ci-model: model-check
 
-ci-xprop: xprop
+ci-xprop: signoff-xprop
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \
@@ -182,7 +189,7 @@ layout-image:
 	convert $(IMAGE_PNG) -resize 600x -colors 16 $(IMAGE_PNG)
 
 # The routed layout's M2 to M7 from the GDS, for the README
-GDS_IMAGE_IN ?= $(FLOW_RESULTS)/6_final.gds
+GDS_IMAGE_IN ?= $(FINAL_RESULTS)/6_final.gds
 GDS_IMAGE_PNG ?= runs/routed.png
 
 gds-image:
@@ -219,11 +226,11 @@ size-by-unit:
 # GDS, LEF abstract, Liberty models of each mode at each corner, the routed netlists, sign-off's SPEF, the SDC
 # of each mode and the clock report, written afresh from the final database and sign-off's extraction. The LEF,
 # the clock report and the Liberty models are then checked, and a failed check fails the hand-off. Any variable here can be set on make's
-# command line, FLOW_RESULTS too.
-HANDOFF_DIR ?= build/handoff
-SIGNOFF_PARASITICS ?= build/signoff/hae/parasitics
+# command line, FINAL_RESULTS too.
+HANDOFF_DIR ?= $(if $(filter 1.0,$(RELEASE)),build/handoff-1.0,build/handoff)
+SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 HANDOFF_THREADS ?= 1
-HANDOFF_ODB = $(abspath $(FLOW_RESULTS))/6_final.odb
+HANDOFF_ODB = $(abspath $(FINAL_RESULTS))/6_final.odb
 HANDOFF_RUN = $(ORFS) NUM_CORES=$(HANDOFF_THREADS) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) HANDOFF_ODB=$(HANDOFF_ODB) \
 	HANDOFF_PARASITICS=$(abspath $(SIGNOFF_PARASITICS))
 
@@ -241,7 +248,7 @@ CHECK_LIBERTY = $(wildcard $(NLDM_DIR)/asap7sc7p5t_*_LVT_TT_nldm_2*.lib*) \
 handoff: handoff-layout handoff-sdc handoff-clocks check-lef check-clock-report
 	$(MAKE) --no-print-directory handoff-liberty
 	$(MAKE) --no-print-directory check-liberty
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/hae.gds
+	cp $(FINAL_RESULTS)/6_final.gds $(HANDOFF_DIR)/hae.gds
 	for corner in SS TT FF; do cp $(SIGNOFF_PARASITICS)/$$corner.spef $(HANDOFF_DIR)/hae_$$corner.spef || exit 1; done
 
 handoff-layout:
@@ -271,11 +278,11 @@ handoff-clocks:
 # session of its own, since with several corners loaded the fast view takes the slow delays, and written in
 # an sta session. The corners run side by side, so at most three sessions run at once. check-liberty times
 # every port of each model against the block.
-LIBERTY_WORK ?= build/liberty
+LIBERTY_WORK ?= build/liberty-$(RELEASE)
 LIBERTY_SPEF ?= $(SIGNOFF_PARASITICS)/{corner}.spef
 LIBERTY_MODES = func shift
 LIBERTY_CORNERS = SS TT FF
-LIBERTY_ENV = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) LIBERTY_WORK=$(abspath $(LIBERTY_WORK)) LIBERTY_ODB=$(abspath $(FLOW_RESULTS))/6_final.odb \
+LIBERTY_ENV = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) LIBERTY_WORK=$(abspath $(LIBERTY_WORK)) LIBERTY_ODB=$(abspath $(FINAL_RESULTS))/6_final.odb \
 	LIBERTY_SPEF=$(abspath $(LIBERTY_SPEF)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 HAE_ROOT=$(CURDIR)
 
 handoff-liberty:
@@ -296,17 +303,142 @@ check-liberty:
 	@$(LIBERTY_ENV) LIBERTY_MODES="$(LIBERTY_MODES)" LIBERTY_CORNERS="$(LIBERTY_CORNERS)" sh scripts/check_liberty.sh
 
 check-lef: handoff-layout
-	python3 scripts/check_lef.py $(HANDOFF_DIR)/hae.lef $(FLOW_RESULTS)/6_final.def
+	python3 scripts/check_lef.py $(HANDOFF_DIR)/hae.lef $(FINAL_RESULTS)/6_final.def
 
 check-clock-report: handoff-layout handoff-clocks
 	python3 scripts/check_clock_report.py $(HANDOFF_DIR)/hae.v $(HANDOFF_DIR)/clock_pins_SS.txt \
 	  $(HANDOFF_DIR)/clock_pins_TT.txt $(HANDOFF_DIR)/clock_pins_FF.txt $(CHECK_LIBERTY)
 
+# What changed in the views since release 1.0, whose views OLD_HANDOFF holds (make handoff RELEASE=1.0, after
+# sign-off's extraction of release 1.0). The LEF must be the same and every clock pin kept; Liberty arcs and clock
+# arrivals that moved are listed in $(HANDOFF_DIR)/changes_from_release_1.0.txt.
+OLD_HANDOFF ?= build/handoff-1.0
+CHANGES = $(HANDOFF_DIR)/changes_from_release_1.0.txt
+
+.PHONY: compare-views
+
+compare-views:
+	@test -f "$(OLD_HANDOFF)/hae.lef" || { echo "compare-views: no release 1.0 views in $(OLD_HANDOFF)"; exit 1; }
+	@failed=0; \
+	{ echo "hae.lef"; python3 scripts/compare_lef.py $(OLD_HANDOFF)/hae.lef $(HANDOFF_DIR)/hae.lef || failed=1; \
+	  for mode in $(LIBERTY_MODES); do for corner in $(LIBERTY_CORNERS); do \
+	    model=hae_$${mode}_$$corner.lib; echo; echo "$$model"; \
+	    python3 scripts/compare_liberty.py $(OLD_HANDOFF)/$$model $(HANDOFF_DIR)/$$model || failed=1; \
+	  done; done; \
+	  for corner in SS TT FF; do echo; echo "clock_pins_$$corner.txt"; \
+	    python3 scripts/compare_clock_pins.py $(OLD_HANDOFF)/clock_pins_$$corner.txt $(HANDOFF_DIR)/clock_pins_$$corner.txt \
+	      || failed=1; \
+	  done; } > $(CHANGES); \
+	grep -E '^(LEF|LIBERTY|CLOCK PINS) ' $(CHANGES); [ $$failed -eq 0 ]
+
+# RELEASE 1.1
+# Release 1.1 holds the SRAM macros off in scan shift. The RTL and tests above stay release 1.0's, so the flow
+# still builds release 1.0's database; the changes are patches in eco/, applied to a copy in ECO_SOURCES that
+# the ECO's synthesis, bench, four-state check and scan flush read. A stage is done again when the content of
+# its inputs changes.
+ECO_SOURCES = build/eco/src
+ECO_PATCHES = eco/scan_shift_macros.patch eco/bench.patch eco/scan_flush.patch
+ECO_SOURCE_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv tests/scan/*.sv)) scripts/scan_flush.sh $(ECO_PATCHES)
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+# The ECO's cells, and how far (nm) either side of each new cell fill is taken out to make room
+ECO_SETTINGS = HAE_ECO_NAND=NAND2x2_ASAP7_75t_L HAE_ECO_AND=AND2x2_ASAP7_75t_L HAE_ECO_BUFFER=BUFx4f_ASAP7_75t_L \
+	HAE_ECO_WINDOW=4000
+ECO_LAYOUT_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/eco_scan_shift.tcl flow/eco_pdn_vias.tcl
+RELEASE_1_0_DONE = $(FLOW_RESULTS)/release-1.0.done
+
+.PHONY: release-1.0 eco-sources eco-synth eco-layout
+
+# Release 1.0's routed database after its timing ECO, built once
+release-1.0:
+	@if [ ! -f $(RELEASE_1_0_DONE) ]; then $(MAKE) --no-print-directory eco && touch $(RELEASE_1_0_DONE); fi
+
+eco-sources:
+	@sum=$$(cat $(ECO_SOURCE_INPUTS) | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(ECO_SOURCES)/.inputs 2>/dev/null)" != "$$sum" ]; then \
+	  rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)/scripts $(ECO_SOURCES)/tests && \
+	  cp -r rtl tb $(ECO_SOURCES)/ && cp -r tests/scan $(ECO_SOURCES)/tests/ && cp scripts/scan_flush.sh $(ECO_SOURCES)/scripts/ && \
+	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done && \
+	  echo $$sum > $(ECO_SOURCES)/.inputs && echo "eco-sources: $(ECO_SOURCES) written"; \
+	fi
+
+# Synthesis of the changed RTL, which sign-off's equivalence check compares with the ECO's netlist
+eco-synth: eco-sources
+	$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE) *_ASAP7_75t_SL" VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_SOURCES)/rtl/*.sv | tr '\n' ' ')" synth
+
+# Hand-made mutants of the new gate (eco/mutants.sh), each run through every bench run in a full patched copy
+ECO_MUTANTS = build/eco/mutants
+
+.PHONY: eco-mutants
+
+eco-mutants:
+	rm -rf build/eco/full && mkdir -p build/eco/full
+	cp -r rtl tb tests design.json Makefile build/eco/full/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d build/eco/full < $$patch || exit 1; done
+	sh eco/mutants.sh build/eco/full $(ECO_MUTANTS)
+
+# The ECO stage (flow/eco_scan_shift.tcl) writes the variant's 6_1_fill.odb, from which the flow's final report
+# and GDS follow. The start's constraints serve every later stage.
+eco-layout: release-1.0
+	@sum=$$(echo "$(ECO_SETTINGS)" | cat - $(ECO_LAYOUT_INPUTS) | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(ECO_RESULTS)/eco.inputs 2>/dev/null)" != "$$sum" ]; then \
+	  mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* && \
+	  cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb && \
+	  for stem in 5_eco_start 5_route 6_1_fill; do cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$stem.sdc || exit 1; done && \
+	  cp $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \
+	  $(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(ECO_SETTINGS) RUN_LOG_NAME_STEM=5_4_eco run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_scan_shift.tcl && \
+	  $(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_final.sdc do-6_report do-gds && \
+	  $(MAKE) --no-print-directory touched-paths RELEASE=1.1 TOUCHED_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    TOUCHED_WORK=build/touched/eco-flow && \
+	  echo $$sum > $(ECO_RESULTS)/eco.inputs; \
+	else echo "eco-layout: $(ECO_RESULTS) is up to date"; fi
+
+# Worst setup and hold at the macros' chip enables, the paths that the ECO touches, and over the whole block, in
+# each mode at SS and FF, a session each, on FINAL_RESULTS with the parasitics in TOUCHED_SPEF ({corner} stands
+# for SS or FF). Any enable below TOUCHED_HOLD_GOAL of hold or below 0 of setup fails the target.
+TOUCHED_SPEF ?= $(SIGNOFF_PARASITICS)/{corner}.spef
+TOUCHED_WORK ?= build/touched/release-$(RELEASE)
+TOUCHED_HOLD_GOAL ?= 15
+
+.PHONY: touched-paths
+
+touched-paths:
+	@mkdir -p $(TOUCHED_WORK)
+	@jobs=""; for mode in func shift; do for corner in SS FF; do \
+	  TOUCHED_MODE=$$mode TOUCHED_CORNER=$$corner TOUCHED_WORK=$(abspath $(TOUCHED_WORK)) TOUCHED_HOLD_GOAL=$(TOUCHED_HOLD_GOAL) \
+	    HAE_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIBERTY_ODB=$(abspath $(FINAL_ODB)) \
+	    LIBERTY_SPEF=$(abspath $(TOUCHED_SPEF)) openroad -no_init -no_splash -threads 1 -exit scripts/touched_paths.tcl \
+	    > $(TOUCHED_WORK)/$${mode}_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; done; failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
+	grep -h "^TOUCHED SUMMARY\|^TOUCHED FAIL" $(TOUCHED_WORK)/*.log; \
+	[ $$(grep -h "^TOUCHED SUMMARY" $(TOUCHED_WORK)/*.log | wc -l) -eq 4 ] && [ $$failed -eq 0 ]
+
+# Shift power at TT: the scan flush's shift and capture sequence simulated on the final netlist, its activity read
+# with sign-off's TT extraction in the shift mode (scripts/shift_power.sh). RELEASE picks the layout; both releases
+# are measured with release 1.1's flush, the one that has capture cycles.
+SHIFT_POWER_WORK ?= build/shift_power-$(RELEASE)
+SHIFT_POWER_SPEF ?= $(SIGNOFF_PARASITICS)/TT.spef
+
+.PHONY: shift-power
+
+shift-power: eco-sources
+	SHIFT_POWER_SOURCES=$(ECO_SOURCES) SHIFT_POWER_WORK=$(SHIFT_POWER_WORK) sh scripts/shift_power.sh $(FINAL_ODB) \
+	  $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/scan_chains.txt $(SHIFT_POWER_SPEF)
+
 # SIGN-OFF
-# Everything from a clean checkout to GDS and the timing ECO, then the sign-off command and our own
-# scripts for what it doesn't judge. Each step runs even when an earlier one failed, and the last line counts them.
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+# Everything from a clean checkout to release 1.1's GDS, then the sign-off command and our own scripts for what
+# it doesn't judge. Each step runs even when an earlier one failed, and the last line counts them. RELEASE=1.0
+# signs off release 1.0's database with its own configuration and scripts instead.
+FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_STEPS = signoff-command signoff-scan signoff-xprop signoff-clocks signoff-targets signoff-floorplan
+SIGNOFF_CONFIG = $(if $(filter 1.0,$(RELEASE)),signoff/release-1.0/hae.toml,signoff/hae.toml)
+SIGNOFF_OUT = $(if $(filter 1.0,$(RELEASE)),build/signoff/release-1.0,build/signoff/hae)
+SCAN_SOURCES = $(if $(filter 1.0,$(RELEASE)),.,$(ECO_SOURCES))
+SIGNOFF_LAYOUT = $(if $(filter 1.0,$(RELEASE)),release-1.0,eco-layout eco-synth)
+SIGNOFF_SOURCES = $(if $(filter 1.0,$(RELEASE)),,eco-sources)
+ECO_XPROP_RTL = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
+ECO_XPROP_MODELS = $(ECO_SOURCES)/tb/hae_macro_check.sv $(ECO_SOURCES)/tb/ICGx1_ASAP7_75t_L.sv \
+	$(ECO_SOURCES)/tb/fakeram_256x64.sv $(ECO_SOURCES)/tb/fakeram7_256x32.sv
 
 .PHONY: signoff signoff-command signoff-scan signoff-xprop signoff-clocks signoff-targets signoff-floorplan
 
@@ -314,12 +446,15 @@ SIGNOFF_STEPS = signoff-command signoff-scan signoff-xprop signoff-clocks signof
 SIGNOFF_ARGS ?=
 
 signoff-command:
-	$(SIGNOFF) run signoff/hae.toml -j $(NUM_CORES) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
-signoff-scan:
-	sh scripts/scan_flush.sh $(FINAL_ODB) $(FLOW_RESULTS)/scan_chains.txt
+# The flush runs in the folder of the sources that it belongs to.
+signoff-scan: $(SIGNOFF_SOURCES)
+	cd $(SCAN_SOURCES) && SCAN_WORK=$(CURDIR)/build/scan sh scripts/scan_flush.sh $(abspath $(FINAL_ODB)) \
+	  $(abspath $(FINAL_RESULTS))/scan_chains.txt
 
-signoff-xprop: xprop
+signoff-xprop: $(SIGNOFF_SOURCES)
+	$(MAKE) --no-print-directory xprop $(if $(filter 1.0,$(RELEASE)),,XPROP_RTL="$(ECO_XPROP_RTL)" XPROP_MODELS="$(ECO_XPROP_MODELS)")
 
 signoff-clocks:
 	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB)
@@ -330,7 +465,7 @@ signoff-targets:
 signoff-floorplan:
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB)
 
-signoff: eco
+signoff: $(SIGNOFF_LAYOUT)
 	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "SIGNOFF STEP $$step: pass"; \
 	  else failed=$$((failed + 1)); echo "SIGNOFF STEP $$step: FAIL"; fi; \

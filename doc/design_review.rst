@@ -1,10 +1,10 @@
 HERAT-HAE design review
 =======================
 
-The plan was reviewed before design work by readers who had no part in it and got only the requirements and the
-plan. They worked concrete cases through it and reported faults that they could show. A second reading of the
-plan added the cases R10 to R13. Each row gives the failing case, its severity, the fix, and the bench run,
-assertion or flow run that covers it. Bench runs are named by their plusargs (``test=NAME``).
+The plan was reviewed before design work from the requirements and the plan alone, by working concrete cases
+through it and keeping the faults that a case could show. A second reading of the plan added the cases R10 to
+R13. Each row gives the failing case, its severity, the fix, and the bench run, assertion or flow run that
+covers it. Bench runs are named by their plusargs (``test=NAME``).
 
 .. list-table::
    :header-rows: 1

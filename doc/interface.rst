@@ -93,7 +93,7 @@ rising edge, and outputs change after it.
      - both
      - scan chains; ``scan_out`` is 0 before the chains are stitched
 
-``test_mode`` and ``scan_en`` must be 0 in operation. Nothing below applies with either at 1.
+``test_mode`` and ``scan_en`` must be 0 in operation. Only the section Scan test applies with either at 1.
 
 Normal operation
 ----------------
@@ -392,3 +392,37 @@ The core reset must be long enough for the APB side to see it and drop a command
 never takes a stale command after its reset. That takes up to three ``apb_clk`` edges after the core's reset
 takes effect. From the edge on which a reset takes effect until it ends, ``dma_valid`` and ``dma_last`` (core
 reset) or ``apb_pready`` and ``apb_irq`` (APB reset) are 0.
+
+Scan test
+---------
+
+``test_mode`` is 1 for the whole of a scan test. Each reset pin then reaches its registers directly, past its
+synchronizer, and every clock gate is open while ``scan_en`` is 1. The 18 SRAM macros are held off in shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 58
+
+   * - ``test_mode``
+     - ``scan_en``
+     - cycle
+     - SRAM macros
+   * - 0
+     - 0
+     - operation
+     - as in Normal operation
+   * - 1
+     - 1
+     - shift
+     - none is selected, so no macro is read or written and every macro keeps its contents; read data is
+       undefined from the first shift cycle until the macro is next read
+   * - 1
+     - 0
+     - capture
+     - as in operation: a macro is read or written when the state loaded by the shift selects it
+
+In a capture cycle the macros' enables, addresses and write data come from the loaded state exactly as in
+operation, so the logic that drives the macros is tested by capture, and the capture cycle has the same timing
+as an operating cycle. A capture cycle may therefore write a macro at the address that the pattern gives. Shift
+cycles never touch the macros, so shift power holds no macro access, and a macro's contents change only in
+capture cycles. With ``test_mode`` at 0, ``scan_en`` has no effect on the macros' enables.

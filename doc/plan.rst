@@ -506,6 +506,22 @@ aspect, east-west over        204.444 / 128.520 = 1.591 (target 1.6)
 north-south
 ============================  ========================================================
 
+Release 1.1 is the first change after freeze. Release 1.0 left the SRAM macros live in scan shift, a weakness
+listed at its release: their chip enables followed the shifting flops, so any macro could be read or written at
+a random address on every shift clock, its contents were lost, and shift power held macro accesses that nobody
+had measured. Release 1.1 holds every macro unselected while ``test_mode`` and ``scan_en`` are both 1
+(interface, Scan test), by one AND term at each macro's enable in its wrapper.
+
+Because the top has already integrated release 1.0, the change is an ECO on release 1.0's routed database, and
+the files of release 1.0 stay as they are:
+
+* ``rtl/``, ``tb/``, ``tests/`` and the flow are release 1.0's, so ``make release-1.0`` (and ``make signoff
+  RELEASE=1.0``) rebuild and sign off release 1.0 from the checkout alone, with no tag and no other commit.
+* Release 1.1's RTL and test changes are the patches in ``eco/``. Make applies them to a copy
+  (``build/eco/src``), which the ECO's synthesis, bench, four-state check and scan flush read.
+* The ECO stage (``flow/eco_scan_shift.tcl``) runs on release 1.0's database after its timing ECO and writes a
+  flow variant of its own (``build/flow/results/asap7/hae/eco``), leaving release 1.0's results as they are.
+
 Floorplan
 ---------
 

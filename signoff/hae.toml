@@ -1,11 +1,20 @@
 include = "signoff/hae.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/hae/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/hae/base/6_final.odb"
-gds = "build/flow/results/asap7/hae/base/6_final.gds"
+synth = "build/flow/results/asap7/hae/eco/1_2_yosys.v"
+odb = "build/flow/results/asap7/hae/eco/6_final.odb"
+gds = "build/flow/results/asap7/hae/eco/6_final.gds"
+
+# RELEASE 1.1
+# An ECO on release 1.0's routed database: the outline, the pins and their order, the placement of every
+# start cell and the clock tree stay as they were.
+[frozen]
+start = "build/flow/results/asap7/hae/base/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*"]
+reason = "fill cells around each new cell are taken out to make room for it, and the gaps filled again"
 
 # MODES
 
@@ -90,44 +99,44 @@ says = "XPROP FAIL"
 
 [[fault]]
 name = "weak_macro_clock"
-build = "FAULT_IN=build/flow/results/asap7/hae/base/6_final.odb FAULT_OUT=build/flow/results/asap7/hae/base/6_final.odb openroad -no_init -no_splash -exit tests/faults/weak_macro_clock.tcl"
+build = "FAULT_IN=build/flow/results/asap7/hae/eco/6_final.odb FAULT_OUT=build/flow/results/asap7/hae/eco/6_final.odb openroad -no_init -no_splash -exit tests/faults/weak_macro_clock.tcl"
 command = "make signoff-clocks"
 says = "misses"
-needs = ["build/flow/results/asap7/hae/base/6_final.spef"]
+needs = ["build/flow/results/asap7/hae/eco/6_final.spef"]
 
 [[fault]]
 name = "targets_all_slvt"
-build = "FAULT_IN=build/flow/results/asap7/hae/base/6_final.odb FAULT_OUT=build/flow/results/asap7/hae/base/6_final.odb openroad -no_init -no_splash -exit tests/faults/targets_all_slvt.tcl"
+build = "FAULT_IN=build/flow/results/asap7/hae/eco/6_final.odb FAULT_OUT=build/flow/results/asap7/hae/eco/6_final.odb openroad -no_init -no_splash -exit tests/faults/targets_all_slvt.tcl"
 command = "make signoff-targets"
 says = "failures"
 
 [[fault]]
 name = "misplaced_macro"
-build = "FAULT_IN=build/flow/results/asap7/hae/base/6_final.odb FAULT_OUT=build/flow/results/asap7/hae/base/6_final.odb openroad -no_init -no_splash -exit tests/faults/misplaced_macro.tcl"
+build = "FAULT_IN=build/flow/results/asap7/hae/eco/6_final.odb FAULT_OUT=build/flow/results/asap7/hae/eco/6_final.odb openroad -no_init -no_splash -exit tests/faults/misplaced_macro.tcl"
 command = "make signoff-floorplan"
 says = "FAIL"
 needs = ["build/flow/results/asap7/hae/base/2_floorplan.odb"]
 
 [[fault]]
 name = "lef_pin_on_m8"
-build = "FAULT_IN=build/flow/results/asap7/hae/base/6_final.odb FAULT_OUT=build/flow/results/asap7/hae/base/6_final.odb openroad -no_init -no_splash -exit tests/faults/lef_pin_on_m8.tcl"
+build = "FAULT_IN=build/flow/results/asap7/hae/eco/6_final.odb FAULT_OUT=build/flow/results/asap7/hae/eco/6_final.odb openroad -no_init -no_splash -exit tests/faults/lef_pin_on_m8.tcl"
 command = "make check-lef"
 says = "LEF FAIL"
-needs = ["build/flow/results/asap7/hae/base/6_final.def"]
+needs = ["build/flow/results/asap7/hae/eco/6_final.def"]
 
 # The listing's coverage does not depend on the parasitics, so this one reads the flow's own SPEF.
 [[fault]]
 name = "clock_listing_without_macros"
 patch = "tests/faults/clock_listing_without_macros.patch"
-command = "make check-clock-report CLOCK_SPEF=build/flow/results/asap7/hae/base/6_final.spef"
+command = "make check-clock-report CLOCK_SPEF=build/flow/results/asap7/hae/eco/6_final.spef"
 says = "CLOCK REPORT FAIL"
-needs = ["build/flow/results/asap7/hae/base/6_final.spef"]
+needs = ["build/flow/results/asap7/hae/eco/6_final.spef"]
 
 # The Liberty check of one mode and corner is enough to show the fault, and the parasitics do not change
 # what it compares, so this one reads the flow's own SPEF.
 [[fault]]
 name = "liberty_early_arc_late"
 patch = "tests/faults/liberty_early_arc_late.patch"
-command = "make handoff-liberty check-liberty LIBERTY_MODES=func LIBERTY_CORNERS=SS LIBERTY_SPEF=build/flow/results/asap7/hae/base/6_final.spef"
+command = "make handoff-liberty check-liberty LIBERTY_MODES=func LIBERTY_CORNERS=SS LIBERTY_SPEF=build/flow/results/asap7/hae/eco/6_final.spef"
 says = "LIBERTY FAIL"
-needs = ["build/flow/results/asap7/hae/base/6_final.spef"]
+needs = ["build/flow/results/asap7/hae/eco/6_final.spef"]
