@@ -372,6 +372,7 @@ ECO_MUTANTS = build/eco/mutants
 
 eco-mutants:
 	rm -rf build/eco/full && mkdir -p build/eco/full
+	mkdir -p build/eco/full/scripts && cp scripts/scan_flush.sh build/eco/full/scripts/
 	cp -r rtl tb tests design.json Makefile build/eco/full/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d build/eco/full < $$patch || exit 1; done
 	sh eco/mutants.sh build/eco/full $(ECO_MUTANTS)

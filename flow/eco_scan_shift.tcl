@@ -20,7 +20,11 @@ proc master {name} {
   return $found
 }
 
+# A net and an instance of one name cannot stand together in a Verilog netlist.
 proc new_net {name} {
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    error "an instance is named $name"
+  }
   set net [odb::dbNet_create [ord::get_db_block] $name]
   if {$net eq "NULL"} {
     error "net $name exists already"
@@ -29,6 +33,9 @@ proc new_net {name} {
 }
 
 proc new_inst {master_name name x y} {
+  if {[[ord::get_db_block] findNet $name] ne "NULL"} {
+    error "a net is named $name"
+  }
   set inst [odb::dbInst_create [ord::get_db_block] [master $master_name] $name]
   if {$inst eq "NULL"} {
     error "instance $name exists already"
@@ -90,7 +97,7 @@ if {$tap_net eq ""} {
 }
 lassign [[[$tap_net getFirstOutput] getInst] getLocation] tap_x tap_y
 set test_mode_net [[$block findBTerm test_mode] getNet]
-set gate [new_inst $::env(HAE_ECO_NAND) eco_scan_shift_n $tap_x $tap_y]
+set gate [new_inst $::env(HAE_ECO_NAND) eco_scan_shift_gate $tap_x $tap_y]
 set shift_n [new_net eco_scan_shift_n]
 [$gate findITerm A] connect $test_mode_net
 [$gate findITerm B] connect $tap_net
@@ -131,7 +138,7 @@ foreach side [lsort [dict keys $groups]] {
   set gates [dict get $groups $side]
   set x [expr {[tcl::mathop::+ {*}[lmap inst $gates {lindex [$inst getLocation] 0}]] / [llength $gates]}]
   set y [expr {[string match north* $side] ? $rows_top - 2 * $site_height : $rows_bottom + $site_height}]
-  set buffer [new_inst $::env(HAE_ECO_BUFFER) eco_scan_shift_n_$side $x $y]
+  set buffer [new_inst $::env(HAE_ECO_BUFFER) eco_scan_shift_buffer_$side $x $y]
   set branch [new_net eco_scan_shift_n_$side]
   [$buffer findITerm A] connect $shift_n
   [$buffer findITerm Y] connect $branch
