@@ -13,8 +13,6 @@ gds = "build/flow/results/asap7/hae/eco/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/hae/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "fill cells around each new cell are taken out to make room for it, and the gaps filled again"
 
 # MODES
 
