@@ -550,6 +550,13 @@ M8 and M9 carry supply only, and the block's supply pins are its M9 straps. The 
 drop is one too. The flow's own analysis at floorplan gave 1.09% on VDD and 1.07% on VSS at LANES = 4, with
 136 mW of macros fed at the M9 straps.
 
+Where a template buffer abuts its bank, the VSS M5 strap at x = 114.72 um overlaps the buffer's M4 stripe ends by
+one cut width (0.024 um), too little for the grid generator's via with its end enclosure, so release 1.0 has no
+cut there (110 warnings PDN-0110) and each template buffer's ground is fed by one strap. Release 1.1 adds a single
+V4 cut at each of these crossings, enclosed across the stripe, inside the existing metal (runs 018 and 019). A
+later change of the base layers should move the strap off the abutment, so that the grid generator places these
+cuts itself.
+
 Clock tree
 ----------
 

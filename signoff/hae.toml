@@ -89,6 +89,15 @@ build = "sh tests/faults/scan_wrong_length.sh"
 command = "make signoff-scan"
 says = "SCAN FAIL"
 
+# Release 1.0's own routed database is a real bad input for the flush's macro check: its macros are selected
+# in shift.
+[[fault]]
+name = "macros_live_in_shift"
+build = "cp build/flow/results/asap7/hae/base/6_final.odb build/flow/results/asap7/hae/eco/6_final.odb"
+command = "make signoff-scan"
+says = "SCAN FAIL"
+needs = ["build/flow/results/asap7/hae/base/6_final.odb"]
+
 [[fault]]
 name = "xprop_lost_reset"
 patch = "tests/faults/xprop_lost_reset.patch"
