@@ -457,8 +457,9 @@ signoff-scan: $(SIGNOFF_SOURCES)
 signoff-xprop: $(SIGNOFF_SOURCES)
 	$(MAKE) --no-print-directory xprop $(if $(filter 1.0,$(RELEASE)),,XPROP_RTL="$(ECO_XPROP_RTL)" XPROP_MODELS="$(ECO_XPROP_MODELS)")
 
+# With the flow's extraction of the same layout; the hand-off's clock report reads sign-off's.
 signoff-clocks:
-	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB)
+	$(MAKE) --no-print-directory clock-report CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(abspath $(FINAL_RESULTS))/6_final.spef
 
 signoff-targets:
 	$(MAKE) --no-print-directory report-targets CHECK_ODB=$(FINAL_ODB)

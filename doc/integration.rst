@@ -416,9 +416,14 @@ flush of run 014's routed netlist passed on all 32 chains (32,762 bits compared)
 * The reset pins should be held high through shift. Where they toggle, they are timed as inputs of their
   domain, with hold repaired in the shift mode's own view. The thinnest hold of the shift mode is at the APB
   chain's ``scan_in[13]`` (+7.8 ps at FF in run 017).
-* The macros are not held off in shift. Their enables follow the shifting flops, as run 014's scan flush shows,
-  so the macros' contents are lost in scan test and shift power includes macro accesses. Shift power was not
-  measured.
+* Since release 1.1 no SRAM macro is selected while ``test_mode`` and ``scan_en`` are both 1, so shift
+  neither reads nor writes them and their contents survive shift. In capture cycles the macros work as in
+  operation, and a capture cycle may read or write one at the address that the loaded state gives
+  (interface, Scan test). Read data is undefined after shift until a macro is next read, so a pattern that
+  observes a macro's output must read it in a capture cycle first.
+* Our scan flush shifts four patterns with capture cycles between them and checks every macro enable at every
+  shift edge. On release 1.1's routed netlist no macro was selected in shift (run 019). On release 1.0's it
+  counted 11,661 selects over the 18 macros in 21,690 macro-cycles of shift.
 * Sign-off's shift mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so it times shift and capture
   together at 10 ns. The functional mode holds both at 0.
 * In operation ``test_mode`` and ``scan_en`` must be tied to 0.
