@@ -8,9 +8,11 @@ instances, one for each receive channel. Each is a flat hard block in ASAP7 whos
 frozen. What the ports do is in the interface specification, and the floorplan and clock tree are derived in
 the plan.
 
-The figures below come from run 017 (commit ``f6185a2``), the closing and release run, except where a table
-names run 014 (commit ``0a7ebc5``), whose pin places and scan chains we read before it. Each table and
-paragraph of figures names its run and the report it was read from.
+The figures below come from run 017 (commit ``f6185a2``), release 1.0's closing and release run, except where
+a table names run 014 (commit ``0a7ebc5``), whose pin places and scan chains we read before it, or run 019
+(commit ``7568aac``), release 1.1's. Release 1.1 keeps release 1.0's outline, pins, placement and clock tree and
+moved port timing and clock arrivals by at most 2.8 ps (section Hand-off views). Each table and paragraph of
+figures names its run and the report it was read from.
 Budgets and rules taken from the constraints or the specification carry no run.
 
 Outline and pins
@@ -415,7 +417,7 @@ flush of run 014's routed netlist passed on all 32 chains (32,762 bits compared)
   relation to each other.
 * The reset pins should be held high through shift. Where they toggle, they are timed as inputs of their
   domain, with hold repaired in the shift mode's own view. The thinnest hold of the shift mode is at the APB
-  chain's ``scan_in[13]`` (+7.8 ps at FF in run 017).
+  chain's ``scan_in[13]`` (+7.7 ps at FF in run 019).
 * Since release 1.1 no SRAM macro is selected while ``test_mode`` and ``scan_en`` are both 1, so shift
   neither reads nor writes them and their contents survive shift. In capture cycles the macros work as in
   operation, and a capture cycle may read or write one at the address that the loaded state gives
@@ -471,6 +473,35 @@ grid, from the chip's supply down to the block's M9 straps, has the rest, 1.79% 
 length. A top that lands on only some of them raises the drop inside the block. Since the macros' power is an
 estimate, so is the drop.
 
+Shift power at TT in run 019, from the scan flush's shift and capture sequence on each release's final netlist
+(964 shift and 6 capture cycles at 10 ns, sign-off's TT extraction, shift mode):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part
+     - release 1.0
+     - release 1.1
+   * - macro selects a cycle, summed over the 18 macros
+     - 8.98
+     - 0.03
+   * - standard cells and clock tree
+     - 4.55 mW
+     - 4.53 mW
+   * - macros, from the kit's macro Liberty (estimate)
+     - 7.19 mW
+     - 7.17 mW
+   * - total
+     - 11.74 mW
+     - 11.71 mW
+
+The kit's macro Liberty charges each macro for every clock edge, selected or not, so the table's macro figures
+hardly move. At the stated macro figures, taken as one access every 1 ns cycle, release 1.0's selects would
+add about 6.8 mW at 100 MHz, and release 1.1's 0.03 (all in capture cycles) about 0.02 mW. The supply grid
+gained 110 V4 cuts in release 1.1 under the template buffers' VSS stripes; the worst drop, at bank 3, did not
+move (1.21% on VDD and 1.18% on VSS in run 019).
+
 What rests on the SRAM models
 -----------------------------
 
@@ -521,6 +552,19 @@ Hand-off views
      - insertion delay, skew, macro lead and mean port-register arrival at SS, TT and FF
    * - ``clock_pins_SS.txt``, ``clock_pins_TT.txt``, ``clock_pins_FF.txt``
      - the clock arrival at every flop and macro clock pin, one file a corner
+
+Release 1.1's views replace release 1.0's file for file. Against release 1.0's (``make compare-views``, run
+019):
+
+* ``hae.lef`` is the same in every pin, shape and obstruction, so the top's floorplan and pin access stand.
+* The clock pin listings hold the same 5,656 register and macro clock pins, with arrivals moved by at most
+  2.5 ps. The clock report's insertion, skew and macro lead moved by at most 0.5 ps.
+* The Liberty models are renewed. Of each model's 528 (functional) or 542 (shift) arcs, 463 to 474 moved, by at
+  most 2.8 ps; the listing by arc is ``changes_from_release_1.0.txt`` beside the views. The top should re-run
+  its timing with the new models.
+* The netlists hold 23 more cells (``eco_scan_shift_gate``, ``eco_scan_shift_buffer_*`` and one
+  ``*.eco_ce_gate`` at each macro), and the GDS and SPEF their wires. ``test_mode`` and ``scan_en`` now also
+  reach the macros' enables, which matters only in scan test.
 
 Using the Liberty models
 ^^^^^^^^^^^^^^^^^^^^^^^^

@@ -607,6 +607,12 @@ target or port budget is eased to make room.
      - functional, the flow's own extraction
      - SLVT in the chain until setup at SS reaches hold at FF or 50 ps, hold at least 8 ps
      - this view read output setup within 1 ps of sign-off and hold 3 to 13 ps below it (run 014)
+   * - release 1.1's ECO stage, touched paths (the macro enables)
+     - both modes, SS and FF, a session each, the flow's extraction of the ECO layout
+     - hold 15 ps, setup 0
+     - as for repair after the tree. The stage checks these aims after its final report and stops below them;
+       it has no repair of its own. The enables had 14.4 ps of hold at FF before the change and 18.7 ps after
+       (run 019)
 
 The outputs bind at two corners at once: setup at SS against a 450 ps budget, and hold at FF against the
 neighbours' 350 ps insertion less our own mean arrival, about 170 ps. A chain buffer moves both, about 26 ps

@@ -35,3 +35,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 015-output-window,global route,-4.3,,12.8,0,,8209.2,,trial on run 014's placement (4 threads): chains sized on the legalized placement and shift-mode hold repair; no detailed route
 016-closing-candidate,sign-off,28.3,0,7.8,0,0,7987.3,66261,SIGNOFF PASS from a clean checkout of dedb58e with the lock compared; output hold 12.8 ps; shift hold 7.8 ps
 017-closing-release,sign-off,28.3,0,7.8,0,0,7987.3,66261,closing and release run of f6185a2: SIGNOFF PASS; release bars PASS; make handoff with its three checks
+018-eco-trials,detailed route,27.5,0,7.7,0,,7989.5,66284,release 1.1 ECO on a copy of release 1.0's database at 4 and 6 threads: router clean in 3 passes; first trial lost to a script edit mid-run; second found an instance named like its net
+019-release-1.1,sign-off,27.5,0,7.7,0,0,7989.5,66284,release 1.1 from a clean checkout: SIGNOFF PASS with [frozen] against release 1.0 after a record run; 23 cells added; views compared with release 1.0's

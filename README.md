@@ -7,52 +7,113 @@ derotates it, and adds it into a coherent complex average of 2,048 samples, whic
 valid/ready stream to the capture DMA. A host programs and starts each run over APB. The block is flat, in
 ASAP7, with a 1.0 GHz core clock, two correlator lanes, about 66,000 placed cells and 18 SRAM macros.
 
-![Routed layout of run 017, M2 to M7: two macro rows of nine, logic band and pin channels](runs/routed.png)
+![Routed layout of run 019, release 1.1, M2 to M7: two macro rows of nine, logic band and pin channels](runs/routed.png)
 
-`make signoff` from a clean checkout of commit `f6185a2` ended in **SIGNOFF PASS** (run 017), with the lock
-check comparing the locked limits, and our own five sign-off scripts passed in it. The release bars
-(`signoff run --release`) and `make handoff` with its three view checks ran on the same build. The figures
-below come from run 017 unless a row names another source.
+Release 1.1 holds the SRAM macros off in scan shift. It is an ECO on release 1.0's routed database, with the
+outline, pins, placement and clock tree kept. A clean checkout with the locked folder beside it ran `make
+signoff` to **SIGNOFF PASS** (run 019): the ECO database of release 1.1 against release 1.0's, with the lock
+compared, [frozen] passing and our six sign-off steps passing. On the same build the release bars (`signoff
+run --release`) gave SIGNOFF PASS with 31 checks, the record compared and nothing open, and `make handoff`
+passed its three view checks. The figures below come from run 019 unless a row names another source.
 
 ## Targets
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS with 5% OCV and 30 ps uncertainty | setup +28.3 ps (output `scan_out[19]`), +29.5 ps register paths; shift mode +213.4 ps | signoff, run 017 |
-| hold at SS and FF | no violation, 8 ps uncertainty, both modes | +28.8 ps (SS), +7.8 ps (FF, `scan_in[13]`), output hold +12.8 ps (FF, `dma_valid`); shift mode +7.8 ps (FF) | signoff, run 017 |
-| throughput | hops of 2,048 samples every 2,500 cycles, no gap | hop interval 2,500 cycles, 0 overruns | signoff goals, run 017 |
-| clock insertion | at most 350 ps to every flop and macro pin | at most 286.4 ps (SS), 231.1 ps (TT), 203.5 ps (FF) | clock report, run 017 |
-| clock skew | at most 80 ps over flops and macro pins | 67.4 ps (SS), 63.8 ps (TT), 63.4 ps (FF) | clock report, run 017 |
-| macro clock lead | macros about 30 ps before the flop mean | 31.1 ps (SS), 27.9 ps (TT), 27.6 ps (FF) | clock report, run 017 |
-| hold buffers | under 10% of standard-cell area | 4.2% (4,630 buffers, output chains included) | target report, run 017 |
-| port budgets | samples 400 ps, trigger and tag 500 ps, readout 450 ps, APB 4.0 ns | in the SDC with the neighbours' 350 ps; met in both modes | signoff, run 017 |
-| outline | about 1.6:1, 53% starting utilization | core 204.444 x 128.520 um, 1.591:1, 52.8% (55.7% as placed); die area goal met | floorplan check and signoff goals, run 017 |
-| pin edges | samples west, readout east, clock, APB and trigger north | as required, core_clk at the north centre | floorplan check, run 017 |
-| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, no overflow at global route (20.0% of their capacity); routing check clean | flow and signoff routing, run 017 |
-| SLVT share | at most 35% of cells | 0.55% of 66,261 cells | target report, run 017 |
-| static IR drop | at most 3% a rail | 1.21% (8.5 mV), at 204.9 mW of which the macros' stated figures are 186.9 mW | signoff ir, run 017 |
-| DRC and LVS | the kit's deck clean beyond a stock block's rules | drc 0 violations; lvs passed | signoff, run 017 |
-| scan | full scan, chains of at most 400 flops, none ending on a synchronizer's first stage | 30 core and 2 APB chains, longest 177; flush through every chain of the routed netlist passes | scan flush, run 017 |
-| bench | every run passes on RTL and netlists; mutants 85% and 70% | 16 of 16 runs, gatesim 24 of 24; mutants 93.3% and 95.0% | signoff, run 017 and CI |
-| coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | signoff, run 017 and CI |
+| core clock | 1.0 GHz at SS with 5% OCV and 30 ps uncertainty | setup +27.5 ps (output `scan_out[19]`), +31.3 ps register paths; shift mode +213.4 ps | signoff, run 019 |
+| hold at SS and FF | no violation, 8 ps uncertainty, both modes | +29.4 ps (SS), +7.7 ps (FF, `scan_in[13]`), output hold +13.9 ps (FF, `dma_valid`); shift mode +7.7 ps (FF) | signoff, run 019 |
+| throughput | hops of 2,048 samples every 2,500 cycles, no gap | hop interval 2,500 cycles, 0 overruns | signoff goals, run 019 |
+| clock insertion | at most 350 ps to every flop and macro pin | at most 286.7 ps (SS), 231.4 ps (TT), 203.8 ps (FF) | clock report, run 019 |
+| clock skew | at most 80 ps over flops and macro pins | 67.3 ps (SS), 63.8 ps (TT), 63.4 ps (FF) | clock report, run 019 |
+| macro clock lead | macros about 30 ps before the flop mean | 31.4 ps (SS), 28.2 ps (TT), 27.8 ps (FF) | clock report, run 019 |
+| hold buffers | under 10% of standard-cell area | 4.2% (4,630 buffers, output chains included) | target report, run 019 |
+| port budgets | samples 400 ps, trigger and tag 500 ps, readout 450 ps, APB 4.0 ns | in the SDC with the neighbours' 350 ps; met in both modes | signoff, run 019 |
+| outline | about 1.6:1, 53% starting utilization | core 204.444 x 128.520 um, 1.591:1, 52.8% (55.7% as placed); die area goal met | floorplan check and signoff goals, run 019 |
+| pin edges | samples west, readout east, clock, APB and trigger north | as required, core_clk at the north centre | floorplan check, run 019 |
+| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; no overflow at release 1.0's global route (20.0% of their capacity, run 017); routing check clean | signoff routing, run 019 |
+| SLVT share | at most 35% of cells | 0.55% of 66,284 cells | target report, run 019 |
+| static IR drop | at most 3% a rail | 1.21% (8.5 mV), at 204.9 mW of which the macros' stated figures are 186.9 mW | signoff ir, run 019 |
+| DRC and LVS | the kit's deck clean beyond a stock block's rules | drc 0 violations; lvs passed | signoff, run 019 |
+| scan | full scan, chains of at most 400 flops, none ending on a synchronizer's first stage; no macro selected in shift | 30 core and 2 APB chains, longest 177; the flush with capture cycles passes every chain of the routed netlist, with no macro enable active in 21,690 macro-cycles of shift | scan flush, run 019 |
+| bench | every run passes on RTL and netlists; mutants 85% and 70% | 16 of 16 runs, gatesim 24 of 24; mutants 93.3% and 95.0% | signoff, run 019 and CI |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | signoff, run 019 and CI |
 
 Figures that rest on the fakeram macros' typical-only, abstract timing models are estimates, and so are power
 and IR drop, which take the macros' stated 8 mW and 4 mW.
 
 signoff's drc checks, by its rule for a die of this size, 59 of the die's 294 windows of 10 um a draw, favouring
-the windows with more wiring; other seeds draw others. Seven draws (the default and seeds 3 to 8) on the layout of run
-016, whose DEF is identical to run 017's, covered 174 of the 294 windows and found no violation; of the 120 never
-drawn, all but one lie in the two macro rows, over the macros and the channels between them
-(runs/017-closing-release.rst).
+the windows with more wiring; other seeds draw others. On release 1.1's layout, seven draws (run 019's default
+and seeds 3 to 8) covered 174 of the 294 windows and found no violation. They covered 17 of the 21 windows that
+hold the ECO's 23 cells, but only 1 of the 10 windows with the new V4 cuts, which lie in the macro rows that the
+draws seldom pick. Around both groups of cuts, a window check with the kit's deck on release 1.0's layout with
+the same cuts added found the same markers as without them (runs/018-eco-trials.rst).
+
+## Release 1.1
+
+Release 1.1 is commit `7568aac`, built and signed off in run 019 from a clean checkout (its `make signoff` ran
+at `1fe62b1`, which differs only in the record file). While `test_mode` and `scan_en` are both 1, no SRAM
+macro is selected, so scan shift neither reads nor writes the macros; capture cycles and operation are as in
+release 1.0 (doc/interface.rst, section Scan test). The RTL and bench changes are patches in eco/, which make
+applies to a copy, and the layout is an ECO on release 1.0's routed database (flow/eco_scan_shift.tcl): one
+NAND2 of `test_mode` and `scan_en`, four buffers and an AND2 at each macro's chip enable, placed in free sites
+beside the pins. The same stage adds the 110 V4 cuts that the grid generator had left out where a VSS strap
+meets the template buffers' stripe ends (doc/plan.rst, section Power grid).
+
+| ECO figure (signoff frozen, run 019) | value |
+|---|---|
+| cells added, removed, resized, moved | 23, 0, 0, 0 |
+| nets rerouted | 77 by signoff's count. Our comparison of the DEF wiring finds 82 nets changed: the 43 whose pins changed (23 of them new), 27 clock nets with the trunk's non-default rule (8 of them only in the TAPER mark of their pin vias) and 12 signal nets near the new cells, which the router's repair passes moved |
+| kept against release 1.0 | ports, pins, pin order, outline, placement of every start cell, clock tree: 0 changes |
+| equivalence | equiv against a synthesis of the changed RTL and rtl against the changed RTL: pass |
+
+Worst slack of the touched paths, the 18 macro chip enables, in sign-off's extraction (`make touched-paths`):
+
+| mode and corner | setup before | setup after | hold before | hold after |
+|---|---|---|---|---|
+| functional, SS | +679.2 ps | +674.0 ps | +64.4 ps | +74.5 ps |
+| functional, FF | +783.7 ps | +781.5 ps | +14.4 ps | +18.7 ps |
+| shift, SS | +9,679.2 ps | +5,143.8 ps | +64.4 ps | +74.5 ps |
+| shift, FF | +9,783.7 ps | +5,361.1 ps | +14.4 ps | +18.7 ps |
+
+Over the whole block, setup went from +28.3 to +27.5 ps (`scan_out[19]`, whose data path kept its wires),
+hold from +7.8 to +7.7 ps, register setup from +29.5 to +31.3 ps and output hold from +12.8 to +13.9 ps.
+
+Shift power at TT, from the scan flush's shift and capture sequence on each release's final netlist, 964 shift
+and 6 capture cycles at 10 ns, read with sign-off's TT extraction in the shift mode (`make shift-power`):
+
+| | release 1.0 | release 1.1 |
+|---|---|---|
+| macro selects a cycle (sum over the 18 macros) | 8.98 | 0.03 (capture cycles only) |
+| standard cells and clock | 4.55 mW | 4.53 mW |
+| macros, from the kit's macro Liberty | 7.19 mW | 7.17 mW |
+| total | 11.74 mW | 11.71 mW |
+
+The kit's macro Liberty charges every clock edge alike, selected or not, so its figure does not show the
+accesses. Taken at the stated figures (8 mW for a 256x64 and 4 mW for a 256x32 macro at one access every 1 ns),
+release 1.0's 8.98 selects a cycle would add about 6.8 mW at 100 MHz, and release 1.1's 0.03 (all in capture
+cycles) about 0.02 mW. Both macro figures are estimates.
+
+Views (`make handoff`, then `make compare-views` against release 1.0's views): the LEF is the same as release
+1.0's in every pin, shape and obstruction; the clock report lists the same 5,656 clock pins, with arrivals
+moved by at most 2.5 ps; the Liberty models are renewed, and 463 to 474 of each model's 528 or 542 arcs moved,
+by at most 2.8 ps (`scan_in[3]` hold at FF). The listing by arc is `changes_from_release_1.0.txt` in the
+hand-off folder. The netlists, SPEF and GDS hold the new cells and wires.
+
+`make signoff` builds release 1.0's database (`make release-1.0`, the flow and its timing ECO from rtl/), the
+patched copy, the ECO stage and the synthesis of the changed RTL, and signs off the ECO database.
 
 ## Release 1.0
 
 Release 1.0 is commit `f6185a2`, built in run 017 from a clean checkout with the locked limits compared:
 `make signoff` gave SIGNOFF PASS with our five scripts passing, `signoff run signoff/hae.toml --release` on
 the same build gave SIGNOFF PASS with nothing open, and `make handoff` wrote the views below from that
-database and sign-off's extraction, with its three view checks passing. The targets above are that run's
-figures. A later commit only shares the Liberty scripts' block loading; on run 017's build it writes the same
-models, and its check and the faults check pass.
+database and sign-off's extraction, with its three view checks passing. Run 017 counted 29 checks because it
+ran with `--record`, which leaves the record check out; a plain run of the same configuration has 30.
+
+Release 1.0 stays buildable from this checkout, since rtl/, tb/, tests/ and the flow are still its own:
+`make release-1.0` builds its routed database after the timing ECO (in run 019 its DEF was byte-identical to run
+017's), `make signoff RELEASE=1.0` signs it off with its own configuration (signoff/release-1.0/hae.toml), and
+`make handoff RELEASE=1.0` writes its views into build/handoff-1.0. Release 1.1's views have the same files.
 
 | view | file in build/handoff |
 |---|---|
@@ -72,35 +133,46 @@ signoff/pending; the open items under Status are weaknesses, not misses of a bar
 
 ## Status
 
-The RTL is frozen since commit `4e6d790` (doc/plan.rst, section RTL freeze): die 208.764 x 132.840 um, core
-204.444 x 128.520 um (26,275.1 um2), 18 macros on 11,938.1 um2, and a scan netlist of 7,568.6 um2, which gives
-52.8% of the core less the macros and an aspect of 1.591:1. No run since has called for an RTL change.
+The RTL of release 1.0 is frozen since commit `4e6d790` (doc/plan.rst, section RTL freeze): die 208.764 x
+132.840 um, core 204.444 x 128.520 um (26,275.1 um2), 18 macros on 11,938.1 um2, and a scan netlist of 7,568.6
+um2, which gives 52.8% of the core less the macros and an aspect of 1.591:1. Release 1.1 changes it only by the
+patch in eco/, as an ECO that keeps that outline.
 
 Closed:
 
-- Specification (doc/interface.rst), plan with the datapath arithmetic, schedule, floorplan, clocking, measured
-  size by unit and timing margins (doc/plan.rst), review table with the closure findings and the second
-  mutant draw (doc/design_review.rst), and integration notes (doc/integration.rst).
+- Specification (doc/interface.rst, with the scan test since release 1.1), plan with the datapath arithmetic,
+  schedule, floorplan, clocking, measured size by unit and timing margins (doc/plan.rst), review table with the
+  closure findings and the second mutant draw (doc/design_review.rst), and integration notes
+  (doc/integration.rst).
 - Bit-exact reference model (model/), calibrated cycle for cycle against the RTL, and fifteen cases written
   from it (tests/cases/).
-- RTL of every unit at full size, with `LANES` = 2, frozen.
-- Self-checking bench with twelve runs (tb/); bench, coverage and mutants in CI; four-state reset check.
-- Constraints for the functional and shift modes, with a written reason for every exception. The flow's own
-  multicycle on `scan_en` is covered by the shift mode, which times `scan_en` to every SE pin at the shift
-  clock.
-- Flow from a clean checkout to GDS with our own macro, pin, tap, grid, scan, clock-tree and repair scripts
-  (about 60 minutes at 8 threads). Output hold chains are sized on the legalized placement, hold is repaired
-  in both modes' views, and a timing ECO on the routed database centres each output's window (doc/plan.rst,
-  section Timing margins).
-- `make signoff` with our own scan flush, four-state check, clock report, target report and floorplan check,
-  and `make handoff` with our own LEF, clock-report and Liberty checks. Each of the eight is a signoff fault
-  that was seen to fail on its deliberate bug.
-- SIGNOFF PASS from a clean checkout with the lock compared (runs 016 and 017).
+- RTL of every unit at full size, with `LANES` = 2; release 1.1's macro hold-off as a patch of the macro
+  wrappers' enables.
+- Self-checking bench with twelve runs (tb/), with release 1.1's macro check in its macro models; bench,
+  coverage and mutants in CI; four-state reset check. Eleven hand-made mutants of the new gate are each caught
+  (`make eco-mutants`).
+- Constraints for the functional and shift modes, with a written reason for every exception.
+- Flow from a clean checkout to release 1.0's GDS with our own macro, pin, tap, grid, scan, clock-tree and
+  repair scripts (about 60 minutes at 8 threads), and release 1.1's ECO stage on that database (about 30
+  minutes), which checks its touched paths against the plan's margins.
+- `make signoff` with our own scan flush (now with capture cycles and the macro enables), four-state check,
+  clock report, target report and floorplan check, and `make handoff` with our own LEF, clock-report and
+  Liberty checks. Each of these is a signoff fault seen to fail on its bad input (faults 9 of 9 in run 019),
+  the scan flush also on release 1.0's own routed database, where it counts 11,661 macro selects in shift.
+- SIGNOFF PASS from a clean checkout with the lock compared (runs 016 and 017 for release 1.0, run 019 for
+  release 1.1, with [frozen] against release 1.0's database).
+- The grid's missing V4 cuts at the template buffers (110 warnings PDN-0110 in every layout), added by the ECO.
 
 Open:
 
-- The thinnest hold is +7.8 ps at FF, at the APB chain's scan input `scan_in[13]` in both modes, where the
-  flow's view had 15 ps or more. Output hold has +12.8 ps (`dma_valid`).
+- The thinnest hold is +7.7 ps at FF, at the APB chain's scan input `scan_in[13]` in both modes, where the
+  flow's view had 15 ps or more. Output hold has +13.9 ps (`dma_valid`).
+- The ECO's detailed route moved the wires of 39 nets that the ECO did not touch: 27 clock nets with the
+  trunk's non-default rule (8 only in a TAPER mark) and 12 signal nets near the new cells. The clock tree's
+  cells, places and sinks are unchanged, and clock arrivals moved by at most 2.5 ps; output setup lost 0.8 ps
+  (+27.5 ps at `scan_out[19]`). Why the router took up the clock nets was not found.
+- The ECO stage checks the touched paths against the plan's margins and stops below them, but has no repair
+  step of its own; release 1.1's paths needed none (hold +18.7 ps at FF at the enables).
 - The output chains exist because the SDC takes the neighbours' 350 ps insertion at every corner while our
   tree ends near 180 ps at FF, so every core output is padded about 170 ps at FF. If the neighbours' trees
   scale with the corner this is pessimistic; the integration notes state the assumption.
@@ -109,21 +181,28 @@ Open:
 - The clock trunk's rule is double spacing with three times the minimum width on M6 and M7 and the minimum
   width on M5, not double width: the kit's deck forbids widths of even multiples of the minimum on M4 to M7,
   and the router's Rect Only rule forbids a wide M5 wire that bends.
-- A second draw of mutants (`--seed 2`) catches 25 of 30, under the 85% bar. Three survivors need a hop to
-  wait for the accumulator, which two lanes never make; two change no output at any lane count. None was
-  proved unreachable by signoff (doc/design_review.rst, section Second mutant draw).
-- Timing through the SRAM macros rests on the fakeram models' single typical view, derated by 10%.
+- A second draw of mutants (`--seed 2`) caught 25 of 30 on release 1.0, under the 85% bar. Three survivors
+  need a hop to wait for the accumulator, which two lanes never make; two change no output at any lane count.
+  None was proved unreachable by signoff (doc/design_review.rst, section Second mutant draw). It was not drawn
+  again on release 1.1.
+- signoff allows twelve bench runs, so the scan-shift test runs at the end of `test=apb_reset`, after that run's
+  own checks.
+- The scan flush now compares 10,370 bits (32,762 before), since after a capture it compares only bits shifted
+  in after it; every chain is still compared in every shift stretch.
+- Timing through the SRAM macros rests on the fakeram models' single typical view, derated by 10%. The kit's
+  macro Liberty charges every clock edge alike, so shift power's macro part does not see the accesses that
+  release 1.1 removed; the access estimate rests on the stated macro figures.
 - The SDC sets no clock-path transition limit, so no clock slew is measured against one of ours (signoff
-  reads 54.5 ps against its 60 ps).
+  reads 54.4 ps against its 60 ps).
 - The Liberty models' setup and hold are scalar (exact for the SDC's driver), their early and late output
   arcs are told apart by `sdf_cond`, and they carry the block's derates (doc/integration.rst, section Using
   the Liberty models).
-- The LEF abstract has no antenna data, obstructs every layer over the whole outline, and obstructs no via
-  layer. `check-lef` compares it with the DEF's pins and the centre lines of its wiring, not with wire widths.
+- The LEF abstract has no antenna data: the ASAP7 kit on this machine states no antenna rules (no ANTENNA
+  statement in its technology or cell LEFs), so signoff's antenna check has nothing to judge (N/A, "the kit
+  has no antenna rules"). The LEF obstructs every layer over the whole outline and obstructs no via layer.
+  `check-lef` compares it with the DEF's pins and the centre lines of its wiring, not with wire widths.
 - The Liberty check times the model and the block with the same timer (OpenSTA), so it shows that the model
   states the block's timing, not how another timer reads the model.
-- The macros are not held off in scan shift, so their contents are lost in scan test; shift power was not
-  measured.
 
 ## Tools
 
@@ -136,14 +215,22 @@ its Python module (`PYTHON_EXE`, for the layout picture and the drc window count
 | command | what it does |
 |---|---|
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the model's self-checks, the four-state reset check, and the flow through global placement with our floorplan and constraint checks and `signoff run --early` |
-| `make final` | synthesis, floorplan, placement, clock tree, routing, fill and GDS (build/flow) |
-| `make eco` | the timing ECO on the routed database: SLVT buffers in the hold chains of outputs whose setup is below their hold |
-| `make signoff` | `make final` and `make eco`, then `signoff run signoff/hae.toml` and our own scripts: scan flush, four-state check, clock report, target report, floorplan check |
-| `make sim` | builds the bench in Verilator and runs every run |
-| `make xprop` | four-state reset check in Icarus |
+| `make final` | release 1.0: synthesis, floorplan, placement, clock tree, routing, fill and GDS (build/flow) |
+| `make eco` | release 1.0's timing ECO on the routed database: SLVT buffers in the hold chains of outputs whose setup is below their hold |
+| `make release-1.0` | `make final` and `make eco` once, for release 1.0's routed database |
+| `make eco-sources` | the copy of rtl/, tb/ and the scan test with the patches of eco/ applied (build/eco/src) |
+| `make eco-layout` | release 1.1's ECO stage on release 1.0's database, then the final report, GDS and touched-path check (build/flow/results/asap7/hae/eco) |
+| `make eco-synth` | synthesis of release 1.1's RTL, for the equivalence check |
+| `make signoff` | all of the above, then `signoff run signoff/hae.toml` on release 1.1 and our own scripts: scan flush, four-state check, clock report, target report, floorplan check; `RELEASE=1.0` signs off release 1.0 instead |
+| `make touched-paths` | worst setup and hold at the macros' chip enables and over the block, both modes at SS and FF |
+| `make shift-power` | shift power at TT from the scan flush's activity (`RELEASE=1.0` for release 1.0's netlist) |
+| `make eco-mutants` | hand-made mutants of the new gate, each through every bench run |
+| `make sim` | builds the bench in Verilator and runs every run, on release 1.0's RTL |
+| `make xprop` | four-state reset check in Icarus, on release 1.0's RTL (`make signoff-xprop` on release 1.1's) |
 | `make cases` | writes the bench's cases from the reference model |
 | `make clock-report`, `make report-targets`, `make check-floorplan` | our own reports of the routed database |
-| `make handoff` | after `make signoff`: GDS, LEF, both netlists, sign-off's SPEF, each mode's SDC and Liberty models at SS, TT and FF, and the clock report in build/handoff, then our LEF, clock-report and Liberty checks |
+| `make handoff` | after `make signoff`: GDS, LEF, both netlists, sign-off's SPEF, each mode's SDC and Liberty models at SS, TT and FF, and the clock report in build/handoff, then our LEF, clock-report and Liberty checks (`RELEASE=1.0`: release 1.0's, in build/handoff-1.0) |
+| `make compare-views` | release 1.1's views against release 1.0's: the LEF must be the same and every clock pin kept; Liberty arcs and clock arrivals that moved are listed |
 | `make drc-windows DRC_OUTS=...` | how many distinct windows signoff's drc draws covered, and what each found |
 | `make size-by-unit` | cells and area by unit from the flow's synthesis, for the plan's size table |
 | `make gds-image` | the layout picture above, from the GDS |
