@@ -208,7 +208,8 @@ Open:
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` signs the block
 off. It also needs OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys, OpenROAD, KLayout with
-its Python module (`PYTHON_EXE`, for the layout picture and the drc window count), Verilator, Icarus Verilog and Python 3.
+its Python module (`PYTHON_EXE`, for the layout picture and the drc window count), Verilator, Icarus Verilog,
+Python 3 and patch (release 1.1's sources are release 1.0's with the patches of eco/ applied).
 
 ## Use
 
