@@ -7,7 +7,7 @@ index c3f0b85..b1f1e53 100644
  
    // SCAN
 +  // In scan shift no SRAM macro is selected, so the shifting flops neither read nor write them
-+  // (interface, Scan). Capture cycles leave the macros as in functional mode.
++  // (interface, Scan test). Capture cycles leave the macros as in functional mode.
 +  logic scan_shift;
 +
 +  assign scan_shift = test_mode & scan_en;

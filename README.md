@@ -51,13 +51,14 @@ the same cuts added found the same markers as without them (runs/018-eco-trials.
 ## Release 1.1
 
 Release 1.1 is commit `7568aac`, built and signed off in run 019 from a clean checkout (its `make signoff` ran
-at `1fe62b1`, which differs only in the record file). While `test_mode` and `scan_en` are both 1, no SRAM
-macro is selected, so scan shift neither reads nor writes the macros; capture cycles and operation are as in
-release 1.0 (doc/interface.rst, section Scan test). The RTL and bench changes are patches in eco/, which make
-applies to a copy, and the layout is an ECO on release 1.0's routed database (flow/eco_scan_shift.tcl): one
-NAND2 of `test_mode` and `scan_en`, four buffers and an AND2 at each macro's chip enable, placed in free sites
-beside the pins. The same stage adds the 110 V4 cuts that the grid generator had left out where a VSS strap
-meets the template buffers' stripe ends (doc/plan.rst, section Power grid).
+at `1fe62b1`, which differs only in the record file; later commits change documents, and one comment in the
+RTL patch to name its section of the interface). While `test_mode` and `scan_en` are both 1, no SRAM macro is
+selected, so scan shift neither reads nor writes the macros; capture cycles and operation are as in release
+1.0 (doc/interface.rst, section Scan test). The RTL and bench changes are patches in eco/, which make applies
+to a copy, and the layout is an ECO on release 1.0's routed database (flow/eco_scan_shift.tcl): one NAND2 of
+`test_mode` and `scan_en`, four buffers and an AND2 at each macro's chip enable, placed in free sites beside
+the pins. The same stage adds the 110 V4 cuts that the grid generator had left out where a VSS strap meets the
+template buffers' stripe ends (doc/plan.rst, section Power grid).
 
 | ECO figure (signoff frozen, run 019) | value |
 |---|---|
