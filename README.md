@@ -149,8 +149,9 @@ Closed:
   from it (tests/cases/).
 - RTL of every unit at full size, with `LANES` = 2; release 1.1's macro hold-off as a patch of the macro
   wrappers' enables.
-- Self-checking bench with twelve runs (tb/), with release 1.1's macro check in its macro models; bench,
-  coverage and mutants in CI; four-state reset check. Eleven hand-made mutants of the new gate are each caught
+- Self-checking bench with twelve runs (tb/); release 1.1's macro check in the macro models and its scan-shift
+  test come as a patch in eco/. Bench, coverage and mutants in CI on release 1.1's sources; four-state reset
+  check. Eleven hand-made mutants of the new gate are each caught
   (`make eco-mutants`).
 - Constraints for the functional and shift modes, with a written reason for every exception.
 - Flow from a clean checkout to release 1.0's GDS with our own macro, pin, tap, grid, scan, clock-tree and
