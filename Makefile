@@ -9,10 +9,11 @@ FLOW_WORK ?= $(CURDIR)/build/flow
 # The flow's results repeat exactly only at one thread count, so it is fixed here.
 NUM_CORES = 8
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hae/base
-# Release 1.1 is an ECO on release 1.0's routed database, in a flow variant of its own (section RELEASE 1.1).
-# Sign-off, reports and views take release 1.1's layout unless RELEASE=1.0 is given.
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/hae/eco
-RELEASE ?= 1.1
+# Releases 1.1 and 1.2 are ECOs on release 1.0's routed database, each in a flow variant of its own (section
+# ECO RELEASES). Sign-off, reports and views take release 1.2's layout unless RELEASE=1.0 or 1.1 is given.
+RELEASE ?= 1.2
+ECO_VARIANT = $(if $(filter 1.1,$(RELEASE)),eco-1.1,eco)
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/hae/$(ECO_VARIANT)
 FINAL_RESULTS = $(if $(filter 1.0,$(RELEASE)),$(FLOW_RESULTS),$(ECO_RESULTS))
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan
@@ -227,7 +228,7 @@ size-by-unit:
 # of each mode and the clock report, written afresh from the final database and sign-off's extraction. The LEF,
 # the clock report and the Liberty models are then checked, and a failed check fails the hand-off. Any variable here can be set on make's
 # command line, FINAL_RESULTS too.
-HANDOFF_DIR ?= $(if $(filter 1.0,$(RELEASE)),build/handoff-1.0,build/handoff)
+HANDOFF_DIR ?= $(if $(filter 1.2,$(RELEASE)),build/handoff,build/handoff-$(RELEASE))
 SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 HANDOFF_THREADS ?= 1
 HANDOFF_ODB = $(abspath $(FINAL_RESULTS))/6_final.odb
@@ -309,16 +310,17 @@ check-clock-report: handoff-layout handoff-clocks
 	python3 scripts/check_clock_report.py $(HANDOFF_DIR)/hae.v $(HANDOFF_DIR)/clock_pins_SS.txt \
 	  $(HANDOFF_DIR)/clock_pins_TT.txt $(HANDOFF_DIR)/clock_pins_FF.txt $(CHECK_LIBERTY)
 
-# What changed in the views since release 1.0, whose views OLD_HANDOFF holds (make handoff RELEASE=1.0, after
-# sign-off's extraction of release 1.0). The LEF must be the same and every clock pin kept; Liberty arcs and clock
-# arrivals that moved are listed in $(HANDOFF_DIR)/changes_from_release_1.0.txt.
-OLD_HANDOFF ?= build/handoff-1.0
-CHANGES = $(HANDOFF_DIR)/changes_from_release_1.0.txt
+# What changed in the views since an earlier release, OLD_RELEASE, whose views OLD_HANDOFF holds (make handoff
+# RELEASE=1.0, after sign-off's extraction of release 1.0, and the same for 1.1). The LEF must be the same and every
+# clock pin kept; Liberty arcs and clock arrivals that moved are listed in CHANGES.
+OLD_RELEASE ?= 1.0
+OLD_HANDOFF ?= build/handoff-$(OLD_RELEASE)
+CHANGES = $(HANDOFF_DIR)/changes_from_release_$(OLD_RELEASE).txt
 
 .PHONY: compare-views
 
 compare-views:
-	@test -f "$(OLD_HANDOFF)/hae.lef" || { echo "compare-views: no release 1.0 views in $(OLD_HANDOFF)"; exit 1; }
+	@test -f "$(OLD_HANDOFF)/hae.lef" || { echo "compare-views: no release $(OLD_RELEASE) views in $(OLD_HANDOFF)"; exit 1; }
 	@failed=0; \
 	{ echo "hae.lef"; python3 scripts/compare_lef.py $(OLD_HANDOFF)/hae.lef $(HANDOFF_DIR)/hae.lef || failed=1; \
 	  for mode in $(LIBERTY_MODES); do for corner in $(LIBERTY_CORNERS); do \
@@ -331,19 +333,22 @@ compare-views:
 	  done; } > $(CHANGES); \
 	grep -E '^(LEF|LIBERTY|CLOCK PINS) ' $(CHANGES); [ $$failed -eq 0 ]
 
-# RELEASE 1.1
+# ECO RELEASES
 # Release 1.1 holds the SRAM macros off in scan shift. The RTL and tests above stay release 1.0's, so the flow
 # still builds release 1.0's database; the changes are patches in eco/, applied to a copy in ECO_SOURCES that
-# the ECO's synthesis, bench, four-state check and scan flush read. A stage is done again when the content of
-# its inputs changes.
+# the ECO's synthesis, bench, four-state check and scan flush read. Release 1.2 has the same sources and cells,
+# and routes only the ECO's own nets with every other wire held (flow/eco_route_held.tcl); release 1.1's route,
+# which let the router move wires near the new cells, stays as its own variant. A stage is done again when the
+# content of its inputs changes.
 ECO_SOURCES = build/eco/src
 ECO_PATCHES = eco/scan_shift_macros.patch eco/bench.patch eco/scan_flush.patch
 ECO_SOURCE_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv tests/scan/*.sv)) scripts/scan_flush.sh $(ECO_PATCHES)
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco
+ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 # The ECO's cells, and how far (nm) either side of each new cell fill is taken out to make room
 ECO_SETTINGS = HAE_ECO_NAND=NAND2x2_ASAP7_75t_L HAE_ECO_AND=AND2x2_ASAP7_75t_L HAE_ECO_BUFFER=BUFx4f_ASAP7_75t_L \
-	HAE_ECO_WINDOW=4000
-ECO_LAYOUT_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/eco_scan_shift.tcl flow/eco_pdn_vias.tcl
+	HAE_ECO_WINDOW=4000 HAE_ECO_ROUTE=$(if $(filter 1.1,$(RELEASE)),full,held)
+ECO_LAYOUT_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/eco_scan_shift.tcl flow/eco_pdn_vias.tcl \
+	flow/eco_route_held.tcl flow/eco_wiring.tcl
 RELEASE_1_0_DONE = $(FLOW_RESULTS)/release-1.0.done
 
 .PHONY: release-1.0 eco-sources eco-synth eco-layout
@@ -389,8 +394,8 @@ eco-layout: release-1.0
 	  $(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(ECO_SETTINGS) RUN_LOG_NAME_STEM=5_4_eco run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_scan_shift.tcl && \
 	  $(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_final.sdc do-6_report do-gds && \
-	  $(MAKE) --no-print-directory touched-paths RELEASE=1.1 TOUCHED_SPEF=$(ECO_RESULTS)/6_final.spef \
-	    TOUCHED_WORK=build/touched/eco-flow && \
+	  $(MAKE) --no-print-directory touched-paths TOUCHED_SPEF=$(ECO_RESULTS)/6_final.spef \
+	    TOUCHED_WORK=build/touched/eco-flow-$(RELEASE) && \
 	  echo $$sum > $(ECO_RESULTS)/eco.inputs; \
 	else echo "eco-layout: $(ECO_RESULTS) is up to date"; fi
 
@@ -415,8 +420,8 @@ touched-paths:
 	[ $$(grep -h "^TOUCHED SUMMARY" $(TOUCHED_WORK)/*.log | wc -l) -eq 4 ] && [ $$failed -eq 0 ]
 
 # Shift power at TT: the scan flush's shift and capture sequence simulated on the final netlist, its activity read
-# with sign-off's TT extraction in the shift mode (scripts/shift_power.sh). RELEASE picks the layout; both releases
-# are measured with release 1.1's flush, the one that has capture cycles.
+# with sign-off's TT extraction in the shift mode (scripts/shift_power.sh). RELEASE picks the layout; every release
+# is measured with release 1.1's flush, the one that has capture cycles.
 SHIFT_POWER_WORK ?= build/shift_power-$(RELEASE)
 SHIFT_POWER_SPEF ?= $(SIGNOFF_PARASITICS)/TT.spef
 
@@ -427,13 +432,13 @@ shift-power: eco-sources
 	  $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/scan_chains.txt $(SHIFT_POWER_SPEF)
 
 # SIGN-OFF
-# Everything from a clean checkout to release 1.1's GDS, then the sign-off command and our own scripts for what
-# it doesn't judge. Each step runs even when an earlier one failed, and the last line counts them. RELEASE=1.0
-# signs off release 1.0's database with its own configuration and scripts instead.
+# Everything from a clean checkout to release 1.2's GDS, then the sign-off command and our own scripts for what
+# it doesn't judge. Each step runs even when an earlier one failed, and the last line counts them. RELEASE=1.0 or
+# 1.1 signs off that release's database with its own configuration instead.
 FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_STEPS = signoff-command signoff-scan signoff-xprop signoff-clocks signoff-targets signoff-floorplan
-SIGNOFF_CONFIG = $(if $(filter 1.0,$(RELEASE)),signoff/release-1.0/hae.toml,signoff/hae.toml)
-SIGNOFF_OUT = $(if $(filter 1.0,$(RELEASE)),build/signoff/release-1.0,build/signoff/hae)
+SIGNOFF_CONFIG = $(if $(filter 1.2,$(RELEASE)),signoff/hae.toml,signoff/release-$(RELEASE)/hae.toml)
+SIGNOFF_OUT = $(if $(filter 1.2,$(RELEASE)),build/signoff/hae,build/signoff/release-$(RELEASE))
 SCAN_SOURCES = $(if $(filter 1.0,$(RELEASE)),.,$(ECO_SOURCES))
 SIGNOFF_LAYOUT = $(if $(filter 1.0,$(RELEASE)),release-1.0,eco-layout eco-synth)
 SIGNOFF_SOURCES = $(if $(filter 1.0,$(RELEASE)),,eco-sources)

@@ -47,9 +47,17 @@ proc new_inst {master_name name x y} {
 }
 
 # ROUTING STATE
-# The incremental global route watches every edit from here on.
+# HAE_ECO_ROUTE is held (release 1.2: only the ECO's nets are routed, every other wire is held) or full
+# (release 1.1: the incremental global route watches every edit from here on, and the detailed router may
+# move wires near the new cells).
+set route $::env(HAE_ECO_ROUTE)
+if {$route ni {held full}} {
+  error "HAE_ECO_ROUTE is $route, not held or full"
+}
 source $::env(PLATFORM_DIR)/fastroute.tcl
-global_route -start_incremental
+if {$route eq "full"} {
+  global_route -start_incremental
+}
 set start_insts [llength [$block getInsts]]
 set new_insts {}
 set touched_nets {}
@@ -211,8 +219,7 @@ utl::info FLW 982 "ECO: [llength $new_insts] cells added, [llength $removed_fill
 source $::env(HAE_ROOT)/flow/eco_pdn_vias.tcl
 
 # ROUTING
-# Only the nets whose pins changed lose their wires. The router's repair passes take care of any other
-# wire that meets a new cell.
+# Only the nets whose pins changed lose their wires.
 set touched_nets [lsort -unique $touched_nets]
 foreach net $touched_nets {
   if {[$net getWire] ne "NULL"} {
@@ -220,11 +227,36 @@ foreach net $touched_nets {
   }
 }
 utl::info FLW 983 "ECO: [llength $touched_nets] nets to route: [lmap net $touched_nets {$net getName}]"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-  error "ECO: nets left unrouted"
+source $::env(HAE_ROOT)/flow/eco_wiring.tcl
+set wiring_before [routed_wiring]
+if {$route eq "held"} {
+  source $::env(HAE_ROOT)/flow/eco_route_held.tcl
+} else {
+  set released {}
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+    -droute_end_iter 64 -verbose 1
+  if {![design_is_routed]} {
+    error "ECO: nets left unrouted"
+  }
+}
+
+# WIRING KEPT
+# Every routed net other than the ECO's own must keep exactly its shapes. The held route stops if one does
+# not; release 1.1's route only lists them.
+set own [lmap net $touched_nets {$net getName}]
+set moved {}
+foreach name [changed_wiring $wiring_before [routed_wiring]] {
+  if {$name ni $own && $name ni $released} {
+    lappend moved $name
+  }
+}
+utl::info FLW 991 "ECO: [llength $own] nets of the ECO routed, [llength $released] held nets released, [llength $moved] other nets changed"
+if {[llength $moved] > 0} {
+  if {$route eq "held"} {
+    utl::error FLW 992 "ECO: wiring of held nets changed: $moved"
+  }
+  utl::warn FLW 993 "ECO: wiring changed on nets outside the ECO: $moved"
 }
 global_connect
 

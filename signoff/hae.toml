@@ -7,12 +7,24 @@ synth = "build/flow/results/asap7/hae/eco/1_2_yosys.v"
 odb = "build/flow/results/asap7/hae/eco/6_final.odb"
 gds = "build/flow/results/asap7/hae/eco/6_final.gds"
 
-# RELEASE 1.1
+# RELEASE 1.2
 # An ECO on release 1.0's routed database: the outline, the pins and their order, the placement of every
-# start cell and the clock tree stay as they were.
+# start cell, the clock tree and the wiring of every net outside the ECO stay as they were. The exceptions
+# are the ECO's 23 new nets, the 20 nets whose pins it changes (test_mode, the scan-enable leaf that the
+# gate taps, and the 18 chip enables that now end at the new gates), and VSS, which gains the 110 V4 cuts
+# that the grid generator had left out at the template buffers' supply stripes.
 [frozen]
 start = "build/flow/results/asap7/hae/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = [
+  "eco_scan_shift_n*", "*.eco_ce",
+  "test_mode", "net4714",
+  "u_accum.u_bank_*.ce", "u_capture.u_seg_a_0.ce", "u_capture.u_seg_a_1.ce", "u_capture.u_seg_b_0.ce",
+  "u_capture.u_seg_b_1.ce", "u_capture.u_seg_b_3.ce", "net3914", "net3920", "net5624", "net5692", "net5868",
+  "VSS",
+]
+reason = "the ECO's own nets are routed and VSS gains the missing V4 cuts; every other wire is held by the ECO stage"
 
 # MODES
 
