@@ -195,6 +195,83 @@ and catches none of the three.
 
 Signoff's equivalence proof settled none of them within its time limit, so each stays a survivor in its report.
 
+Release 1.2
+~~~~~~~~~~~
+
+We made the same draw on release 1.2's sources, which are release 1.0's RTL, bench and tests with the ECO's
+patches applied (``make eco-sources``): ``signoff run signoff/hae.toml --only mutants --seed 2`` (signoff 1.6d,
+``-j 3``, 247 s). It caught 25 of the 30 mutants drawn over all modules and 19 of the 20 in control logic,
+against bars of 26 and 14. Two of the drawn mutants now fall on the macro select that the ECO added to the SRAM
+wrappers (``ce & ~scan_shift``, numbers 11 and 109), and both are caught. The reset synchronizer mutant, number 11
+on release 1.0, is number 12 here and is still caught by ``test=apb_reset``.
+
+The six survivors are those left on release 1.0, at the same places. The ECO changes only the macro selects and
+the bench, so control, correlator, alignment, interpolator and derotator are release 1.0's and the bound above
+still holds at ``LANES`` = 2. No input reaches any of the six, so we added no test, and a second run of the same
+command gave the same 25 of 30 and 19 of 20. The draw over all modules stays one short of its bar. On the same
+sources the default draw (``--only mutants``) catches 28 of 30 and 19 of 20, and the twelve runs pass with
+lines at 99.8% and branches at 99.3% (``--only design,bench,coverage``).
+
+We also applied each survivor by hand to a copy of the sources and compared every output port in every cycle of
+the twelve runs with the unchanged design. No port differed. In ``test=workload``, ``test=minrepeat``,
+``test=runend`` and ``test=gaps`` the copies of numbers 5, 16 and 20 reach their changed state, and that of
+number 28 does in the ABORT sweep of ``test=runend``. Those of numbers 0 and 104 never do, as the bound predicts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 6 30 44
+
+   * - #
+     - module
+     - line
+     - mutation (as signoff reports it)
+     - outcome
+   * - 0
+     - ``hae_control``
+     - 254
+     - bit 2 of ``slot_next[~head]`` stuck at 0 in ``slot_next[~head] != SLOT_EMPTY`` (logic of ``head``)
+     - Unreachable at ``LANES`` = 2. The stuck bit makes a READY slot look empty, so ``head`` stays on an emptied
+       slot only while the other slot is READY. The head slot empties beside a READY slot only when the next hop
+       was taken before the head hop's last segment read, which the bound rules out. A rejected head hop leaves
+       no slot READY, because a take needs an empty coefficient register.
+   * - 5
+     - ``hae_accum``
+     - 53
+     - constant in ``hop_active <= 1'b0;`` inverted
+     - No output changes at any lane count. ``hop_active`` then stays at 1 from a hop's last sum to the next start
+       or flush. It only qualifies the derotator's samples, and the derotator sends none in that time, so only
+       the accumulator's clock gate stays open.
+   * - 16
+     - ``hae_clock_gate`` (``u_gate_resample``)
+     - 9
+     - ``u_gate_accum.test_enable`` inverted at pin SE of ``u_gate_resample.u_icg`` (the net is ``scan_en``)
+     - No output changes at any lane count. The interpolator and derotator clock then runs in every cycle while
+       ``scan_en`` is 0 and follows its enable while it is 1. The enable is up in every cycle that moves a
+       sample, a valid bit or a hop setting, and the free-running registers are read only together with a valid
+       bit. The macro selects in scan shift do not depend on this pin.
+   * - 20
+     - ``hae_control``
+     - 322
+     - ``accum_cos[0]`` inverted at the register output
+     - Unreachable at ``LANES`` = 2. The inverted bit is fed back when the register holds, so the value is right
+       in every second cycle after a load, which includes the cycle in which the accumulation start takes it.
+       It is wrong only when an aligned hop waits an odd number of cycles for the accumulator, which the bound
+       rules out.
+   * - 28
+     - ``hae_control``
+     - 410
+     - ``abort`` stuck at 0 in ``readout_pending & ~abort`` (logic of ``readout_start``)
+     - No output changes at any lane count. An ABORT in the cycle after the run end then gives the readout its
+       start and its flush in one cycle. The flush keeps it inactive with an empty output register, and every
+       register that the start loads is loaded again by the next start before it is read. The ABORT sweep in
+       ``test=runend`` (case ``seed_a``) meets this cycle.
+   * - 104
+     - ``hae_interp`` (control draw)
+     - 60
+     - ``starting`` stuck at 1 as the condition of ``if (starting)`` (logic of ``shortfall``)
+     - Unreachable at ``LANES`` = 2. ``shortfall`` then follows the coefficient register at every edge of the
+       resample clock, and that register is not reloaded while a hop is filtered (bound above).
+
 Closure findings
 ----------------
 
