@@ -522,6 +522,26 @@ the files of release 1.0 stay as they are:
 * The ECO stage (``flow/eco_scan_shift.tcl``) runs on release 1.0's database after its timing ECO and writes a
   flow variant of its own (``build/flow/results/asap7/hae/eco``), leaving release 1.0's results as they are.
 
+Release 1.2 has release 1.1's function, sources and cells, and changes only how the ECO is routed. In release
+1.1 the detailed router also moved the wires of 39 nets that the ECO did not touch, 27 of them clock nets with
+the trunk's non-default rule, so a top timed with release 1.0's clock report had to be timed again. The router
+rips up any wire that lies in the way of its repairs, and neither wire type FIXED nor dont_touch stops it. For
+release 1.2 the stage holds every other wire (``flow/eco_route_held.tcl``):
+
+* Each routed net that the ECO does not change becomes a special net for the route, with its wire's shapes
+  copied as special wiring, so global and detailed route see it only as fixed shapes. Its own wire is detached
+  first, because the router destroys the regular wire of every net when it writes back, and is attached again
+  after the route, when the copies are removed. The pin access points of release 1.0's route are removed too,
+  since the router stops on them once nets have become special.
+* Only the 43 nets whose pins the ECO changes are routed, and the stage compares the shapes of every other net
+  before and after and stops on any difference. A held net that stood in a marker that the router cannot clear
+  would be released by name, and the stage stops if it is a clock net. In release 1.2 none was released.
+* Sign-off's [frozen] section keeps the wiring of every routing and via layer, except the ECO's 43 nets and VSS
+  with its added cuts.
+
+Release 1.1's route stays as flow variant ``eco-1.1`` (``make eco-layout RELEASE=1.1``), and rebuilds release
+1.1's DEF byte for byte.
+
 Floorplan
 ---------
 
