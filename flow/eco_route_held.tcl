@@ -81,8 +81,8 @@ for {set round 1} {1} {incr round} {
     set report [open $drc_report]
     set text [read $report]
     close $report
+    set markers [regexp -all {violation type:} $text]
     foreach {- type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)} $text] {
-      incr markers
       foreach source $sources {
         if {![regexp {^net:(.*)$} $source - name]} continue
         set net [$block findNet $name]
