@@ -274,11 +274,12 @@ handoff-clocks:
 	    || failed=$$((failed + 1)); \
 	done; [ $$failed -eq 0 ]
 
-# Liberty models for each mode and corner (hae_func_SS.lib and so on), measured on the routed database with
-# sign-off's parasitics ({corner} in LIBERTY_SPEF stands for SS, TT or FF). Each is measured in an openroad
+# Liberty models for each mode and corner, an early and a late one (hae_func_SS_early.lib,
+# hae_func_SS_late.lib and so on), measured on the routed database with sign-off's parasitics ({corner} in
+# LIBERTY_SPEF stands for SS, TT or FF) at every point of their tables. Each is measured in an openroad
 # session of its own, since with several corners loaded the fast view takes the slow delays, and written in
 # an sta session. The corners run side by side, so at most three sessions run at once. check-liberty times
-# every port of each model against the block.
+# every port of each pair of models against the block at the SDC's driver and at three table points.
 LIBERTY_WORK ?= build/liberty-$(RELEASE)
 LIBERTY_SPEF ?= $(SIGNOFF_PARASITICS)/{corner}.spef
 LIBERTY_MODES = func shift
@@ -312,10 +313,13 @@ check-clock-report: handoff-layout handoff-clocks
 
 # What changed in the views since an earlier release, OLD_RELEASE, whose views OLD_HANDOFF holds (make handoff
 # RELEASE=1.0, after sign-off's extraction of release 1.0, and the same for 1.1). The LEF must be the same and every
-# clock pin kept; Liberty arcs and clock arrivals that moved are listed in CHANGES.
+# clock pin kept; Liberty arcs and clock arrivals that moved are listed in CHANGES. Old models that keep both
+# sides in one file (as written for releases 1.0 and 1.1 by then) are split by their sdf_cond tags, and a table
+# of another shape is compared at the SDC's driver, COMPARE_DRIVER.
 OLD_RELEASE ?= 1.0
 OLD_HANDOFF ?= build/handoff-$(OLD_RELEASE)
 CHANGES = $(HANDOFF_DIR)/changes_from_release_$(OLD_RELEASE).txt
+COMPARE_DRIVER = --driver-transition 10 --driver-load 10
 
 .PHONY: compare-views
 
@@ -323,10 +327,13 @@ compare-views:
 	@test -f "$(OLD_HANDOFF)/hae.lef" || { echo "compare-views: no release $(OLD_RELEASE) views in $(OLD_HANDOFF)"; exit 1; }
 	@failed=0; \
 	{ echo "hae.lef"; python3 scripts/compare_lef.py $(OLD_HANDOFF)/hae.lef $(HANDOFF_DIR)/hae.lef || failed=1; \
-	  for mode in $(LIBERTY_MODES); do for corner in $(LIBERTY_CORNERS); do \
-	    model=hae_$${mode}_$$corner.lib; echo; echo "$$model"; \
-	    python3 scripts/compare_liberty.py $(OLD_HANDOFF)/$$model $(HANDOFF_DIR)/$$model || failed=1; \
-	  done; done; \
+	  for mode in $(LIBERTY_MODES); do for corner in $(LIBERTY_CORNERS); do for side in late early; do \
+	    model=hae_$${mode}_$${corner}_$$side.lib; old=$(OLD_HANDOFF)/$$model; options=""; \
+	    if [ ! -f $$old ] && [ -f $(OLD_HANDOFF)/hae_$${mode}_$$corner.lib ]; then \
+	      old=$(OLD_HANDOFF)/hae_$${mode}_$$corner.lib; options="--side $$side"; fi; \
+	    echo; echo "$$model (old: $$(basename $$old))"; \
+	    python3 scripts/compare_liberty.py $$options $(COMPARE_DRIVER) $$old $(HANDOFF_DIR)/$$model || failed=1; \
+	  done; done; done; \
 	  for corner in SS TT FF; do echo; echo "clock_pins_$$corner.txt"; \
 	    python3 scripts/compare_clock_pins.py $(OLD_HANDOFF)/clock_pins_$$corner.txt $(HANDOFF_DIR)/clock_pins_$$corner.txt \
 	      || failed=1; \

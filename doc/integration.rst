@@ -334,11 +334,12 @@ each reset pin straight to its registers, so the reset pins are timed there as o
      - +1423.7 ps
      - ``core_rst_n`` to ``dma_valid``
 
-The Liberty views are written from these SDCs without the input driving cell, because the timing model would
-otherwise count it into every arc. The top's own drivers and loads then take their places in the views'
-tables. Each view carries our clock tree inside its arcs, with a source latency of 0, and is written in a
-session with one corner loaded. The functional views assume the functional mode above and the shift views the
-shift mode.
+The Liberty views are measured under these SDCs with the input driving cell taken off, each port seeing the
+transition of a table point instead, because the views would otherwise count the driver into every arc. The
+top's own drivers and loads then take their places in the views' tables (section Using the Liberty models).
+Each view carries our clock tree inside its arcs, with a source latency of 0, and is measured in a session
+with one corner loaded. The functional views assume the functional mode above and the shift views the shift
+mode.
 
 Resets
 ------
@@ -541,10 +542,10 @@ Hand-off views
    * - ``hae_SS.spef``, ``hae_TT.spef``, ``hae_FF.spef``
      - parasitics from sign-off's extraction at each corner (the kit has one set of RC rules, so the three
        files hold the same values)
-   * - ``hae_func_SS.lib``, ``hae_func_TT.lib``, ``hae_func_FF.lib``
-     - timing models of the functional mode
-   * - ``hae_shift_SS.lib``, ``hae_shift_TT.lib``, ``hae_shift_FF.lib``
-     - timing models of the scan shift mode
+   * - ``hae_func_SS_late.lib``, ``hae_func_SS_early.lib`` and the same for TT and FF
+     - late and early timing models of the functional mode
+   * - ``hae_shift_SS_late.lib``, ``hae_shift_SS_early.lib`` and the same for TT and FF
+     - late and early timing models of the scan shift mode
    * - ``hae_func.sdc``, ``hae_shift.sdc``
      - the constraints of each mode as OpenSTA writes them on the routed block, with the neighbours' insertion
        stated once at the head of each file
@@ -566,22 +567,119 @@ Release 1.1's views replace release 1.0's file for file. Against release 1.0's (
   ``*.eco_ce_gate`` at each macro), and the GDS and SPEF their wires. ``test_mode`` and ``scan_en`` now also
   reach the macros' enables, which matters only in scan test.
 
+The Liberty models that follow release 1.1 are tables, a late and an early model in place of each older model
+(section Using the Liberty models). ``make compare-views`` compares them arc by arc with an older set, taking
+the late or the early arcs of an older model by its ``sdf_cond`` tags. Tables of the same indexes are compared
+at every point, and a scalar with a table at 10 ps and 10 fF, about the SDC's driver and its load.
+
 Using the Liberty models
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
-Each model is written from the block's own timing on the routed database with sign-off's extraction, one
-mode and corner a session, and ``make handoff`` compares every port arc with the block again (within 2 ps or 2%).
-The top must read them as follows.
+Each mode and corner has a late and an early model, which the top reads as the maximum and the minimum library
+of that corner (in OpenSTA ``read_liberty -max hae_func_SS_late.lib`` and ``read_liberty -min
+hae_func_SS_early.lib``, with ``-corner`` where the top defines several). The two models hold the same pins
+and arcs. They differ only in the clock-to-output and feedthrough delays and the output transitions, which are
+the block's latest in the late model and its earliest in the early one. Setup, hold, recovery, removal and the
+clock insertion arcs are the same in both, so a timer may take a check from either library.
+
+We chose a pair of models because a timer reads a minimum and a maximum library in one way, with no tag to
+tell an early arc from a late one. A single late model with the early case left to the top's derate would get
+hold wrong at the outputs, because the early arcs are not a fixed fraction of the late ones. Our outputs carry
+hold buffers that the early paths avoid, and the difference varies from port to port.
+
+Each model is measured on the routed database with sign-off's extraction, one mode and corner a session, and
+``make handoff`` compares both models with the block again (section Checking the models). The tables are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - arcs
+     - index_1
+     - index_2
+   * - setup, hold, recovery and removal
+     - data pin transition
+     - clock pin transition
+   * - clock-to-output and feedthroughs, delay and output transition
+     - clock or input pin transition
+     - output load
+   * - clock insertion (``min_clock_tree_path``, ``max_clock_tree_path``)
+     - clock pin transition
+     -
+
+Every table point is measured, none extrapolated:
+
+* Transitions are 5, 20, 80 and 320 ps. 5 ps is about the edge of the kit's strongest buffers into one pin and
+  the lowest index of the kit's own tables. Our SDC sets no ``set_max_transition``, so the limit that holds at
+  a pin is the kit libraries' ``default_max_transition`` of 320 ps. Steps of four keep the SDC's
+  BUFx4_ASAP7_75t_L (about 10 to 13 ps at the pin) between close points.
+* Loads are 0.5, 4, 20 and 92 fF. 0.5 fF is one input pin of a small buffer (BUFx2_ASAP7_75t_L takes
+  0.52 fF). Our SDC sets no maximum capacitance. Every output is driven by BUFx2_ASAP7_75t_L, whose Liberty
+  ``max_capacitance`` of 92.16 fF is the largest load that any corner allows. At SS the 320 ps transition
+  limit binds first, below 55 fF at every output. The SDC's 10 fF lies between 4 and 20 fF.
+* Four points an index keep the measurement to 16 timing updates for each mode and corner. The data
+  transition, clock transition and load of each update are chosen so that the 16 updates visit every pair of
+  data and clock transition, of clock transition and load, and of data transition and load.
+
+The top must read the models as follows.
 
 * The arcs carry the block's 5% derates already. The top sets ``set_timing_derate -cell_delay 1.0`` on the
   instance, or clock-to-output counts the derate twice.
-* Setup and hold are scalar. They are exact for the SDC's BUFx4_ASAP7_75t_L into the pin's capacitance and do
-  not follow the top's input slew. Output arcs follow the load from the block's own curve, exact at 10 fF.
-* Each output has a late and an early clock-to-output arc for each clock edge, told apart by ``sdf_cond``
-  ``late`` and ``early`` so that OpenSTA keeps both. Another timer may read that pair differently.
+* The output arcs include the block's own output net, so the load is the top's alone. A transition or load
+  beyond the last index is extrapolated by the top's timer and is not covered by our measurement.
+* An input pin's capacitance is its whole routed net, lumped. The top's driver delay into it is longer than
+  into the real net, whose far part the wire resistance shields, so the model is late by up to about 3 ps
+  where the net behind the pin is long (``dma_ready`` with 11.1 fF, ``apb_clk`` with 9.1 fF). This makes
+  input setup pessimistic and hold and the early clock insertion optimistic there.
+* Where an output's path shares a gate with a path from an input, the timer carries the input's transition
+  on to the output (``dma_valid`` and ``dma_last`` from ``dma_ready``, and ``apb_pready`` in shift). A Liberty
+  arc cannot express that, so their clock-to-output moves by up to about 2.5 ps with an input transition that
+  the arc does not see.
 * The clock insertion arcs are used only with ideal clocks. A top that times with ideal clocks is off by up to
   the block's insertion spread, about 100 ps at SS in run 017's models; the top should propagate its clocks.
 * The reset pins' arcs leave out the clock latency, because our SDC bounds them with
   ``set_max_delay -ignore_clock_latency``. The top must apply the same bound.
 * In the shift models ``scan_en`` has its own arcs, and the reset pins pass through the test bypass to
   ``dma_valid``, ``dma_last``, ``apb_irq`` and ``apb_pready`` as combinational arcs.
+
+Checking the models
+^^^^^^^^^^^^^^^^^^^
+
+``make check-liberty`` times a wrapper that holds the model cell under the block's own SDC, with the early
+model read as the minimum library and the late model as the maximum. It compares the worst slack of every
+port, transition, check and clock with the routed block's, within 2 ps or 2% of the arc, and also compares
+the clock insertion and the input pin capacitances. It does so at four settings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - setting
+     - data transition
+     - clock transition
+     - output load
+   * - SDC
+     - BUFx4_ASAP7_75t_L
+     - BUFx4_ASAP7_75t_L
+     - 10 fF
+   * - table point
+     - 5 ps
+     - 320 ps
+     - 4 fF
+   * - table point
+     - 320 ps
+     - 20 ps
+     - 92 fF
+   * - table point
+     - 80 ps
+     - 5 ps
+     - 0.5 fF
+
+A missing arc, a pin capacitance off its net or any difference over the tolerance at a table point fails the
+check. At the SDC's driver the lumped pin capacitance above moves the model away from the block by an amount
+that no table can hold, so there a difference over the tolerance is listed as lumped and does not fail. At
+the table points the models followed the block to within 0.01 ps in setup, hold, feedthroughs and clock
+insertion, and in clock-to-output apart from the outputs named above. At the SDC's driver, ``dma_ready``'s
+setup and hold and ``apb_clk``'s early insertion were just over the tolerance (listed as lumped).
+
+The check runs in OpenSTA alone and says so in its result. No other timer has read the models.

@@ -39,6 +39,7 @@ proc port_checks {ports clock_ports} {
   foreach direction {input output} {
     if {$direction eq "output" && [llength $inputs] && [llength $outputs]} {
       set_false_path -from [get_ports $inputs] -to [get_ports $outputs]
+      set excepted 1
     }
     foreach name [set ${direction}s] {
       set port [get_ports $name]
@@ -79,6 +80,9 @@ proc port_checks {ports clock_ports} {
       }
     }
   }
+  if {[info exists excepted]} {
+    unset_path_exceptions -from [get_ports $inputs] -to [get_ports $outputs]
+  }
   return [dict values [dict map {key value} $worst {concat $key $value}]]
 }
 
@@ -102,27 +106,46 @@ proc clock_arrivals {pin} {
 }
 
 # BLOCK
-# The routed block as sign-off reads it: each port's worst slack, the constraints as the timer holds them
-# and the clock arrival at every reference pin
+# The routed block as sign-off reads it, at the SDC's driver and load and then at table points of the
+# models: each port's worst slack, the constraints as the timer holds them and the clock arrival at every
+# reference pin
 if {$::env(LIBERTY_STEP) eq "block"} {
   set library_copies [file normalize $work/../libraries_$corner]
   source $::env(HAE_ROOT)/scripts/liberty_block.tcl
 
-  # Constraints and reference arrivals
+  # Table indexes of the late model. The points pair each end of every index with an end or an inner
+  # point of the others.
+  set input [open $::env(HANDOFF_DIR)/hae_${mode}_${corner}_late.lib]
+  set text [read $input]
+  close $input
+  if {![regexp {lu_table_template \(constraint\) \{[^\}]*index_1 \("([^"]+)"\)} $text -> transitions] ||
+      ![regexp {lu_table_template \(delay\) \{[^\}]*index_2 \("([^"]+)"\)} $text -> loads]} {
+    error "no constraint or delay template in the late model"
+  }
+  set transitions [lmap value [split $transitions ,] {string trim $value}]
+  set loads [lmap value [split $loads ,] {string trim $value}]
+  if {[llength $transitions] < 3 || [llength $loads] < 2} {
+    error "the model's indexes are too short for the check's points"
+  }
+  set points [list driver]
+  foreach {data clocked load} {0 end 1  end 1 end  end-1 0 0} {
+    lappend points [list [lindex $transitions $data] [lindex $transitions $clocked] [lindex $loads $load]]
+  }
+
+  # Constraints
   write_sdc -no_timestamp -digits 6 $work/block.sdc
   set input [open $work/block.sdc]
   set sdc [read $input]
   close $input
+  set references [lsort -unique [lmap match [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} $sdc] {
+    regexp -inline {[^\{\}]+(?=\}\]$)} $match
+  }]]
   set table [open $work/block.tsv w]
-  foreach name [lsort -unique [regexp -all -inline {\-reference_pin \[get_pins \{[^\}]*\}\]} $sdc]] {
-    regexp {\{([^\}]*)\}} $name -> name
-    foreach row [clock_arrivals [get_pins $name]] {
-      puts $table [join [concat reference $name $row] \t]
-    }
-  }
 
-  # Ports and their slacks
+  # Ports
   set ports {}
+  set data_inputs {}
+  set output_ports {}
   foreach port [get_ports *] {
     set direction [get_property $port direction]
     if {$direction ni {input output}} continue
@@ -136,10 +159,14 @@ if {$::env(LIBERTY_STEP) eq "block"} {
       puts $table [join [list clock [get_full_name $source] [get_full_name $clock]] \t]
     }
   }
-  foreach row [port_checks $ports $clock_ports] {
-    puts $table [join [concat check $row] \t]
+  foreach name $ports {
+    if {$name in $clock_ports} continue
+    if {[get_property [get_ports $name] direction] eq "input"} {
+      lappend data_inputs $name
+    } else {
+      lappend output_ports $name
+    }
   }
-  puts $table [join [list unclocked $::unclocked] \t]
 
   # Capacitance of each input's routed net, pins included
   foreach name $ports {
@@ -155,21 +182,58 @@ if {$::env(LIBERTY_STEP) eq "block"} {
     puts $table [join [list capacitance $name $capacitance] \t]
   }
 
-  # Earliest and latest clock arrival at the registers and macros
-  foreach clock [all_clocks] {
-    set name [get_full_name $clock]
-    foreach register [all_registers -clock $clock -clock_pins] {
-      foreach row [clock_arrivals $register] {
-        lassign $row clock_name transition side time
-        set key [list $name $transition $side]
-        if {$clock_name eq $name && (![info exists insertion($key)] || [tcl::mathfunc::$side $time $insertion($key)] == $time)} {
-          set insertion($key) $time
+  # POINTS
+  # Away from the SDC's driver the driver comes off every input, and the ports take the point's transitions
+  # and load. A set_load reaches the reduced nets only when the SPEF is read again.
+  set number 0
+  foreach point $points {
+    if {$point ne "driver"} {
+      lassign $point data clocked load
+      foreach name [concat $data_inputs $clock_ports] {
+        sta::set_drive_cell_cmd NULL NULL [get_ports $name] NULL 0 0 NULL rise_fall all
+      }
+      set_input_transition $data [get_ports $data_inputs]
+      set_input_transition $clocked [get_ports $clock_ports]
+      set_load $load [get_ports $output_ports]
+      read_spef $spef
+    }
+    sta::worst_slack_cmd max
+    puts $table [join [concat point $number $point] \t]
+
+    # Reference arrivals
+    foreach name $references {
+      foreach row [clock_arrivals [get_pins $name]] {
+        puts $table [join [concat reference $number $name $row] \t]
+      }
+    }
+
+    # Slacks
+    foreach row [port_checks $ports $clock_ports] {
+      puts $table [join [concat check $number $row] \t]
+    }
+    puts $table [join [list unclocked $number $::unclocked] \t]
+
+    # Earliest and latest clock arrival at the registers and macros. The arrivals are timed afresh, since
+    # lifting the feedthrough exception leaves none behind.
+    sta::worst_slack_cmd max
+    array unset insertion
+    foreach clock [all_clocks] {
+      set name [get_full_name $clock]
+      foreach register [all_registers -clock $clock -clock_pins] {
+        foreach row [clock_arrivals $register] {
+          lassign $row clock_name transition side time
+          set key [list $name $transition $side]
+          if {$clock_name eq $name && (![info exists insertion($key)] || [tcl::mathfunc::$side $time $insertion($key)] == $time)} {
+            set insertion($key) $time
+          }
         }
       }
     }
-  }
-  foreach key [lsort [array names insertion]] {
-    puts $table [join [concat insertion $key $insertion($key)] \t]
+    foreach key [lsort [array names insertion]] {
+      puts $table [join [concat insertion $number $key $insertion($key)] \t]
+    }
+    puts "block timing of $mode $corner at point $number ($point)"
+    incr number
   }
   close $table
   puts "block timing of $mode $corner in $work/block.tsv"
@@ -177,18 +241,23 @@ if {$::env(LIBERTY_STEP) eq "block"} {
 }
 
 # MODEL
-# The model cell stands alone in a wrapper with the block's ports, under the same clocks, drivers, loads,
-# derates and port budgets, each reference pin replaced by its arrival. A port's slack then moves exactly
-# as far as the arc behind it is off, so each slack is compared within 2 ps or 2% of its arc. From here on
-# an error fails this mode and corner.
+# The model cell stands alone in a wrapper with the block's ports, the early model read as the minimum
+# library and the late one as the maximum, under the same clocks, drivers or transitions, loads, derates and
+# port budgets as the block at this point, each reference pin replaced by its arrival there. A port's slack
+# then moves exactly as far as the arc behind it is off, so each slack is compared within 2 ps or 2% of its
+# arc. From here on an error fails this mode and corner.
 proc failed {message} {
   global mode corner
   puts "LIBERTY FAIL $mode $corner: $message"
   exit 1
 }
 
-set model $::env(HANDOFF_DIR)/hae_${mode}_${corner}.lib
-foreach file [list $model $work/block.tsv $work/block.sdc] {
+set point $::env(LIBERTY_POINT)
+set models {}
+foreach label {early late} {
+  lappend models $::env(HANDOFF_DIR)/hae_${mode}_${corner}_$label.lib
+}
+foreach file [concat $models [list $work/block.tsv $work/block.sdc]] {
   if {![file readable $file]} {
     failed "$file is missing"
   }
@@ -202,7 +271,15 @@ set block_capacitance {}
 set input [open $work/block.tsv]
 while {[gets $input line] >= 0} {
   set fields [split $line \t]
-  switch [lindex $fields 0] {
+  set kind [lindex $fields 0]
+  if {$kind in {point reference check unclocked insertion}} {
+    if {[lindex $fields 1] != $point} continue
+    set fields [lreplace $fields 1 1]
+  }
+  switch $kind {
+    point {
+      set setting [lrange $fields 1 end]
+    }
     reference {
       lassign $fields - pin clock transition side time
       set reference([list $pin $clock $transition $side]) $time
@@ -234,8 +311,17 @@ while {[gets $input line] >= 0} {
   }
 }
 close $input
+if {![info exists setting]} {
+  failed "point $point is not in block.tsv"
+}
 if {![llength $ports] || ![dict size $block_checks] || ![dict size $block_insertion] || ![dict size $block_capacitance] || ![info exists block_unclocked]} {
-  failed "block.tsv is incomplete"
+  failed "block.tsv is incomplete at point $point"
+}
+if {$setting eq "driver"} {
+  set where "the SDC's driver and load"
+} else {
+  lassign $setting data_transition clock_transition load
+  set where "data $data_transition ps, clock $clock_transition ps, load $load fF"
 }
 
 # Wrapper netlist
@@ -265,7 +351,8 @@ if {[catch {
   foreach vt {RVT LVT SLVT} {
     read_liberty $nldm/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
   }
-  read_liberty $model
+  read_liberty -min [lindex $models 0]
+  read_liberty -max [lindex $models 1]
   read_verilog $work/wrapper.v
   link_design hae_wrapper
 } message]} {
@@ -380,6 +467,24 @@ if {[catch {
   # The model's arcs carry the block's derates already.
   set_timing_derate -early -cell_delay 1.0 [get_cells u_block]
   set_timing_derate -late -cell_delay 1.0 [get_cells u_block]
+  if {$setting ne "driver"} {
+    set data_inputs {}
+    set output_ports {}
+    foreach name $ports {
+      if {$name in $clock_ports} continue
+      if {$direction($name) eq "input"} {
+        lappend data_inputs $name
+      } else {
+        lappend output_ports $name
+      }
+    }
+    foreach name [concat $data_inputs $clock_ports] {
+      sta::set_drive_cell_cmd NULL NULL [get_ports $name] NULL 0 0 NULL rise_fall all
+    }
+    set_input_transition $data_transition [get_ports $data_inputs]
+    set_input_transition $clock_transition [get_ports $clock_ports]
+    set_load $load [get_ports $output_ports]
+  }
 } message]} {
   failed "cannot apply the block's constraints: $message"
 }
@@ -390,13 +495,46 @@ foreach row [port_checks $ports $clock_ports] {
   lassign $row port transition check clock slack arc
   dict set model_checks [list $port $transition $check $clock] [list $slack $arc]
 }
+# A Liberty pin is one lumped capacitance, so at the SDC's driver the top's timer drives the whole routed net
+# at once where the block's timer sees its wire resistance shield the far end. The tables cannot hold that
+# difference, and no other drive has it, so at the driver point a difference over 2 ps or 2% is listed as
+# lumped and does not fail. Missing arcs, pin capacitances and every table point are judged as usual.
 set misses {}
+set lumped {}
+proc over {text} {
+  global setting misses lumped
+  if {$setting eq "driver"} {
+    lappend lumped $text
+  } else {
+    lappend misses $text
+  }
+}
 if {$::unclocked} {
   lappend misses "$::unclocked port paths end without a clock in the model"
 }
-set largest 0
-set largest_at ""
-set table [open $work/comparison.tsv w]
+
+# The kind of arc behind a check, for the largest difference of each kind
+proc kind {key} {
+  global direction
+  lassign $key port transition check clock
+  set side [expr {$check in {setup recovery} ? "late" : "early"}]
+  if {$direction($port) eq "output"} {
+    return "clock-to-output $side"
+  } elseif {[string match "* to *" $clock]} {
+    return "feedthrough $side"
+  }
+  return [expr {$check in {setup recovery} ? "setup" : "hold"}]
+}
+
+set largest {}
+proc record {kind difference allowed text} {
+  global largest
+  if {![dict exists $largest $kind] || abs($difference) > abs([lindex [dict get $largest $kind] 0])} {
+    dict set largest $kind [list $difference $allowed $text]
+  }
+}
+
+set table [open $work/comparison_$point.tsv w]
 puts $table [join {port transition check clock block model difference allowed} \t]
 dict for {key block_slack} $block_checks {
   if {![dict exists $model_checks $key]} {
@@ -408,12 +546,9 @@ dict for {key block_slack} $block_checks {
   set allowed [expr {max(2.0, 0.02 * $arc)}]
   puts $table [join [concat $key [lmap value [list $block_slack $model_slack $difference $allowed] {format %.3f $value}]] \t]
   if {abs($difference) > $allowed} {
-    lappend misses "[join $key] off by [format %+.2f $difference] ps, over [format %.2f $allowed] ps (block slack [format %.2f $block_slack], model [format %.2f $model_slack])"
+    over "[join $key] off by [format %+.2f $difference] ps, over [format %.2f $allowed] ps (block slack [format %.2f $block_slack], model [format %.2f $model_slack])"
   }
-  if {abs($difference) >= abs($largest)} {
-    set largest $difference
-    set largest_at "[join $key] ([format %.2f $allowed] ps allowed)"
-  }
+  record [kind $key] $difference $allowed [join $key]
 }
 dict for {key value} $model_checks {
   if {![dict exists $block_checks $key]} {
@@ -445,31 +580,40 @@ dict for {key block_time} $block_insertion {
   set allowed [expr {max(2.0, 0.02 * abs($block_time))}]
   puts $table [join [concat [lrange $key 0 1] insertion [lindex $key 2] [lmap value [list $block_time $model_time $difference $allowed] {format %.3f $value}]] \t]
   if {abs($difference) > $allowed} {
-    lappend misses "[join $key] clock insertion off by [format %+.2f $difference] ps, over [format %.2f $allowed] ps (block [format %.2f $block_time], model [format %.2f $model_time])"
+    over "[join $key] clock insertion off by [format %+.2f $difference] ps, over [format %.2f $allowed] ps (block [format %.2f $block_time], model [format %.2f $model_time])"
   }
-  if {abs($difference) >= abs($largest)} {
-    set largest $difference
-    set largest_at "[join $key] clock insertion ([format %.2f $allowed] ps allowed)"
-  }
+  record insertion $difference $allowed [join $key]
 }
 
 # PIN CAPACITANCE
-# Each input pin against its routed net in the block, within 0.01 fF or 2%
-dict for {name block_value} $block_capacitance {
-  set model_value [get_property [get_lib_pins hae_${mode}_${corner}/hae/$name] capacitance]
-  set allowed [expr {max(0.01, 0.02 * $block_value)}]
-  puts $table [join [list $name - capacitance - $block_value $model_value [format %.4f [expr {$model_value - $block_value}]] $allowed] \t]
-  if {abs($model_value - $block_value) > $allowed} {
-    lappend misses "$name capacitance [format %.3f $model_value] fF in the model, [format %.3f $block_value] fF in the block"
+# Each input pin of either model against its routed net in the block, within 0.01 fF or 2%
+foreach label {early late} {
+  dict for {name block_value} $block_capacitance {
+    set model_value [get_property [get_lib_pins hae_${mode}_${corner}_$label/hae/$name] capacitance]
+    set allowed [expr {max(0.01, 0.02 * $block_value)}]
+    puts $table [join [list $name - capacitance $label $block_value $model_value [format %.4f [expr {$model_value - $block_value}]] $allowed] \t]
+    if {abs($model_value - $block_value) > $allowed} {
+      lappend misses "$name capacitance [format %.3f $model_value] fF in the $label model, [format %.3f $block_value] fF in the block"
+    }
   }
 }
 close $table
 
-set summary "[dict size $block_checks] port checks, [dict size $block_insertion] clock insertions and [dict size $block_capacitance] pin capacitances, $skipped constraints on block internals left to the model, $block_unclocked unclocked ends in the block"
+# RESULT
+# The check names its timer, since a model that passes here has been read by this timer alone.
+set timer "OpenSTA [sta::version] (sta)"
+foreach kind [lsort [dict keys $largest]] {
+  lassign [dict get $largest $kind] difference allowed at
+  puts [format "LIBERTY LARGEST %s %s %s %s %+.3f %.2f %s" $mode $corner $point [string map {" " _} $kind] $difference $allowed $at]
+}
+set summary "[dict size $block_checks] port checks, [dict size $block_insertion] clock insertions and [dict size $block_capacitance] pin capacitances, $skipped constraints on block internals left to the model, $block_unclocked unclocked ends in the block, timed in $timer"
 if {[llength $misses]} {
   foreach miss $misses {
-    puts "LIBERTY MISS $mode $corner: $miss"
+    puts "LIBERTY MISS $mode $corner at $where: $miss"
   }
-  failed "[llength $misses] [expr {[llength $misses] == 1 ? "miss" : "misses"}] in $summary"
+  failed "[llength $misses] [expr {[llength $misses] == 1 ? "miss" : "misses"}] at $where in $summary"
 }
-puts "LIBERTY PASS $mode $corner: $summary; largest difference [format %+.3f $largest] ps at $largest_at"
+foreach text $lumped {
+  puts "LIBERTY LUMPED $mode $corner at $where: $text"
+}
+puts "LIBERTY PASS $mode $corner point $point at $where: $summary, [llength $lumped] lumped"

@@ -1,4 +1,5 @@
 import argparse
+import os
 import re
 import sys
 
@@ -9,6 +10,7 @@ TIME_UNITS = {"1ps": 1.0, "10ps": 10.0, "100ps": 100.0, "1ns": 1000.0, "10ns": 1
 CAPACITANCE_UNITS = {"ff": 1.0, "pf": 1000.0}
 TIME_VARIABLES = {"input_net_transition", "related_pin_transition", "constrained_pin_transition"}
 CAPACITANCE_VARIABLES = {"total_output_net_capacitance"}
+SIDES = ("late", "early")
 
 
 class Unparsed(Exception):
@@ -149,10 +151,10 @@ def read_table(group, model, path):
         expected *= len(index)
     if len(values) != expected:
         raise Unparsed(f"{path}:{group.line}: {group.kind} has {len(values)} values for {expected} index points")
-    return {"template": template, "indexes": indexes, "values": values}
+    return {"template": template, "variables": variables, "indexes": indexes, "values": values}
 
 
-def read_pin(group, name, inherited, model, path):
+def read_pin(group, name, inherited, model, path, side):
     pin = {"attributes": dict(inherited), "arcs": {}}
     pin["attributes"].update(group.simple)
     if group.complex:
@@ -165,6 +167,11 @@ def read_pin(group, name, inherited, model, path):
         if unknown:
             raise Unparsed(f"{path}:{timing.lines[unknown[0]]}: {unknown[0]} in a timing group of {name} is not understood")
         key = (name,) + tuple(timing.simple.get(attribute, "") for attribute in ARC_KEYS)
+        # Release 1.0 and 1.1 models hold both sides in one file, told apart by sdf_cond.
+        if side and key[4] in SIDES:
+            if key[4] != side:
+                continue
+            key = key[:4] + ("",) + key[5:]
         if key in pin["arcs"]:
             raise Unparsed(f"{path}:{timing.line}: two timing groups of {name} share {arc_name(key)}")
         tables = {}
@@ -180,7 +187,7 @@ def read_pin(group, name, inherited, model, path):
     return pin
 
 
-def read_model(path):
+def read_model(path, side=None):
     library = parse(path)
     model = {"name": library.names, "header": dict(library.simple), "templates": {}, "template_indexes": {},
              "attribute_groups": {}, "pins": {}, "cells": []}
@@ -237,7 +244,7 @@ def read_model(path):
             for name in member.names:
                 if name in model["pins"]:
                     raise Unparsed(f"{path}:{member.line}: pin {name} appears twice")
-                model["pins"][name] = read_pin(member, name, inherited, model, path)
+                model["pins"][name] = read_pin(member, name, inherited, model, path, side)
     return model
 
 
@@ -275,10 +282,33 @@ def same_index(before, after):
         for old, new in zip(before, after))
 
 
-# The largest change of a table and the point where it is, with that point's values before and after
-def compare_tables(name, before, after, template_units):
+# A table's value at one point, interpolated as a timer does it and extrapolated past the ends
+def table_at(table, transition, load):
+    coordinates = [load if variable in CAPACITANCE_VARIABLES else transition for variable in table["variables"]]
+
+    def at(values, indexes, coordinates):
+        if not indexes:
+            return values[0]
+        index, rest = indexes[0], indexes[1:]
+        stride = len(values) // len(index)
+        rows = [at(values[i * stride:(i + 1) * stride], rest, coordinates[1:]) for i in range(len(index))]
+        if len(index) == 1:
+            return rows[0]
+        lower = max(0, min(len(index) - 2, sum(1 for value in index if value <= coordinates[0]) - 1))
+        x0, x1 = index[lower], index[lower + 1]
+        return rows[lower] + (rows[lower + 1] - rows[lower]) * (coordinates[0] - x0) / (x1 - x0)
+
+    return at(table["values"], table["indexes"], coordinates)
+
+
+# The largest change of a table and the point where it is, with that point's values before and after.
+# Tables of another shape, a scalar among them, are compared at the SDC's driver alone.
+def compare_tables(name, before, after, template_units, driver):
     if not same_index(before["indexes"], after["indexes"]) or len(before["values"]) != len(after["values"]):
-        return None, f"{name} index changed", name
+        transition, load = driver
+        old, new = table_at(before, transition, load), table_at(after, transition, load)
+        where = f"{name} at the SDC's driver ({transition:g} ps, {load:g} fF)"
+        return round(abs(new - old), 6), f"{name} {value_text(old)} -> {value_text(new)}{where[len(name):]}, reshaped", where
     # Rounded to take out the error of a change of time unit
     differences = [round(abs(new - old), 6) for old, new in zip(before["values"], after["values"])]
     largest = max(differences)
@@ -290,18 +320,18 @@ def compare_tables(name, before, after, template_units):
     return largest, f"{name} {value_text(old)} -> {value_text(new)}{where[len(name):]}", where
 
 
-def compare_arcs(before, after, template_units):
+def compare_arcs(before, after, template_units, driver):
     parts, largest, largest_at, changed = [], 0.0, "", False
     for name in sorted(set(before) | set(after)):
         if name not in after or name not in before:
             parts.append(f"{name} only in the {'old' if name in before else 'new'}")
             changed = True
             continue
-        difference, text, where = compare_tables(name, before[name], after[name], template_units)
+        difference, text, where = compare_tables(name, before[name], after[name], template_units, driver)
         parts.append(text)
-        if difference is None:
+        if text.endswith(", reshaped"):
             changed = True
-        elif difference > largest:
+        if difference > largest:
             largest, largest_at = difference, where
     return largest, largest_at, changed, parts
 
@@ -334,9 +364,13 @@ def main():
     parser.add_argument("new")
     parser.add_argument("--threshold", type=float, default=0.05, metavar="PS")
     parser.add_argument("--fail-over", type=float, metavar="PS")
+    parser.add_argument("--side", choices=SIDES, help="take only this side's arcs of a model that tags them by sdf_cond")
+    parser.add_argument("--driver-transition", type=float, default=10.0, metavar="PS")
+    parser.add_argument("--driver-load", type=float, default=10.0, metavar="FF")
     arguments = parser.parse_args()
+    driver = (arguments.driver_transition, arguments.driver_load)
     try:
-        old, new = read_model(arguments.old), read_model(arguments.new)
+        old, new = read_model(arguments.old, arguments.side), read_model(arguments.new, arguments.side)
     except (OSError, UnicodeDecodeError, Unparsed) as error:
         print(f"LIBERTY FAIL: {error}")
         sys.exit(2)
@@ -377,7 +411,7 @@ def main():
             one_side += 1
         for key in sorted(set(old_arcs) & set(new_arcs), key=arc_order):
             compared += 1
-            difference, where, changed, parts = compare_arcs(old_arcs[key], new_arcs[key], template_units)
+            difference, where, changed, parts = compare_arcs(old_arcs[key], new_arcs[key], template_units, driver)
             if difference > largest:
                 largest, largest_at = difference, f"{arc_name(key)}, {where}"
             if changed or difference > arguments.threshold:
@@ -388,7 +422,7 @@ def main():
 
     for line in lines:
         print(line)
-    print(f"LIBERTY DIFF: {compared} arcs compared, {differ} differ, largest {value_text(largest)} ps at {largest_at}"
+    print(f"LIBERTY DIFF {os.path.basename(arguments.new)}: {compared} arcs compared, {differ} differ, largest {value_text(largest)} ps at {largest_at}"
           + (f", {one_side} arcs in one file only" if one_side else ""))
     if arguments.fail_over is not None and (over or one_side):
         print(f"LIBERTY FAIL: pins or arcs added or removed, a table reshaped, or an arc moved by more than "
