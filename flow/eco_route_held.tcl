@@ -1,19 +1,11 @@
 # ROUTING WITH HELD WIRES
 # The detailed router also rips up and reroutes wires of nets that it was not asked to route, clock trunks
 # with their non-default rule among them, and neither wire type FIXED nor dont_touch stops it. So every
-# routed net outside touched_nets is made special for the route, with its wire's shapes copied as special
-# wiring, and global and detailed route see those nets only as fixed shapes. The router still destroys the
-# regular wire of every net when it writes back, special nets included, so each held net's own wire is
-# detached beforehand and attached again after the route, when the copies are removed.
+# routed net is made special for the route, with its wire's shapes copied as special wiring, and global and
+# detailed route see those nets only as fixed shapes and route only the nets without a wire. The router still
+# destroys the regular wire of every net when it writes back, special nets included, so each held net's own
+# wire is detached beforehand and attached again after the route, when the copies are removed.
 set tech [ord::get_db_tech]
-
-set held_nets {}
-set held_wires {}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL" && [lsearch -exact $touched_nets $net] < 0} {
-    lappend held_nets $net
-  }
-}
 
 proc hold_net {net} {
   global tech held_wires
@@ -56,63 +48,177 @@ proc release_net {net} {
   [dict get $held_wires [$net getName]] attach $net
 }
 
-foreach net $held_nets {
-  hold_net $net
+# Holds every routed net, so that only nets without a wire are routed
+proc hold_routed_nets {} {
+  global held_nets held_wires
+  set held_nets {}
+  set held_wires {}
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      hold_net $net
+      lappend held_nets $net
+    }
+  }
+
+  # The router stops in its write-back of pin access (a crash in dbITerm::setAccessPoint) while access
+  # points from an earlier route are still stored, so they are removed and found again.
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
 }
 
-# The router stops in its write-back of pin access (a crash in dbITerm::setAccessPoint) while access points
-# from release 1.0's route are still stored, so they are removed and found again.
-foreach point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $point
+# Markers of a report as {type layer box sources}
+proc read_markers {path} {
+  set markers {}
+  if {![file exists $path]} {
+    return $markers
+  }
+  set report [open $path]
+  set text [read $report]
+  close $report
+  set pattern {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)}
+  foreach {- type sources x_low y_low x_high y_high layer} [regexp -all -inline $pattern $text] {
+    lappend markers [list $type $layer [list $x_low $y_low $x_high $y_high] $sources]
+  }
+  if {[llength $markers] != [regexp -all {violation type:} $text]} {
+    utl::error FLW 995 "ECO: unread markers in $path."
+  }
+  return $markers
 }
-utl::info FLW 985 "ECO: [llength $held_nets] routed nets held as fixed shapes, [llength $touched_nets] nets to route"
 
 # ROUTE
-# A held net that stands in the way of a marker that the router cannot clear is released, named and routed
-# with the rest in a further round. A clock net is never released: the stage stops instead.
-set released {}
-for {set round 1} {1} {incr round} {
-  global_route -verbose
-  set drc_report $::env(REPORTS_DIR)/5_route_drc_$round.rpt
-  detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1
-  set blocking {}
-  set markers 0
-  if {[file exists $drc_report]} {
-    set report [open $drc_report]
-    set text [read $report]
-    close $report
-    set markers [regexp -all {violation type:} $text]
-    foreach {- type sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)} $text] {
+# In each round the router routes the nets without a wire. A held net that stands in a marker that the
+# router cannot clear is released, named and routed with them in a further round. A clock net is never
+# released: the stage stops instead.
+proc route_held {pass} {
+  global held_nets released
+  set block [ord::get_db_block]
+  for {set round 1} {1} {incr round} {
+    global_route -verbose
+    set drc_report $::env(REPORTS_DIR)/5_route_drc_${pass}_$round.rpt
+    detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze.log -droute_end_iter 64 -verbose 1
+    set markers [read_markers $drc_report]
+    if {[llength $markers] == 0} {
+      break
+    }
+    set blocking {}
+    foreach marker $markers {
+      lassign $marker type - - sources
       foreach source $sources {
-        if {![regexp {^net:(.*)$} $source - name]} continue
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [lsearch -exact $held_nets $net] >= 0 && ![dict exists $blocking $name]} {
+        if {[regexp {^net:(.*)$} $source - name] && [lsearch -exact $held_nets [$block findNet $name]] >= 0} {
           dict set blocking $name $type
         }
       }
     }
+    if {[dict size $blocking] == 0 || $round == 3} {
+      utl::error FLW 986 "ECO: [llength $markers] markers left after round $round, see $drc_report."
+    }
+    dict for {name type} $blocking {
+      set net [$block findNet $name]
+      if {[is_clock_net $net]} {
+        utl::error FLW 987 "ECO: clock net $name stands in a $type marker that the router cannot clear."
+      }
+      utl::warn FLW 988 "ECO: held net $name released, it stands in a $type marker"
+      release_net $net
+      set index [lsearch -exact $held_nets $net]
+      set held_nets [lreplace $held_nets $index $index]
+      lappend released $name
+    }
   }
-  if {$markers == 0} {
+  if {![design_is_routed]} {
+    utl::error FLW 989 "ECO: nets left unrouted."
+  }
+  foreach net $held_nets {
+    release_net $net
+  }
+}
+
+# CHECK WITH EVERY NET REGULAR
+# The router misses corner spacing between its new wires and held shapes (sign-off found six such markers
+# next to held nets, a clock net among them). So once every net is regular again, the router's checker runs
+# over the box of each of the ECO's nets, in a session of its own on the database as written. A marker
+# between an ECO net and another net is blocked off on its layer, HAE_ECO_CLEARANCE (nm) around it, and the
+# ECO nets in it lose their wires and are routed again with every other net held. The blockages go once the
+# check is clean.
+proc own_markers {names} {
+  set block [ord::get_db_block]
+  set margin 1000
+  set base $::env(RESULTS_DIR)/5_route_check
+  set boxes [open $base.boxes w]
+  foreach name $names {
+    set xs {}
+    set ys {}
+    foreach shape [wire_shapes [[$block findNet $name] getWire]] {
+      if {[lindex $shape 0] eq "via"} {
+        lappend xs [lindex $shape 2]
+        lappend ys [lindex $shape 3]
+      } else {
+        lappend xs [lindex $shape 1] [lindex $shape 3]
+        lappend ys [lindex $shape 2] [lindex $shape 4]
+      }
+    }
+    puts $boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
+      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+  }
+  close $boxes
+  file delete {*}[glob -nocomplain ${base}_*.rpt]
+  write_db $base.odb
+  set log [open $base.log w]
+  puts $log [exec env HAE_CHECK_ODB=$base.odb HAE_CHECK_BOXES=$base.boxes HAE_CHECK_REPORTS=$base \
+    openroad -no_init -no_splash -threads $::env(NUM_CORES) -exit $::env(HAE_ROOT)/flow/eco_route_check.tcl 2>@1]
+  close $log
+
+  set found {}
+  foreach name $names index [lsearch -all $names *] {
+    if {![file exists ${base}_$index.rpt]} {
+      utl::error FLW 999 "ECO: the router's check wrote no report for $name, see $base.log."
+    }
+    foreach marker [read_markers ${base}_$index.rpt] {
+      lassign $marker - - - sources
+      set nets [lsort -unique [lmap source $sources {expr {[regexp {^net:(.*)$} $source - net] ? $net : [continue]}}]]
+      if {[lsearch -exact $nets $name] >= 0 && [llength $nets] > 1 && [lsearch -exact $found $marker] < 0} {
+        lappend found $marker
+      }
+    }
+  }
+  file delete $base.odb
+  return $found
+}
+
+set released {}
+set own [lmap net $touched_nets {$net getName}]
+set blockages {}
+set clearance $::env(HAE_ECO_CLEARANCE)
+for {set pass 1} {1} {incr pass} {
+  hold_routed_nets
+  utl::info FLW 985 "ECO: route $pass, [llength $held_nets] routed nets held as fixed shapes"
+  route_held $pass
+  set markers [own_markers $own]
+  if {[llength $markers] == 0} {
     break
   }
-  if {[dict size $blocking] == 0 || $round == 3} {
-    utl::error FLW 986 "ECO: $markers markers left after round $round, see $drc_report."
+  if {$pass == 3} {
+    utl::error FLW 996 "ECO: [llength $markers] markers at the ECO's nets after route $pass."
   }
-  dict for {name type} $blocking {
-    set net [$block findNet $name]
-    if {[is_clock_net $net]} {
-      utl::error FLW 987 "ECO: clock net $name stands in a $type marker that the router cannot clear."
+  set again {}
+  foreach marker $markers {
+    lassign $marker type layer box sources
+    lassign [lmap value $box {expr {round($value * 1000)}}] x_low y_low x_high y_high
+    lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$x_low - $clearance}] \
+      [expr {$y_low - $clearance}] [expr {$x_high + $clearance}] [expr {$y_high + $clearance}]]
+    foreach source $sources {
+      if {[regexp {^net:(.*)$} $source - name] && $name in $own && $name ni $again} {
+        lappend again $name
+      }
     }
-    utl::warn FLW 988 "ECO: held net $name released, it stands in a $type marker"
-    release_net $net
-    set index [lsearch -exact $held_nets $net]
-    set held_nets [lreplace $held_nets $index $index]
-    lappend released $name
+    utl::warn FLW 997 "ECO: $type on $layer at $box between [join $sources {, }], blocked for route [expr {$pass + 1}]"
+  }
+  foreach name $again {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
   }
 }
-if {![design_is_routed]} {
-  utl::error FLW 989 "ECO: nets left unrouted."
+foreach blockage $blockages {
+  odb::dbObstruction_destroy $blockage
 }
-foreach net $held_nets {
-  release_net $net
-}
+utl::info FLW 998 "ECO: routed in $pass routes, [llength $blockages] markers blocked off on the way"
