@@ -143,23 +143,33 @@ proc route_held {pass} {
 # check is clean.
 proc own_markers {names} {
   set block [ord::get_db_block]
+  set tile 20000
   set margin 1000
   set base $::env(RESULTS_DIR)/5_route_check
-  set boxes [open $base.boxes w]
+
+  # Tiles of 20 um that hold a shape of an ECO net, each checked with a margin of 1 um. One box over a long
+  # net took the checker past 15 GB.
+  set tiles {}
   foreach name $names {
-    set xs {}
-    set ys {}
     foreach shape [wire_shapes [[$block findNet $name] getWire]] {
       if {[lindex $shape 0] eq "via"} {
-        lappend xs [lindex $shape 2]
-        lappend ys [lindex $shape 3]
+        lassign $shape - - x_low y_low
+        lassign $shape - - x_high y_high
       } else {
-        lappend xs [lindex $shape 1] [lindex $shape 3]
-        lappend ys [lindex $shape 2] [lindex $shape 4]
+        lassign $shape - x_low y_low x_high y_high
+      }
+      for {set column [expr {$x_low / $tile}]} {$column <= $x_high / $tile} {incr column} {
+        for {set row [expr {$y_low / $tile}]} {$row <= $y_high / $tile} {incr row} {
+          dict set tiles [list $column $row] 1
+        }
       }
     }
-    puts $boxes [list [expr {[tcl::mathfunc::min {*}$xs] - $margin}] [expr {[tcl::mathfunc::min {*}$ys] - $margin}] \
-      [expr {[tcl::mathfunc::max {*}$xs] + $margin}] [expr {[tcl::mathfunc::max {*}$ys] + $margin}]]
+  }
+  set boxes [open $base.boxes w]
+  foreach key [lsort [dict keys $tiles]] {
+    lassign $key column row
+    puts $boxes [list [expr {$column * $tile - $margin}] [expr {$row * $tile - $margin}] \
+      [expr {($column + 1) * $tile + $margin}] [expr {($row + 1) * $tile + $margin}]]
   }
   close $boxes
   file delete {*}[glob -nocomplain ${base}_*.rpt]
@@ -170,18 +180,20 @@ proc own_markers {names} {
   close $log
 
   set found {}
-  foreach name $names index [lsearch -all $names *] {
+  for {set index 0} {$index < [dict size $tiles]} {incr index} {
     if {![file exists ${base}_$index.rpt]} {
-      utl::error FLW 999 "ECO: the router's check wrote no report for $name, see $base.log."
+      utl::error FLW 999 "ECO: the router's check wrote no report for box $index, see $base.log."
     }
     foreach marker [read_markers ${base}_$index.rpt] {
       lassign $marker - - - sources
       set nets [lsort -unique [lmap source $sources {expr {[regexp {^net:(.*)$} $source - net] ? $net : [continue]}}]]
-      if {[lsearch -exact $nets $name] >= 0 && [llength $nets] > 1 && [lsearch -exact $found $marker] < 0} {
+      set mine [lmap net $nets {expr {$net in $names ? $net : [continue]}}]
+      if {[llength $mine] > 0 && [llength $nets] > 1 && [lsearch -exact $found $marker] < 0} {
         lappend found $marker
       }
     }
   }
+  utl::info FLW 978 "ECO: the router's check over [dict size $tiles] boxes found [llength $found] markers at the ECO's nets"
   file delete $base.odb
   return $found
 }
