@@ -9,10 +9,10 @@ frozen. What the ports do is in the interface specification, and the floorplan a
 the plan.
 
 The figures below come from run 017 (commit ``f6185a2``), release 1.0's closing and release run, except where
-a table names run 014 (commit ``0a7ebc5``), whose pin places and scan chains we read before it, or run 019
-(commit ``7568aac``), release 1.1's. Release 1.1 keeps release 1.0's outline, pins, placement and clock tree and
-moved port timing and clock arrivals by at most 2.8 ps (section Hand-off views). Each table and paragraph of
-figures names its run and the report it was read from.
+a table names run 014 (commit ``0a7ebc5``), whose pin places and scan chains we read before it, run 019
+(commit ``7568aac``), release 1.1's, or run 022, release 1.2's. Releases 1.1 and 1.2 keep release 1.0's
+outline, pins, placement and clock tree, and release 1.2 also the wiring of every net outside its ECO (section
+Hand-off views). Each table and paragraph of figures names its run and the report it was read from.
 Budgets and rules taken from the constraints or the specification carry no run.
 
 Outline and pins
@@ -567,7 +567,9 @@ Release 1.1's views replace release 1.0's file for file. Against release 1.0's (
   ``*.eco_ce_gate`` at each macro), and the GDS and SPEF their wires. ``test_mode`` and ``scan_en`` now also
   reach the macros' enables, which matters only in scan test.
 
-The Liberty models that follow release 1.1 are tables, a late and an early model in place of each older model
+@@VIEWS12@@
+
+The Liberty models since release 1.2 are tables, a late and an early model in place of each older model
 (section Using the Liberty models). ``make compare-views`` compares them arc by arc with an older set, taking
 the late or the early arcs of an older model by its ``sdf_cond`` tags. Tables of the same indexes are compared
 at every point, and a scalar with a table at 10 ps and 10 fF, about the SDC's driver and its load.

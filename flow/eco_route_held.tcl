@@ -1,8 +1,8 @@
 # ROUTING WITH HELD WIRES
 # The detailed router also rips up and reroutes wires of nets that it was not asked to route, clock trunks
 # with their non-default rule among them, and neither wire type FIXED nor dont_touch stops it. So every
-# routed net is made special for the route, with its wire's shapes copied as special wiring, and global and
-# detailed route see those nets only as fixed shapes and route only the nets without a wire. The router still
+# routed net outside the ECO is made special for the route, with its wire's shapes copied as special wiring,
+# and global and detailed route see those nets only as fixed shapes and route only the ECO's. The router still
 # destroys the regular wire of every net when it writes back, special nets included, so each held net's own
 # wire is detached beforehand and attached again after the route, when the copies are removed.
 set tech [ord::get_db_tech]
@@ -48,14 +48,15 @@ proc release_net {net} {
   [dict get $held_wires [$net getName]] attach $net
 }
 
-# Holds every routed net, so that only nets without a wire are routed
-proc hold_routed_nets {} {
+# Holds every routed net but the ECO's own. The ECO's nets stay regular in a further route, since a held
+# ECO net came out of one with a new wire.
+proc hold_routed_nets {own} {
   global held_nets held_wires
   set held_nets {}
   set held_wires {}
   set block [ord::get_db_block]
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && [$net getName] ni $own} {
       hold_net $net
       lappend held_nets $net
     }
@@ -203,7 +204,7 @@ set own [lmap net $touched_nets {$net getName}]
 set blockages {}
 set clearance $::env(HAE_ECO_CLEARANCE)
 for {set pass 1} {1} {incr pass} {
-  hold_routed_nets
+  hold_routed_nets $own
   utl::info FLW 985 "ECO: route $pass, [llength $held_nets] routed nets held as fixed shapes"
   route_held $pass
   set markers [own_markers $own]

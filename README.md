@@ -7,14 +7,16 @@ derotates it, and adds it into a coherent complex average of 2,048 samples, whic
 valid/ready stream to the capture DMA. A host programs and starts each run over APB. The block is flat, in
 ASAP7, with a 1.0 GHz core clock, two correlator lanes, about 66,000 placed cells and 18 SRAM macros.
 
-![Routed layout of run 019, release 1.1, M2 to M7: two macro rows of nine, logic band and pin channels](runs/routed.png)
+![Routed layout of run 022, release 1.2, M2 to M7: two macro rows of nine, logic band and pin channels](runs/routed.png)
 
-Release 1.1 holds the SRAM macros off in scan shift. It is an ECO on release 1.0's routed database, with the
-outline, pins, placement and clock tree kept. A clean checkout with the locked folder beside it ran `make
-signoff` to **SIGNOFF PASS** (run 019): the ECO database of release 1.1 against release 1.0's, with the lock
-compared, [frozen] passing and our six sign-off steps passing. On the same build the release bars (`signoff
-run --release`) gave SIGNOFF PASS with 31 checks, the record compared and nothing open, and `make handoff`
-passed its three view checks. The figures below come from run 019 unless a row names another source.
+Release 1.2 has release 1.1's function: the SRAM macros are held off in scan shift. It is an ECO on release
+1.0's routed database that routes only the ECO's own nets, so the outline, pins, placement, clock tree and the
+wiring of every other net are release 1.0's, and its timing models are tables in an early and a late model for
+each mode and corner. A clean checkout with the locked folder beside it ran `make signoff` to **SIGNOFF PASS**
+(run 022): the ECO database against release 1.0's, with the lock compared, [frozen] keeping every routing and
+via layer outside the ECO's nets, and our six sign-off steps passing. On the same build the release bars
+(`signoff run --release`) gave @@RELEASE@@, and `make handoff` passed its three view checks. The figures below
+come from run 022 unless a row names another source.
 
 ## Targets
 
@@ -47,6 +49,42 @@ and seeds 3 to 8) covered 174 of the 294 windows and found no violation. They co
 hold the ECO's 23 cells, but only 1 of the 10 windows with the new V4 cuts, which lie in the macro rows that the
 draws seldom pick. Around both groups of cuts, a window check with the kit's deck on release 1.0's layout with
 the same cuts added found the same markers as without them (runs/018-eco-trials.rst).
+
+## Release 1.2
+
+Release 1.2 is commit `@@COMMIT@@`, built and signed off in run 022 from a clean checkout with an empty build
+folder. Its function, RTL, bench and cells are release 1.1's. Two things change for the chip team:
+
+- The ECO's layout touches only the 43 nets whose pins it changes (23 of them new) and VSS, which gains the
+  110 V4 cuts. Every other wire, the clock nets' among them, is release 1.0's shape for shape, so a top timed
+  with release 1.0's clock report keeps its clock timing. The ECO stage holds every other routed net as fixed
+  shapes during its route (flow/eco_route_held.tcl, doc/plan.rst, section RTL freeze), compares the shapes of
+  every net before and after, and stops on any difference.
+- The Liberty models are tables, an early and a late model for each mode and corner, which any Liberty timer
+  reads as a minimum and a maximum library, with no `sdf_cond` tags. Setup and hold follow the data and clock
+  transitions, and clock-to-output the clock transition and the load (doc/integration.rst, section Using the
+  Liberty models).
+
+| ECO figure (signoff frozen, run 022) | value |
+|---|---|
+| cells added, removed, resized, moved | @@CELLS@@ |
+| nets rerouted | @@NETS@@ |
+| kept against release 1.0 | ports, pins, pin order, outline, placement of every start cell, clock tree, and the wires, vias and fill of M1 to M9 and V1 to V8 outside the exceptions: 0 changes |
+| exceptions (`except`) | the ECO's 23 new nets, the 20 nets whose pins it changes (`test_mode`, the scan-enable leaf that its gate taps and the 18 chip enables) and VSS |
+| equivalence | equiv against a synthesis of the changed RTL and rtl against the changed RTL: pass |
+
+[frozen]'s layer check was first run on release 1.1's database, where it failed on the clock and signal nets
+that release 1.1's route had moved (runs/020-held-route-trials.rst). The stage's own comparison lists 29 such
+nets on release 1.1's route (19 clock and 10 signal nets) and none on release 1.2's.
+
+Worst slack of the touched paths, the 18 macro chip enables, in sign-off's extraction (`make touched-paths`),
+before the change (release 1.0, run 019) and in each release:
+
+@@TOUCHED@@
+
+@@BLOCK@@
+
+@@VIEWS@@
 
 ## Release 1.1
 
@@ -100,8 +138,10 @@ moved by at most 2.5 ps; the Liberty models are renewed, and 463 to 474 of each 
 by at most 2.8 ps (`scan_in[3]` hold at FF). The listing by arc is `changes_from_release_1.0.txt` in the
 hand-off folder. The netlists, SPEF and GDS hold the new cells and wires.
 
-`make signoff` builds release 1.0's database (`make release-1.0`, the flow and its timing ECO from rtl/), the
-patched copy, the ECO stage and the synthesis of the changed RTL, and signs off the ECO database.
+Release 1.1's route stays in the ECO stage as flow variant eco-1.1: `make eco-layout RELEASE=1.1` rebuilds
+its layout from release 1.0's database (in run 020 its DEF was byte-identical to run 019's), and `make handoff
+RELEASE=1.1` its views, with the timing models in release 1.2's form. `make signoff RELEASE=1.1` has its own
+configuration (signoff/release-1.1/hae.toml) and was not run in full after release 1.1.
 
 ## Release 1.0
 
@@ -114,7 +154,9 @@ ran with `--record`, which leaves the record check out; a plain run of the same 
 Release 1.0 stays buildable from this checkout, since rtl/, tb/, tests/ and the flow are still its own:
 `make release-1.0` builds its routed database after the timing ECO (in run 019 its DEF was byte-identical to run
 017's), `make signoff RELEASE=1.0` signs it off with its own configuration (signoff/release-1.0/hae.toml), and
-`make handoff RELEASE=1.0` writes its views into build/handoff-1.0. Release 1.1's views have the same files.
+`make handoff RELEASE=1.0` writes its views into build/handoff-1.0, with the timing models in release 1.2's
+form. Later releases' views have the same files, but for the timing models, which are an early and a late
+table model for each mode and corner since release 1.2.
 
 | view | file in build/handoff |
 |---|---|
@@ -122,13 +164,14 @@ Release 1.0 stays buildable from this checkout, since rtl/, tb/, tests/ and the 
 | abstract | `hae.lef`: die, every signal pin on its edge, the M9 supply straps as pins, M1 to M9 obstructed |
 | netlists | `hae.v` for timing (no filler, tap or decap cells) and `hae.pg.v` with every cell, both with supply ports |
 | parasitics | `hae_SS.spef`, `hae_TT.spef`, `hae_FF.spef` from sign-off's extraction |
-| timing models | `hae_func_*.lib` and `hae_shift_*.lib` at SS, TT and FF |
+| timing models | `hae_func_*.lib` and `hae_shift_*.lib` at SS, TT and FF (since release 1.2 `hae_func_SS_early.lib`, `hae_func_SS_late.lib` and so on) |
 | constraints | `hae_func.sdc`, `hae_shift.sdc` |
 | clock report | `clock_report.txt` and `clock_pins_*.txt` at every flop and macro clock pin |
 
 Our own checks of the views: `check-lef` (pins, layers, places, die and no signal pin on M8 or M9 against
 the DEF), `check-clock-report` (every register and macro clock pin at every corner) and `check-liberty` (every
-port arc of both modes at each corner against the block's own timing, within 2 ps or 2%). The integration
+port arc of both modes at each corner against the block's own timing, within 2 ps or 2%; since release 1.2 at
+the SDC's driver and at three table points, in OpenSTA alone). The integration
 notes (doc/integration.rst) say how the top should place and read the block. Nothing is pending in
 signoff/pending; the open items under Status are weaknesses, not misses of a bar.
 
@@ -137,7 +180,7 @@ signoff/pending; the open items under Status are weaknesses, not misses of a bar
 The RTL of release 1.0 is frozen since commit `4e6d790` (doc/plan.rst, section RTL freeze): die 208.764 x
 132.840 um, core 204.444 x 128.520 um (26,275.1 um2), 18 macros on 11,938.1 um2, and a scan netlist of 7,568.6
 um2, which gives 52.8% of the core less the macros and an aspect of 1.591:1. Release 1.1 changes it only by the
-patch in eco/, as an ECO that keeps that outline.
+patch in eco/, as an ECO that keeps that outline, and release 1.2 changes no RTL.
 
 Closed:
 
@@ -155,26 +198,34 @@ Closed:
   (`make eco-mutants`).
 - Constraints for the functional and shift modes, with a written reason for every exception.
 - Flow from a clean checkout to release 1.0's GDS with our own macro, pin, tap, grid, scan, clock-tree and
-  repair scripts (about 60 minutes at 8 threads), and release 1.1's ECO stage on that database (about 30
-  minutes), which checks its touched paths against the plan's margins.
+  repair scripts (about 60 minutes at 8 threads), and the ECO stage on that database (about @@ECOMIN@@ minutes
+  for release 1.2), which routes only its own nets with every other wire held, compares every net's shapes
+  before and after, and checks its touched paths against the plan's margins.
 - `make signoff` with our own scan flush (now with capture cycles and the macro enables), four-state check,
   clock report, target report and floorplan check, and `make handoff` with our own LEF, clock-report and
-  Liberty checks. Each of these is a signoff fault seen to fail on its bad input (faults 9 of 9 in run 019),
+  Liberty checks. Each of these is a signoff fault seen to fail on its bad input (faults 9 of 9 in run 022),
   the scan flush also on release 1.0's own routed database, where it counts 11,661 macro selects in shift.
 - SIGNOFF PASS from a clean checkout with the lock compared (runs 016 and 017 for release 1.0, run 019 for
-  release 1.1, with [frozen] against release 1.0's database).
+  release 1.1 and run 022 for release 1.2, with [frozen] against release 1.0's database, in release 1.2 with
+  the wiring of every net outside the ECO kept).
+- Timing models as early and late tables over transition and load, which any Liberty timer reads alike,
+  checked against the block at table points of every kind.
 - The grid's missing V4 cuts at the template buffers (110 warnings PDN-0110 in every layout), added by the ECO.
 
 Open:
 
 - The thinnest hold is +7.7 ps at FF, at the APB chain's scan input `scan_in[13]` in both modes, where the
   flow's view had 15 ps or more. Output hold has +13.9 ps (`dma_valid`).
-- The ECO's detailed route moved the wires of 39 nets that the ECO did not touch: 27 clock nets with the
-  trunk's non-default rule (8 only in a TAPER mark) and 12 signal nets near the new cells. The clock tree's
-  cells, places and sinks are unchanged, and clock arrivals moved by at most 2.5 ps; output setup lost 0.8 ps
-  (+27.5 ps at `scan_out[19]`). Why the router took up the clock nets was not found.
 - The ECO stage checks the touched paths against the plan's margins and stops below them, but has no repair
-  step of its own; release 1.1's paths needed none (hold +18.7 ps at FF at the enables).
+  step of its own; release 1.2's paths needed none (@@TOUCHHOLD@@ of hold at FF at the enables). Its release of a
+  held net that stands in a marker that the router cannot clear was never exercised, since no marker was left.
+- At the SDC's driver the Liberty models and the block differ by more than 2 ps or 2% at two pins, because a
+  Liberty pin is one lumped capacitance: `dma_ready`'s setup by up to 2.7 ps (pessimistic) and hold by up to
+  3.2 ps (optimistic), and `apb_clk`'s early insertion by up to 2.3 ps (optimistic). check-liberty lists these
+  as lumped and does not fail on them; at every table point the models follow the block within 0.01 ps, but
+  for `dma_valid` and `dma_last` (and `apb_pready` in shift), whose paths meet an input's and whose
+  clock-to-output moves up to 2.3 ps with that input's transition, which no arc can hold. Only OpenSTA has read
+  the models. Transitions above 320 ps and loads above 92 fF are extrapolated by the top's timer.
 - The output chains exist because the SDC takes the neighbours' 350 ps insertion at every corner while our
   tree ends near 180 ps at FF, so every core output is padded about 170 ps at FF. If the neighbours' trees
   scale with the corner this is pessimistic; the integration notes state the assumption.
@@ -183,10 +234,11 @@ Open:
 - The clock trunk's rule is double spacing with three times the minimum width on M6 and M7 and the minimum
   width on M5, not double width: the kit's deck forbids widths of even multiples of the minimum on M4 to M7,
   and the router's Rect Only rule forbids a wide M5 wire that bends.
-- A second draw of mutants (`--seed 2`) caught 25 of 30 on release 1.0, under the 85% bar. Three survivors
-  need a hop to wait for the accumulator, which two lanes never make; two change no output at any lane count.
-  None was proved unreachable by signoff (doc/design_review.rst, section Second mutant draw). It was not drawn
-  again on release 1.1.
+- A second draw of mutants (`--seed 2`) caught 25 of 30 on release 1.0 and again on release 1.2's sources
+  (19 of 20 in control logic), under the 85% bar over all modules. The six survivors are the same: three need a
+  hop to wait for the accumulator, which two lanes never make, and three change no output at any lane count,
+  so no test was added. None was proved unreachable by signoff (doc/design_review.rst, section Second mutant
+  draw).
 - signoff allows twelve bench runs, so the scan-shift test runs at the end of `test=apb_reset`, after that run's
   own checks.
 - The scan flush now compares 10,370 bits (32,762 before), since after a capture it compares only bits shifted
@@ -196,15 +248,14 @@ Open:
   release 1.1 removed; the access estimate rests on the stated macro figures.
 - The SDC sets no clock-path transition limit, so no clock slew is measured against one of ours (signoff
   reads 54.4 ps against its 60 ps).
-- The Liberty models' setup and hold are scalar (exact for the SDC's driver), their early and late output
-  arcs are told apart by `sdf_cond`, and they carry the block's derates (doc/integration.rst, section Using
-  the Liberty models).
+- The Liberty models carry the block's derates, so the top must not derate the instance again
+  (doc/integration.rst, section Using the Liberty models).
 - The LEF abstract has no antenna data: the ASAP7 kit on this machine states no antenna rules (no ANTENNA
   statement in its technology or cell LEFs), so signoff's antenna check has nothing to judge (N/A, "the kit
   has no antenna rules"). The LEF obstructs every layer over the whole outline and obstructs no via layer.
   `check-lef` compares it with the DEF's pins and the centre lines of its wiring, not with wire widths.
-- The Liberty check times the model and the block with the same timer (OpenSTA), so it shows that the model
-  states the block's timing, not how another timer reads the model.
+- The Liberty check times the models and the block with the same timer (OpenSTA), so it shows that the
+  models state the block's timing, not how another timer reads them.
 
 ## Tools
 
@@ -222,9 +273,9 @@ Python 3 and patch (release 1.1's sources are release 1.0's with the patches of 
 | `make eco` | release 1.0's timing ECO on the routed database: SLVT buffers in the hold chains of outputs whose setup is below their hold |
 | `make release-1.0` | `make final` and `make eco` once, for release 1.0's routed database |
 | `make eco-sources` | the copy of rtl/, tb/ and the scan test with the patches of eco/ applied (build/eco/src) |
-| `make eco-layout` | release 1.1's ECO stage on release 1.0's database, then the final report, GDS and touched-path check (build/flow/results/asap7/hae/eco) |
-| `make eco-synth` | synthesis of release 1.1's RTL, for the equivalence check |
-| `make signoff` | all of the above, then `signoff run signoff/hae.toml` on release 1.1 and our own scripts: scan flush, four-state check, clock report, target report, floorplan check; `RELEASE=1.0` signs off release 1.0 instead |
+| `make eco-layout` | release 1.2's ECO stage on release 1.0's database, then the final report, GDS and touched-path check (build/flow/results/asap7/hae/eco); `RELEASE=1.1` runs release 1.1's route instead (.../eco-1.1) |
+| `make eco-synth` | synthesis of the changed RTL, for the equivalence check |
+| `make signoff` | all of the above, then `signoff run signoff/hae.toml` on release 1.2 and our own scripts: scan flush, four-state check, clock report, target report, floorplan check; `RELEASE=1.0` or `RELEASE=1.1` signs off that release with its own configuration instead |
 | `make touched-paths` | worst setup and hold at the macros' chip enables and over the block, both modes at SS and FF |
 | `make shift-power` | shift power at TT from the scan flush's activity (`RELEASE=1.0` for release 1.0's netlist) |
 | `make eco-mutants` | hand-made mutants of the new gate, each through every bench run |
@@ -232,8 +283,8 @@ Python 3 and patch (release 1.1's sources are release 1.0's with the patches of 
 | `make xprop` | four-state reset check in Icarus, on release 1.0's RTL (`make signoff-xprop` on release 1.1's) |
 | `make cases` | writes the bench's cases from the reference model |
 | `make clock-report`, `make report-targets`, `make check-floorplan` | our own reports of the routed database |
-| `make handoff` | after `make signoff`: GDS, LEF, both netlists, sign-off's SPEF, each mode's SDC and Liberty models at SS, TT and FF, and the clock report in build/handoff, then our LEF, clock-report and Liberty checks (`RELEASE=1.0`: release 1.0's, in build/handoff-1.0) |
-| `make compare-views` | release 1.1's views against release 1.0's: the LEF must be the same and every clock pin kept; Liberty arcs and clock arrivals that moved are listed |
+| `make handoff` | after `make signoff`: GDS, LEF, both netlists, sign-off's SPEF, each mode's SDC, early and late Liberty models at SS, TT and FF, and the clock report in build/handoff, then our LEF, clock-report and Liberty checks (`RELEASE=1.0` or `1.1`: that release's, in build/handoff-1.0 or build/handoff-1.1) |
+| `make compare-views` | release 1.2's views against release 1.0's (`OLD_RELEASE=1.1`: release 1.1's): the LEF must be the same and every clock pin kept; Liberty arcs and clock arrivals that moved are listed |
 | `make drc-windows DRC_OUTS=...` | how many distinct windows signoff's drc draws covered, and what each found |
 | `make size-by-unit` | cells and area by unit from the flow's synthesis, for the plan's size table |
 | `make gds-image` | the layout picture above, from the GDS |
