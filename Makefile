@@ -351,10 +351,9 @@ ECO_SOURCES = build/eco/src
 ECO_PATCHES = eco/scan_shift_macros.patch eco/bench.patch eco/scan_flush.patch
 ECO_SOURCE_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv tests/scan/*.sv)) scripts/scan_flush.sh $(ECO_PATCHES)
 ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
-# The ECO's cells, how far (nm) either side of each new cell fill is taken out to make room, and how far
-# (nm) around a marker at the ECO's nets their next route is blocked
+# The ECO's cells, and how far (nm) either side of each new cell fill is taken out to make room
 ECO_SETTINGS = HAE_ECO_NAND=NAND2x2_ASAP7_75t_L HAE_ECO_AND=AND2x2_ASAP7_75t_L HAE_ECO_BUFFER=BUFx4f_ASAP7_75t_L \
-	HAE_ECO_WINDOW=4000 HAE_ECO_CLEARANCE=40 HAE_ECO_ROUTE=$(if $(filter 1.1,$(RELEASE)),full,held)
+	HAE_ECO_WINDOW=4000 HAE_ECO_ROUTE=$(if $(filter 1.1,$(RELEASE)),full,held)
 ECO_LAYOUT_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/eco_scan_shift.tcl flow/eco_pdn_vias.tcl \
 	flow/eco_route_held.tcl flow/eco_route_check.tcl flow/eco_wiring.tcl
 RELEASE_1_0_DONE = $(FLOW_RESULTS)/release-1.0.done

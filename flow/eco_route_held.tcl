@@ -137,11 +137,11 @@ proc route_held {pass} {
 
 # CHECK WITH EVERY NET REGULAR
 # The router misses corner spacing between its new wires and held shapes (sign-off found six such markers
-# next to held nets, a clock net among them). So once every net is regular again, the router's checker runs
-# over the box of each of the ECO's nets, in a session of its own on the database as written. A marker
-# between an ECO net and another net is blocked off on its layer, HAE_ECO_CLEARANCE (nm) around it, and the
-# ECO nets in it lose their wires and are routed again with every other net held. The blockages go once the
-# check is clean.
+# next to held nets, a clock net among them), and a blockage around such a marker does not move its patches.
+# So once every net is regular again, the router's checker runs over the ECO's wires, in a session of its own
+# on the database as written. For each marker between an ECO net and another net, the ECO nets in it lose
+# their wires, and they are routed again with the other net left regular beside them, so that the router
+# sees the rule. Every other net stays held.
 proc own_markers {names} {
   set block [ord::get_db_block]
   set tile 20000
@@ -201,12 +201,24 @@ proc own_markers {names} {
 
 set released {}
 set own [lmap net $touched_nets {$net getName}]
-set blockages {}
-set clearance $::env(HAE_ECO_CLEARANCE)
+set neighbours {}
+set cleared 0
 for {set pass 1} {1} {incr pass} {
-  hold_routed_nets $own
+  hold_routed_nets [concat $own [dict keys $neighbours]]
   utl::info FLW 985 "ECO: route $pass, [llength $held_nets] routed nets held as fixed shapes"
   route_held $pass
+
+  # A neighbour that the router moved to clear its marker is named, and a clock net stops the stage.
+  set after [routed_wiring]
+  dict for {name marker} $neighbours {
+    if {$name in $released || [dict get $wiring_before $name] eq [dict get $after $name]} continue
+    if {[is_clock_net [$block findNet $name]]} {
+      utl::error FLW 987 "ECO: clock net $name was moved to clear $marker."
+    }
+    utl::warn FLW 988 "ECO: net $name was moved to clear $marker"
+    lappend released $name
+  }
+
   set markers [own_markers $own]
   if {[llength $markers] == 0} {
     break
@@ -214,24 +226,22 @@ for {set pass 1} {1} {incr pass} {
   if {$pass == 3} {
     utl::error FLW 996 "ECO: [llength $markers] markers at the ECO's nets after route $pass."
   }
-  set again {}
   foreach marker $markers {
     lassign $marker type layer box sources
-    lassign [lmap value $box {expr {round($value * 1000)}}] x_low y_low x_high y_high
-    lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] [expr {$x_low - $clearance}] \
-      [expr {$y_low - $clearance}] [expr {$x_high + $clearance}] [expr {$y_high + $clearance}]]
+    set text "$type on $layer at $box between [join $sources {, }]"
     foreach source $sources {
-      if {[regexp {^net:(.*)$} $source - name] && $name in $own && $name ni $again} {
-        lappend again $name
+      if {![regexp {^net:(.*)$} $source - name]} continue
+      if {$name in $own} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      } elseif {![dict exists $neighbours $name]} {
+        dict set neighbours $name $text
       }
     }
-    utl::warn FLW 997 "ECO: $type on $layer at $box between [join $sources {, }], blocked for route [expr {$pass + 1}]"
-  }
-  foreach name $again {
-    odb::dbWire_destroy [[$block findNet $name] getWire]
+    utl::warn FLW 997 "ECO: $text, both routed as regular nets in route [expr {$pass + 1}]"
+    incr cleared
   }
 }
-foreach blockage $blockages {
-  odb::dbObstruction_destroy $blockage
-}
-utl::info FLW 998 "ECO: routed in $pass routes, [llength $blockages] markers blocked off on the way"
+utl::info FLW 998 "ECO: routed in $pass routes, $cleared markers cleared on the way"

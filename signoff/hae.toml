@@ -11,8 +11,10 @@ gds = "build/flow/results/asap7/hae/eco/6_final.gds"
 # An ECO on release 1.0's routed database: the outline, the pins and their order, the placement of every
 # start cell, the clock tree and the wiring of every net outside the ECO stay as they were. The exceptions
 # are the ECO's 23 new nets, the 20 nets whose pins it changes (test_mode, the scan-enable leaf that the
-# gate taps, and the 18 chip enables that now end at the new gates), and VSS, which gains the 110 V4 cuts
-# that the grid generator had left out at the template buffers' supply stripes.
+# gate taps, and the 18 chip enables that now end at the new gates), VSS, which gains the 110 V4 cuts that
+# the grid generator had left out at the template buffers' supply stripes, and three signal nets that the
+# router moved to clear corner-spacing markers at the ECO's wires (_025512_, _048863_ and net3700, named by
+# the ECO stage with their markers).
 [frozen]
 start = "build/flow/results/asap7/hae/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -23,8 +25,9 @@ except = [
   "u_accum.u_bank_*.ce", "u_capture.u_seg_a_0.ce", "u_capture.u_seg_a_1.ce", "u_capture.u_seg_b_0.ce",
   "u_capture.u_seg_b_1.ce", "u_capture.u_seg_b_3.ce", "net3914", "net3920", "net5624", "net5692", "net5868",
   "VSS",
+  "_025512_", "_048863_", "net3700",
 ]
-reason = "the ECO's own nets are routed and VSS gains the missing V4 cuts; every other wire is held by the ECO stage"
+reason = "the ECO's own nets are routed, VSS gains the missing V4 cuts, and three neighbours were moved to clear corner spacing at the ECO's wires; every other wire is held by the ECO stage"
 
 # MODES
 
