@@ -355,7 +355,7 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_SETTINGS = HAE_ECO_NAND=NAND2x2_ASAP7_75t_L HAE_ECO_AND=AND2x2_ASAP7_75t_L HAE_ECO_BUFFER=BUFx4f_ASAP7_75t_L \
 	HAE_ECO_WINDOW=4000 HAE_ECO_ROUTE=$(if $(filter 1.1,$(RELEASE)),full,held)
 ECO_LAYOUT_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/eco_scan_shift.tcl flow/eco_pdn_vias.tcl \
-	flow/eco_route_held.tcl flow/eco_route_check.tcl flow/eco_wiring.tcl
+	flow/eco_route_held.tcl flow/eco_route_clear.tcl flow/eco_route_check.tcl flow/eco_wiring.tcl
 RELEASE_1_0_DONE = $(FLOW_RESULTS)/release-1.0.done
 
 .PHONY: release-1.0 eco-sources eco-synth eco-layout
@@ -400,6 +400,8 @@ eco-layout: release-1.0
 	  cp $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \
 	  $(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(ECO_SETTINGS) RUN_LOG_NAME_STEM=5_4_eco run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_scan_shift.tcl && \
+	  $(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(ECO_SETTINGS) RUN_LOG_NAME_STEM=5_5_eco_clear run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_route_clear.tcl && \
 	  $(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_final.sdc do-6_report do-gds && \
 	  $(MAKE) --no-print-directory touched-paths TOUCHED_SPEF=$(ECO_RESULTS)/6_final.spef \
 	    TOUCHED_WORK=build/touched/eco-flow-$(RELEASE) && \

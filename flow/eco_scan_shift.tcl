@@ -229,10 +229,14 @@ foreach net $touched_nets {
 utl::info FLW 983 "ECO: [llength $touched_nets] nets to route: [lmap net $touched_nets {$net getName}]"
 source $::env(HAE_ROOT)/flow/eco_wiring.tcl
 set wiring_before [routed_wiring]
+set released {}
 if {$route eq "held"} {
   source $::env(HAE_ROOT)/flow/eco_route_held.tcl
+  set own [lmap net $touched_nets {$net getName}]
+  hold_routed_nets $own
+  utl::info FLW 985 "ECO: [llength $held_nets] routed nets held as fixed shapes"
+  route_held 1
 } else {
-  set released {}
   global_route -end_incremental
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
     -droute_end_iter 64 -verbose 1
@@ -264,4 +268,7 @@ global_connect
 # Written as the fill stage of the ECO's own flow variant, from which the flow's final report and GDS follow.
 set added [expr {[llength [$block getInsts]] - $start_insts}]
 utl::info FLW 984 "ECO: instances $start_insts before, [llength [$block getInsts]] after ($added)"
+set output [open $::env(RESULTS_DIR)/eco_nets.txt w]
+puts $output [join [lsort $own] \n]
+close $output
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
