@@ -536,6 +536,13 @@ release 1.2 the stage holds every other wire (``flow/eco_route_held.tcl``):
 * Only the 43 nets whose pins the ECO changes are routed, and the stage compares the shapes of every other net
   before and after and stops on any difference. A held net that stood in a marker that the router cannot clear
   would be released by name, and the stage stops if it is a clock net. In release 1.2 none was released.
+* The router does not check corner spacing between its new wires and the held shapes, and left six such
+  markers in the first build (run 021). So after the route a stage of its own (``flow/eco_route_clear.tcl``)
+  runs the router's checker over 20 um tiles that hold the ECO's wires, on the database as written, with every
+  net regular. For each marker between an ECO net and another net, the ECO nets in it are routed again with
+  that neighbour left regular beside them and every other net held, so that the router sees the rule. A
+  neighbour that moves is named with its marker, a clock net or any other net that changes stops the stage,
+  and the check runs again. In release 1.2 three signal neighbours moved and no clock net did.
 * Sign-off's [frozen] section keeps the wiring of every routing and via layer, except the ECO's 43 nets and VSS
   with its added cuts.
 
@@ -627,12 +634,12 @@ target or port budget is eased to make room.
      - functional, the flow's own extraction
      - SLVT in the chain until setup at SS reaches hold at FF or 50 ps, hold at least 8 ps
      - this view read output setup within 1 ps of sign-off and hold 3 to 13 ps below it (run 014)
-   * - release 1.1's ECO stage, touched paths (the macro enables)
+   * - the ECO stage of releases 1.1 and 1.2, touched paths (the macro enables)
      - both modes, SS and FF, a session each, the flow's extraction of the ECO layout
      - hold 15 ps, setup 0
      - as for repair after the tree. The stage checks these aims after its final report and stops below them;
-       it has no repair of its own. The enables had 14.4 ps of hold at FF before the change and 18.7 ps after
-       (run 019)
+       it has no repair of its own. The enables had 14.4 ps of hold at FF before the change, 18.7 ps after it
+       in release 1.1 (run 019) and 18.5 ps in release 1.2 (run 022)
 
 The outputs bind at two corners at once: setup at SS against a 450 ps budget, and hold at FF against the
 neighbours' 350 ps insertion less our own mean arrival, about 170 ps. A chain buffer moves both, about 26 ps

@@ -37,3 +37,5 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 017-closing-release,sign-off,28.3,0,7.8,0,0,7987.3,66261,closing and release run of f6185a2: SIGNOFF PASS; release bars PASS; make handoff with its three checks
 018-eco-trials,detailed route,27.5,0,7.7,0,,7989.5,66284,release 1.1 ECO on a copy of release 1.0's database at 4 and 6 threads: router clean in 3 passes; first trial lost to a script edit mid-run; second found an instance named like its net
 019-release-1.1,sign-off,27.5,0,7.7,0,0,7989.5,66284,release 1.1 from a clean checkout: SIGNOFF PASS with [frozen] against release 1.0 after a record run; 23 cells added; views compared with release 1.0's
+020-held-route-trials,detailed route,28.5,0,7.8,0,,,,release 1.2 ECO route trials on a copy of run 019's release 1.0 database: the router destroys held wires on write-back (fixed by detaching them); third trial routed only the ECO's 43 nets and [frozen] with layers passed; release 1.1's route rebuilt byte for byte as variant eco-1.1
+021-first-release-1.2-build,sign-off,28.5,0,7.8,0,7,7989.5,,first release 1.2 build from a clean checkout of 9355bbc: SIGNOFF FAIL on routing (six corner-spacing markers next to held wires) and drc (one); every other check passed; fixes tried in the ECO stage
