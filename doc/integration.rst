@@ -567,7 +567,21 @@ Release 1.1's views replace release 1.0's file for file. Against release 1.0's (
   ``*.eco_ce_gate`` at each macro), and the GDS and SPEF their wires. ``test_mode`` and ``scan_en`` now also
   reach the macros' enables, which matters only in scan test.
 
-@@VIEWS12@@
+Release 1.2's views replace release 1.1's file for file, but for the timing models, which are now an early
+and a late model for each mode and corner. With ``make compare-views`` in run 022:
+
+* ``hae.lef`` is the same as release 1.0's and 1.1's in every pin, shape and obstruction.
+* Every clock wire is release 1.0's shape for shape. The clock pin listings hold the same 5,656 pins, with
+  arrivals moved by at most 0.7 ps against release 1.0 (at the capture flops of segment B) and by at most
+  2.0 ps against release 1.1. We attribute the change against release 1.0 to the extraction of the clock
+  wires' surroundings, the new wires and cells beside them, and did not trace it pin by pin.
+* Against release 1.0's models written with the same scripts, 241 to 270 of each model's 395 (functional) or
+  405 (shift) arcs moved, by at most 1.0 ps in the functional models and 2.7 ps in the shift models. Against
+  release 1.1's scalar models, compared at 10 ps and 10 fF, every arc differs, most by the output transitions,
+  which now include the block's own output wire (up to 68.6 ps at ``apb_prdata[30]``).
+* The netlists hold release 1.1's 23 new cells, and the GDS and SPEF the ECO's wires, which differ from
+  release 1.1's. Three signal nets, ``_025512_``, ``_048863_`` and ``net3700``, were rerouted beside the
+  ECO's wires.
 
 The Liberty models since release 1.2 are tables, a late and an early model in place of each older model
 (section Using the Liberty models). ``make compare-views`` compares them arc by arc with an older set, taking
@@ -682,6 +696,9 @@ check. At the SDC's driver the lumped pin capacitance above moves the model away
 that no table can hold, so there a difference over the tolerance is listed as lumped and does not fail. At
 the table points the models followed the block to within 0.01 ps in setup, hold, feedthroughs and clock
 insertion, and in clock-to-output apart from the outputs named above. At the SDC's driver, ``dma_ready``'s
-setup and hold and ``apb_clk``'s early insertion were just over the tolerance (listed as lumped).
+setup and hold and ``apb_clk``'s early insertion were just over the tolerance (listed as lumped). In run 022
+every table point of release 1.2's models was within 0.004 ps but for ``dma_valid`` and ``dma_last``
+(2.3 ps), and the check listed 20 differences at the SDC's driver as lumped, the largest 3.3 ps at
+``dma_ready``'s hold.
 
 The check runs in OpenSTA alone and says so in its result. No other timer has read the models.

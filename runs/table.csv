@@ -39,3 +39,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 019-release-1.1,sign-off,27.5,0,7.7,0,0,7989.5,66284,release 1.1 from a clean checkout: SIGNOFF PASS with [frozen] against release 1.0 after a record run; 23 cells added; views compared with release 1.0's
 020-held-route-trials,detailed route,28.5,0,7.8,0,,,,release 1.2 ECO route trials on a copy of run 019's release 1.0 database: the router destroys held wires on write-back (fixed by detaching them); third trial routed only the ECO's 43 nets and [frozen] with layers passed; release 1.1's route rebuilt byte for byte as variant eco-1.1
 021-first-release-1.2-build,sign-off,28.5,0,7.8,0,7,7989.5,,first release 1.2 build from a clean checkout of 9355bbc: SIGNOFF FAIL on routing (six corner-spacing markers next to held wires) and drc (one); every other check passed; fixes tried in the ECO stage
+022-release-1.2,sign-off,28.5,0,7.8,0,0,7989.5,66284,release 1.2 on run 021's build moved to cae46f5: SIGNOFF PASS with [frozen] keeping every layer outside the ECO's nets (47 rerouted: 43 own + VSS + 3 named neighbours); table Liberty models checked; views compared with releases 1.0 and 1.1
