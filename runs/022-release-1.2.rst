@@ -91,6 +91,12 @@ coverage, mutants                      99.6 / 98.9%,        99.8 / 99.3%,       
 
 The clock figures of run 022 are the hand-off clock report's, with sign-off's extraction.
 
+``signoff run signoff/hae.toml --release --out build/signoff/release-bars`` on the same build::
+
+  PASS  faults       9 of 9 items passed
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS hae: 31 passed; not applicable: antenna, rebuilt, levels
+
 Touched paths and the whole block
 ---------------------------------
 

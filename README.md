@@ -10,35 +10,36 @@ ASAP7, with a 1.0 GHz core clock, two correlator lanes, about 66,000 placed cell
 ![Routed layout of run 022, release 1.2, M2 to M7: two macro rows of nine, logic band and pin channels](runs/routed.png)
 
 Release 1.2 has release 1.1's function: the SRAM macros are held off in scan shift. It is an ECO on release
-1.0's routed database that routes only the ECO's own nets, so the outline, pins, placement, clock tree and the
-wiring of every other net are release 1.0's, and its timing models are tables in an early and a late model for
-each mode and corner. A clean checkout with the locked folder beside it ran `make signoff` to **SIGNOFF PASS**
-(run 022): the ECO database against release 1.0's, with the lock compared, [frozen] keeping every routing and
-via layer outside the ECO's nets, and our six sign-off steps passing. On the same build the release bars
-(`signoff run --release`) gave @@RELEASE@@, and `make handoff` passed its three view checks. The figures below
+1.0's routed database that routes only the ECO's own nets and three named neighbours, so the outline, pins,
+placement, clock tree and the wiring of every other net, every clock net's included, are release 1.0's. Its
+timing models are tables in an early and a late model for each mode and corner. `make signoff` gave **SIGNOFF
+PASS** (run 022): the ECO database against release 1.0's, with the lock compared, [frozen] keeping every
+routing and via layer outside the ECO's nets and the three neighbours, and our six sign-off steps passing. On
+the same build the release bars (`signoff run --release`) gave SIGNOFF PASS with 31 checks, the record compared and nothing open, and `make handoff` passed its three
+view checks. The figures below
 come from run 022 unless a row names another source.
 
 ## Targets
 
 | target | required | measured | from |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS with 5% OCV and 30 ps uncertainty | setup +27.5 ps (output `scan_out[19]`), +31.3 ps register paths; shift mode +213.4 ps | signoff, run 019 |
-| hold at SS and FF | no violation, 8 ps uncertainty, both modes | +29.4 ps (SS), +7.7 ps (FF, `scan_in[13]`), output hold +13.9 ps (FF, `dma_valid`); shift mode +7.7 ps (FF) | signoff, run 019 |
-| throughput | hops of 2,048 samples every 2,500 cycles, no gap | hop interval 2,500 cycles, 0 overruns | signoff goals, run 019 |
-| clock insertion | at most 350 ps to every flop and macro pin | at most 286.7 ps (SS), 231.4 ps (TT), 203.8 ps (FF) | clock report, run 019 |
-| clock skew | at most 80 ps over flops and macro pins | 67.3 ps (SS), 63.8 ps (TT), 63.4 ps (FF) | clock report, run 019 |
-| macro clock lead | macros about 30 ps before the flop mean | 31.4 ps (SS), 28.2 ps (TT), 27.8 ps (FF) | clock report, run 019 |
-| hold buffers | under 10% of standard-cell area | 4.2% (4,630 buffers, output chains included) | target report, run 019 |
-| port budgets | samples 400 ps, trigger and tag 500 ps, readout 450 ps, APB 4.0 ns | in the SDC with the neighbours' 350 ps; met in both modes | signoff, run 019 |
-| outline | about 1.6:1, 53% starting utilization | core 204.444 x 128.520 um, 1.591:1, 52.8% (55.7% as placed); die area goal met | floorplan check and signoff goals, run 019 |
-| pin edges | samples west, readout east, clock, APB and trigger north | as required, core_clk at the north centre | floorplan check, run 019 |
-| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; no overflow at release 1.0's global route (20.0% of their capacity, run 017); routing check clean | signoff routing, run 019 |
-| SLVT share | at most 35% of cells | 0.55% of 66,284 cells | target report, run 019 |
-| static IR drop | at most 3% a rail | 1.21% (8.5 mV), at 204.9 mW of which the macros' stated figures are 186.9 mW | signoff ir, run 019 |
-| DRC and LVS | the kit's deck clean beyond a stock block's rules | drc 0 violations; lvs passed | signoff, run 019 |
-| scan | full scan, chains of at most 400 flops, none ending on a synchronizer's first stage; no macro selected in shift | 30 core and 2 APB chains, longest 177; the flush with capture cycles passes every chain of the routed netlist, with no macro enable active in 21,690 macro-cycles of shift | scan flush, run 019 |
-| bench | every run passes on RTL and netlists; mutants 85% and 70% | 16 of 16 runs, gatesim 24 of 24; mutants 93.3% and 95.0% | signoff, run 019 and CI |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | signoff, run 019 and CI |
+| core clock | 1.0 GHz at SS with 5% OCV and 30 ps uncertainty | setup +28.5 ps (output `scan_out[19]`), +29.2 ps register paths; shift mode +213.4 ps | signoff, run 022 |
+| hold at SS and FF | no violation, 8 ps uncertainty, both modes | +28.8 ps (SS), +7.8 ps (FF, `scan_in[13]`), output hold +13.7 ps (FF, `dma_valid`); shift mode +7.8 ps (FF) | signoff, run 022 |
+| throughput | hops of 2,048 samples every 2,500 cycles, no gap | hop interval 2,500 cycles, 0 overruns | signoff goals, run 022 |
+| clock insertion | at most 350 ps to every flop and macro pin | at most 286.6 ps (SS), 231.3 ps (TT), 203.7 ps (FF) | hand-off clock report, sign-off's extraction, run 022 |
+| clock skew | at most 80 ps over flops and macro pins | 67.4 ps (SS), 63.8 ps (TT), 63.4 ps (FF) | hand-off clock report, run 022 |
+| macro clock lead | macros about 30 ps before the flop mean | 31.1 ps (SS), 27.9 ps (TT), 27.5 ps (FF) | hand-off clock report, run 022 |
+| hold buffers | under 10% of standard-cell area | 4.2% (4,630 buffers, output chains included) | clock report, run 022 |
+| port budgets | samples 400 ps, trigger and tag 500 ps, readout 450 ps, APB 4.0 ns | in the SDC with the neighbours' 350 ps; met in both modes | signoff, run 022 |
+| outline | about 1.6:1, 53% starting utilization | core 204.444 x 128.520 um, 1.591:1, 52.8% (55.7% as placed); die area goal met | floorplan check and signoff goals, run 022 |
+| pin edges | samples west, readout east, clock, APB and trigger north | as required, core_clk at the north centre | floorplan check, run 022 |
+| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; no overflow at release 1.0's global route (20.0% of their capacity, run 017); routing check clean | signoff routing, run 022 |
+| SLVT share | at most 35% of cells | 0.55% of 66,284 cells | target report, run 022 |
+| static IR drop | at most 3% a rail | 1.21% (8.5 mV), at 204.9 mW of which the macros' stated figures are 186.9 mW | signoff ir, run 022 |
+| DRC and LVS | the kit's deck clean beyond a stock block's rules | drc 0 violations in seven draws; lvs passed | signoff, run 022 |
+| scan | full scan, chains of at most 400 flops, none ending on a synchronizer's first stage; no macro selected in shift | 30 core and 2 APB chains, longest 177; the flush with capture cycles passes every chain of the routed netlist with no macro enable active in shift | scan flush, run 022 |
+| bench | every run passes on RTL and netlists; mutants 85% and 70% | 16 of 16 runs, gatesim 24 of 24; mutants 93.3% and 95.0% | signoff, run 022 and CI |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | signoff, run 022 and CI |
 
 Figures that rest on the fakeram macros' typical-only, abstract timing models are estimates, and so are power
 and IR drop, which take the macros' stated 8 mW and 4 mW.
@@ -52,14 +53,19 @@ the same cuts added found the same markers as without them (runs/018-eco-trials.
 
 ## Release 1.2
 
-Release 1.2 is commit `@@COMMIT@@`, built and signed off in run 022 from a clean checkout with an empty build
-folder. Its function, RTL, bench and cells are release 1.1's. Two things change for the chip team:
+Release 1.2 is commit `cae46f5`, built and signed off in run 022. That build continued run 021's clean
+checkout: release 1.0's database in it came from a clean checkout of `9355bbc` into an empty build folder,
+and none of its inputs changed up to `cae46f5`, where `make signoff` redid the ECO and everything after it. A
+rebuild from an empty folder at `cae46f5` was not run. Its function, RTL, bench and cells are release 1.1's.
+Two things change for the chip team:
 
-- The ECO's layout touches only the 43 nets whose pins it changes (23 of them new) and VSS, which gains the
-  110 V4 cuts. Every other wire, the clock nets' among them, is release 1.0's shape for shape, so a top timed
-  with release 1.0's clock report keeps its clock timing. The ECO stage holds every other routed net as fixed
-  shapes during its route (flow/eco_route_held.tcl, doc/plan.rst, section RTL freeze), compares the shapes of
-  every net before and after, and stops on any difference.
+- The ECO's layout touches the 43 nets whose pins it changes (23 of them new), VSS, which gains the 110 V4
+  cuts, and three signal nets that the router moved to clear corner-spacing markers at the ECO's wires. Every
+  other wire, every clock net's among them, is release 1.0's shape for shape, so a top timed with release 1.0's
+  clock report keeps its clock timing. The ECO stage holds every other routed net as fixed shapes during its
+  route, checks the ECO's wires with the router's own rules afterwards and clears each marker with the one
+  neighbour in it, names every neighbour that moved, and stops if a clock net or any other net would change
+  (flow/eco_route_held.tcl, flow/eco_route_clear.tcl; doc/plan.rst, section RTL freeze).
 - The Liberty models are tables, an early and a late model for each mode and corner, which any Liberty timer
   reads as a minimum and a maximum library, with no `sdf_cond` tags. Setup and hold follow the data and clock
   transitions, and clock-to-output the clock transition and the load (doc/integration.rst, section Using the
@@ -67,24 +73,63 @@ folder. Its function, RTL, bench and cells are release 1.1's. Two things change 
 
 | ECO figure (signoff frozen, run 022) | value |
 |---|---|
-| cells added, removed, resized, moved | @@CELLS@@ |
-| nets rerouted | @@NETS@@ |
+| cells added, removed, resized, moved | 23, 0, 0, 0 |
+| nets rerouted | 47: the ECO's 43, VSS with its cuts and the three named neighbours |
 | kept against release 1.0 | ports, pins, pin order, outline, placement of every start cell, clock tree, and the wires, vias and fill of M1 to M9 and V1 to V8 outside the exceptions: 0 changes |
-| exceptions (`except`) | the ECO's 23 new nets, the 20 nets whose pins it changes (`test_mode`, the scan-enable leaf that its gate taps and the 18 chip enables) and VSS |
+| exceptions (`except`) | the ECO's 23 new nets, the 20 nets whose pins it changes (`test_mode`, the scan-enable leaf that its gate taps and the 18 chip enables), VSS, and the three signal nets that the ECO stage names as moved to clear corner spacing (`_025512_`, `_048863_`, `net3700`) |
 | equivalence | equiv against a synthesis of the changed RTL and rtl against the changed RTL: pass |
 
 [frozen]'s layer check was first run on release 1.1's database, where it failed on the clock and signal nets
 that release 1.1's route had moved (runs/020-held-route-trials.rst). The stage's own comparison lists 29 such
-nets on release 1.1's route (19 clock and 10 signal nets) and none on release 1.2's.
+nets on release 1.1's route (19 clock and 10 signal nets). On release 1.2's, the first build left six
+corner-spacing markers between the ECO's wires and held nets, which the router had not checked (run 021);
+the stage now finds them with the router's checker and routes each again with its neighbour, and three
+signal neighbours moved (`_025512_`, `_048863_` and `net3700`, each named by the stage with its marker); the
+clock net in one of the markers kept its wire.
 
 Worst slack of the touched paths, the 18 macro chip enables, in sign-off's extraction (`make touched-paths`),
-before the change (release 1.0, run 019) and in each release:
+before the change (release 1.0) and in each release:
 
-@@TOUCHED@@
+| mode and corner | setup, 1.0 | setup, 1.1 | setup, 1.2 | hold, 1.0 | hold, 1.1 | hold, 1.2 |
+|---|---|---|---|---|---|---|
+| functional, SS | +679.2 ps | +674.0 ps | +674.9 ps | +64.4 ps | +74.5 ps | +74.4 ps |
+| functional, FF | +783.7 ps | +781.5 ps | +780.7 ps | +14.4 ps | +18.7 ps | +18.5 ps |
+| shift, SS | +9,679.2 ps | +5,143.8 ps | +5,129.4 ps | +64.4 ps | +74.5 ps | +74.4 ps |
+| shift, FF | +9,783.7 ps | +5,361.1 ps | +5,352.4 ps | +14.4 ps | +18.7 ps | +18.5 ps |
 
-@@BLOCK@@
+Release 1.0's and 1.2's columns are from run 022 (release 1.0's read again with its own sign-off extraction,
+equal to run 019's), release 1.1's from run 019. In the shift mode the enables' setup comes from `scan_en`
+with its 4.0 ns budget.
 
-@@VIEWS@@
+Over the whole block, in sign-off (5% OCV, sign-off's extraction):
+
+| figure | release 1.0 (run 017) | release 1.1 (run 019) | release 1.2 (run 022) |
+|---|---|---|---|
+| setup, SS (worst, `scan_out[19]`) | +28.3 ps | +27.5 ps | +28.5 ps |
+| register setup, SS | +29.5 ps | +31.3 ps | +29.2 ps |
+| hold, FF (`scan_in[13]`, both modes) | +7.8 ps | +7.7 ps | +7.8 ps |
+| output hold, FF (`dma_valid`) | +12.8 ps | +13.9 ps | +13.7 ps |
+| shift-mode setup, SS | +213.4 ps | +213.4 ps | +213.4 ps |
+| insertion max SS / TT / FF | 286.4 / 231.1 / 203.5 ps | 286.7 / 231.4 / 203.8 ps | 286.6 / 231.3 / 203.7 ps |
+| cells, cell area | 66,261, 7,987.3 um2 | 66,284, 7,989.5 um2 | 66,284, 7,989.5 um2 |
+| power, IR drop | 204.9 mW, 1.21% | 204.9 mW, 1.21% | 204.9 mW, 1.21% |
+
+Shift power at TT is 11.71 mW with 0.025 macro selects a cycle, as in release 1.1 (`make shift-power`).
+
+Views (`make handoff`, then `make compare-views` against release 1.0's views written on the same build with
+the same scripts, and with `OLD_RELEASE=1.1` against release 1.1's views from run 019): the LEF is the same
+as both in every pin, shape and obstruction. The clock report lists the same 5,656 clock pins; against
+release 1.0 their arrivals moved by at most 0.7 ps (at the capture flops of segment B), although every clock
+wire is release 1.0's shape for shape. The cause is in the extraction of their surroundings, the new wires
+and cells beside the clock wires, which we did not trace pin by pin; against release 1.1 they moved by at most
+2.0 ps. The Liberty models are the new early and late tables. Against release 1.0's tables, 241 to 270 of each
+model's 395 (functional) or 405 (shift) arcs moved, by at most 1.0 ps in the functional models and 2.7 ps in
+the shift models (the reset bypass to `dma_last`). Against release 1.1's scalar models, compared at 10 ps and
+10 fF, every arc differs, most by the new output transitions, which now include the block's output wire (up
+to 68.6 ps at `apb_prdata[30]`). check-liberty passed on all six views at four points each, with 20
+differences at the SDC's driver listed as lumped (up to 3.3 ps at `dma_ready`'s hold and 2.2 ps at
+`apb_clk`'s early insertion). The listings by arc and by clock pin are `changes_from_release_1.0.txt` and
+`changes_from_release_1.1.txt` in the hand-off folder.
 
 ## Release 1.1
 
@@ -171,8 +216,8 @@ table model for each mode and corner since release 1.2.
 Our own checks of the views: `check-lef` (pins, layers, places, die and no signal pin on M8 or M9 against
 the DEF), `check-clock-report` (every register and macro clock pin at every corner) and `check-liberty` (every
 port arc of both modes at each corner against the block's own timing, within 2 ps or 2%; since release 1.2 at
-the SDC's driver and at three table points, in OpenSTA alone). The integration
-notes (doc/integration.rst) say how the top should place and read the block. Nothing is pending in
+the SDC's driver and at three table points, in OpenSTA alone). The integration notes (doc/integration.rst)
+say how the top should place and read the block. Nothing is pending in
 signoff/pending; the open items under Status are weaknesses, not misses of a bar.
 
 ## Status
@@ -193,31 +238,40 @@ Closed:
 - RTL of every unit at full size, with `LANES` = 2; release 1.1's macro hold-off as a patch of the macro
   wrappers' enables.
 - Self-checking bench with twelve runs (tb/); release 1.1's macro check in the macro models and its scan-shift
-  test come as a patch in eco/. Bench, coverage and mutants in CI on release 1.1's sources; four-state reset
-  check. Eleven hand-made mutants of the new gate are each caught
-  (`make eco-mutants`).
+  test come as a patch in eco/. Bench, coverage and mutants in CI on the patched sources; four-state reset
+  check. Eleven hand-made mutants of the new gate are each caught (`make eco-mutants`).
 - Constraints for the functional and shift modes, with a written reason for every exception.
 - Flow from a clean checkout to release 1.0's GDS with our own macro, pin, tap, grid, scan, clock-tree and
-  repair scripts (about 60 minutes at 8 threads), and the ECO stage on that database (about @@ECOMIN@@ minutes
-  for release 1.2), which routes only its own nets with every other wire held, compares every net's shapes
-  before and after, and checks its touched paths against the plan's margins.
+  repair scripts (about 60 minutes at 8 threads), and the ECO stages on that database (about 20 minutes for
+  release 1.2), which route only the ECO's nets with every other wire held, clear the router's markers at its
+  wires beside their neighbours, compare every net's shapes before and after, and check the touched paths
+  against the plan's margins.
 - `make signoff` with our own scan flush (now with capture cycles and the macro enables), four-state check,
   clock report, target report and floorplan check, and `make handoff` with our own LEF, clock-report and
   Liberty checks. Each of these is a signoff fault seen to fail on its bad input (faults 9 of 9 in run 022),
   the scan flush also on release 1.0's own routed database, where it counts 11,661 macro selects in shift.
-- SIGNOFF PASS from a clean checkout with the lock compared (runs 016 and 017 for release 1.0, run 019 for
-  release 1.1 and run 022 for release 1.2, with [frozen] against release 1.0's database, in release 1.2 with
-  the wiring of every net outside the ECO kept).
+- SIGNOFF PASS with the lock compared: from a clean checkout in runs 016 and 017 (release 1.0) and run 019
+  (release 1.1), and in run 022 (release 1.2) on run 021's build of a clean checkout, with [frozen] against
+  release 1.0's database, in release 1.2 with the wiring of every net outside the ECO kept but three named
+  neighbours.
 - Timing models as early and late tables over transition and load, which any Liberty timer reads alike,
   checked against the block at table points of every kind.
 - The grid's missing V4 cuts at the template buffers (110 warnings PDN-0110 in every layout), added by the ECO.
 
 Open:
 
-- The thinnest hold is +7.7 ps at FF, at the APB chain's scan input `scan_in[13]` in both modes, where the
-  flow's view had 15 ps or more. Output hold has +13.9 ps (`dma_valid`).
+- The thinnest hold is +7.8 ps at FF, at the APB chain's scan input `scan_in[13]` in both modes, where the
+  flow's view had 15 ps or more. Output hold has +13.7 ps (`dma_valid`).
+- Release 1.2's sign-off build reused release 1.0's database from run 021's build of a clean checkout (no
+  input of it changed); a rebuild from an empty build folder at the release commit was not run.
+- The router does not check corner spacing between its new wires and held shapes. The ECO stage works around
+  it with the router's own checker in a fresh session and a second route beside the neighbour, which moved
+  three signal nets (named in the run record and excepted in [frozen]); the next ECO may move others.
+- Release 1.1's views were not rebuilt in release 1.2's build (its route variant was stopped by the kernel for
+  memory in run 021's clone), so `make compare-views` against release 1.1 read run 019's views, whose models
+  are scalar and were compared at 10 ps and 10 fF.
 - The ECO stage checks the touched paths against the plan's margins and stops below them, but has no repair
-  step of its own; release 1.2's paths needed none (@@TOUCHHOLD@@ of hold at FF at the enables). Its release of a
+  step of its own; release 1.2's paths needed none (+18.5 ps of hold at FF at the enables). Its release of a
   held net that stands in a marker that the router cannot clear was never exercised, since no marker was left.
 - At the SDC's driver the Liberty models and the block differ by more than 2 ps or 2% at two pins, because a
   Liberty pin is one lumped capacitance: `dma_ready`'s setup by up to 2.7 ps (pessimistic) and hold by up to
