@@ -9,12 +9,9 @@ FLOW_WORK ?= $(CURDIR)/build/flow
 # The flow's results repeat exactly only at one thread count, so it is fixed here.
 NUM_CORES = 8
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hae/base
-# Releases 1.1 and 1.2 are ECOs on release 1.0's routed database, each in a flow variant of its own (section
-# ECO RELEASES). Sign-off, reports and views take release 1.2's layout unless RELEASE=1.0 or 1.1 is given.
-RELEASE ?= 1.2
-ECO_VARIANT = $(if $(filter 1.1,$(RELEASE)),eco-1.1,eco)
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/hae/$(ECO_VARIANT)
-FINAL_RESULTS = $(if $(filter 1.0,$(RELEASE)),$(FLOW_RESULTS),$(ECO_RESULTS))
+# Release 2.0 is the flow's own layout. A metal-only ECO on it writes a flow variant of its own (section
+# METAL-ONLY ECO).
+FINAL_RESULTS = $(FLOW_RESULTS)
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan
 # twin, and synthesis maps to LVT alone so that SLVT is left to timing repair.
@@ -103,6 +100,14 @@ eco: final
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_output_vt.tcl
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-gds
 
+# The routed database after the timing ECO, built once
+LAYOUT_DONE = $(FLOW_RESULTS)/layout.done
+
+.PHONY: layout
+
+layout:
+	@if [ ! -f $(LAYOUT_DONE) ]; then $(MAKE) --no-print-directory eco && touch $(LAYOUT_DONE); fi
+
 # Insertion delay and skew at every flop and macro clock pin, one corner a session, on the routed
 # database with signoff's parasitics (CLOCK_SPEF) or else the flow's own. Every corner runs, and the
 # target fails if any missed.
@@ -121,8 +126,8 @@ clock-report:
 SIM_WORK = build/sim
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('design.json'))['bench']['plusargs']))")
-# The macro models' package of release 1.1 comes first where it exists (in the ECO's copy).
-BENCH_MODELS = $(wildcard tb/hae_macro_check.sv) tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv tb/fakeram7_256x32.sv
+# The macro models' package comes first.
+BENCH_MODELS = tb/hae_macro_check.sv tb/ICGx1_ASAP7_75t_L.sv tb/fakeram_256x64.sv tb/fakeram7_256x32.sv
 
 .PHONY: sim sim-build xprop cases model-check
 
@@ -165,7 +170,7 @@ CI_STEPS = ci-function ci-model ci-xprop ci-flow
 
 .PHONY: ci ci-function ci-model ci-xprop
 
-ci-function: eco-sources
+ci-function:
 	$(SIGNOFF) run signoff/hae.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
 
 ci-model: model-check
@@ -228,7 +233,7 @@ size-by-unit:
 # of each mode and the clock report, written afresh from the final database and sign-off's extraction. The LEF,
 # the clock report and the Liberty models are then checked, and a failed check fails the hand-off. Any variable here can be set on make's
 # command line, FINAL_RESULTS too.
-HANDOFF_DIR ?= $(if $(filter 1.2,$(RELEASE)),build/handoff,build/handoff-$(RELEASE))
+HANDOFF_DIR ?= build/handoff
 SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 HANDOFF_THREADS ?= 1
 HANDOFF_ODB = $(abspath $(FINAL_RESULTS))/6_final.odb
@@ -280,7 +285,7 @@ handoff-clocks:
 # session of its own, since with several corners loaded the fast view takes the slow delays, and written in
 # an sta session. The corners run side by side, so at most three sessions run at once. check-liberty times
 # every port of each pair of models against the block at the SDC's driver and at three table points.
-LIBERTY_WORK ?= build/liberty-$(RELEASE)
+LIBERTY_WORK ?= build/liberty
 LIBERTY_SPEF ?= $(SIGNOFF_PARASITICS)/{corner}.spef
 LIBERTY_MODES = func shift
 LIBERTY_CORNERS = SS TT FF
@@ -311,12 +316,12 @@ check-clock-report: handoff-layout handoff-clocks
 	python3 scripts/check_clock_report.py $(HANDOFF_DIR)/hae.v $(HANDOFF_DIR)/clock_pins_SS.txt \
 	  $(HANDOFF_DIR)/clock_pins_TT.txt $(HANDOFF_DIR)/clock_pins_FF.txt $(CHECK_LIBERTY)
 
-# What changed in the views since an earlier release, OLD_RELEASE, whose views OLD_HANDOFF holds (make handoff
-# RELEASE=1.0, after sign-off's extraction of release 1.0, and the same for 1.1). The LEF must be the same and every
+# What changed in the views since an earlier release, OLD_RELEASE, whose views OLD_HANDOFF holds (make handoff in a
+# build of that release's commit). The LEF must be the same and every
 # clock pin kept; Liberty arcs and clock arrivals that moved are listed in CHANGES. Old models that keep both
 # sides in one file (as written for releases 1.0 and 1.1 by then) are split by their sdf_cond tags, and a table
 # of another shape is compared at the SDC's driver, COMPARE_DRIVER.
-OLD_RELEASE ?= 1.0
+OLD_RELEASE ?= 1.2
 OLD_HANDOFF ?= build/handoff-$(OLD_RELEASE)
 CHANGES = $(HANDOFF_DIR)/changes_from_release_$(OLD_RELEASE).txt
 COMPARE_DRIVER = --driver-transition 10 --driver-load 10
@@ -340,79 +345,24 @@ compare-views:
 	  done; } > $(CHANGES); \
 	grep -E '^(LEF|LIBERTY|CLOCK PINS) ' $(CHANGES); [ $$failed -eq 0 ]
 
-# ECO RELEASES
-# Release 1.1 holds the SRAM macros off in scan shift. The RTL and tests above stay release 1.0's, so the flow
-# still builds release 1.0's database; the changes are patches in eco/, applied to a copy in ECO_SOURCES that
-# the ECO's synthesis, bench, four-state check and scan flush read. Release 1.2 has the same sources and cells,
-# and routes only the ECO's own nets with every other wire held (flow/eco_route_held.tcl); release 1.1's route,
-# which let the router move wires near the new cells, stays as its own variant. A stage is done again when the
-# content of its inputs changes.
-ECO_SOURCES = build/eco/src
-ECO_PATCHES = eco/scan_shift_macros.patch eco/bench.patch eco/scan_flush.patch
-ECO_SOURCE_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv tests/scan/*.sv)) scripts/scan_flush.sh $(ECO_PATCHES)
-ECO_ORFS = $(ORFS) FLOW_VARIANT=$(ECO_VARIANT)
-# The ECO's cells, and how far (nm) either side of each new cell fill is taken out to make room
-ECO_SETTINGS = HAE_ECO_NAND=NAND2x2_ASAP7_75t_L HAE_ECO_AND=AND2x2_ASAP7_75t_L HAE_ECO_BUFFER=BUFx4f_ASAP7_75t_L \
-	HAE_ECO_WINDOW=4000 HAE_ECO_ROUTE=$(if $(filter 1.1,$(RELEASE)),full,held)
-ECO_LAYOUT_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/eco_scan_shift.tcl flow/eco_pdn_vias.tcl \
-	flow/eco_route_held.tcl flow/eco_route_clear.tcl flow/eco_route_check.tcl flow/eco_wiring.tcl
-RELEASE_1_0_DONE = $(FLOW_RESULTS)/release-1.0.done
+# GATE MUTANTS
+# Hand-made mutants of the macro selects' scan-shift gate (tests/gate_mutants.sh), each run through every bench
+# run in a full copy of the project
+GATE_MUTANTS = build/gate_mutants
 
-.PHONY: release-1.0 eco-sources eco-synth eco-layout
+.PHONY: gate-mutants
 
-# Release 1.0's routed database after its timing ECO, built once
-release-1.0:
-	@if [ ! -f $(RELEASE_1_0_DONE) ]; then $(MAKE) --no-print-directory eco && touch $(RELEASE_1_0_DONE); fi
-
-eco-sources:
-	@sum=$$(cat $(ECO_SOURCE_INPUTS) | sha1sum | cut -c1-40); \
-	if [ "$$(cat $(ECO_SOURCES)/.inputs 2>/dev/null)" != "$$sum" ]; then \
-	  rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)/scripts $(ECO_SOURCES)/tests && \
-	  cp -r rtl tb $(ECO_SOURCES)/ && cp -r tests/scan $(ECO_SOURCES)/tests/ && cp scripts/scan_flush.sh $(ECO_SOURCES)/scripts/ && \
-	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCES) < $$patch || exit 1; done && \
-	  echo $$sum > $(ECO_SOURCES)/.inputs && echo "eco-sources: $(ECO_SOURCES) written"; \
-	fi
-
-# Synthesis of the changed RTL, which sign-off's equivalence check compares with the ECO's netlist
-eco-synth: eco-sources
-	$(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE) *_ASAP7_75t_SL" VERILOG_FILES="$$(ls $(CURDIR)/$(ECO_SOURCES)/rtl/*.sv | tr '\n' ' ')" synth
-
-# Hand-made mutants of the new gate (eco/mutants.sh), each run through every bench run in a full patched copy
-ECO_MUTANTS = build/eco/mutants
-
-.PHONY: eco-mutants
-
-eco-mutants:
-	rm -rf build/eco/full && mkdir -p build/eco/full
-	mkdir -p build/eco/full/scripts && cp scripts/scan_flush.sh build/eco/full/scripts/
-	cp -r rtl tb tests design.json Makefile build/eco/full/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d build/eco/full < $$patch || exit 1; done
-	sh eco/mutants.sh build/eco/full $(ECO_MUTANTS)
-
-# The ECO stage (flow/eco_scan_shift.tcl) writes the variant's 6_1_fill.odb, from which the flow's final report
-# and GDS follow. The start's constraints serve every later stage.
-eco-layout: release-1.0
-	@sum=$$(echo "$(ECO_SETTINGS)" | cat - $(ECO_LAYOUT_INPUTS) | sha1sum | cut -c1-40); \
-	if [ "$$(cat $(ECO_RESULTS)/eco.inputs 2>/dev/null)" != "$$sum" ]; then \
-	  mkdir -p $(ECO_RESULTS) && rm -f $(ECO_RESULTS)/5_* $(ECO_RESULTS)/6_* && \
-	  cp $(FLOW_RESULTS)/6_final.odb $(ECO_RESULTS)/5_eco_start.odb && \
-	  for stem in 5_eco_start 5_route 6_1_fill; do cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/$$stem.sdc || exit 1; done && \
-	  cp $(FLOW_RESULTS)/scan_chains.txt $(ECO_RESULTS)/ && \
-	  $(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(ECO_SETTINGS) RUN_LOG_NAME_STEM=5_4_eco run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_scan_shift.tcl && \
-	  $(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(ECO_SETTINGS) RUN_LOG_NAME_STEM=5_5_eco_clear run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_route_clear.tcl && \
-	  $(ECO_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_final.sdc do-6_report do-gds && \
-	  $(MAKE) --no-print-directory touched-paths TOUCHED_SPEF=$(ECO_RESULTS)/6_final.spef \
-	    TOUCHED_WORK=build/touched/eco-flow-$(RELEASE) && \
-	  echo $$sum > $(ECO_RESULTS)/eco.inputs; \
-	else echo "eco-layout: $(ECO_RESULTS) is up to date"; fi
+gate-mutants:
+	rm -rf $(GATE_MUTANTS)/source && mkdir -p $(GATE_MUTANTS)/source/scripts
+	cp -r rtl tb tests design.json Makefile $(GATE_MUTANTS)/source/
+	cp scripts/scan_flush.sh $(GATE_MUTANTS)/source/scripts/
+	sh tests/gate_mutants.sh $(GATE_MUTANTS)/source $(GATE_MUTANTS)
 
 # Worst setup and hold at the macros' chip enables, the paths that the ECO touches, and over the whole block, in
 # each mode at SS and FF, a session each, on FINAL_RESULTS with the parasitics in TOUCHED_SPEF ({corner} stands
 # for SS or FF). Any enable below TOUCHED_HOLD_GOAL of hold or below 0 of setup fails the target.
 TOUCHED_SPEF ?= $(SIGNOFF_PARASITICS)/{corner}.spef
-TOUCHED_WORK ?= build/touched/release-$(RELEASE)
+TOUCHED_WORK ?= build/touched/final
 TOUCHED_HOLD_GOAL ?= 15
 
 .PHONY: touched-paths
@@ -429,31 +379,23 @@ touched-paths:
 	[ $$(grep -h "^TOUCHED SUMMARY" $(TOUCHED_WORK)/*.log | wc -l) -eq 4 ] && [ $$failed -eq 0 ]
 
 # Shift power at TT: the scan flush's shift and capture sequence simulated on the final netlist, its activity read
-# with sign-off's TT extraction in the shift mode (scripts/shift_power.sh). RELEASE picks the layout; every release
-# is measured with release 1.1's flush, the one that has capture cycles.
-SHIFT_POWER_WORK ?= build/shift_power-$(RELEASE)
+# with sign-off's TT extraction in the shift mode (scripts/shift_power.sh)
+SHIFT_POWER_WORK ?= build/shift_power
 SHIFT_POWER_SPEF ?= $(SIGNOFF_PARASITICS)/TT.spef
 
 .PHONY: shift-power
 
-shift-power: eco-sources
-	SHIFT_POWER_SOURCES=$(ECO_SOURCES) SHIFT_POWER_WORK=$(SHIFT_POWER_WORK) sh scripts/shift_power.sh $(FINAL_ODB) \
+shift-power:
+	SHIFT_POWER_WORK=$(SHIFT_POWER_WORK) sh scripts/shift_power.sh $(FINAL_ODB) \
 	  $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/scan_chains.txt $(SHIFT_POWER_SPEF)
 
 # SIGN-OFF
-# Everything from a clean checkout to release 1.2's GDS, then the sign-off command and our own scripts for what
-# it doesn't judge. Each step runs even when an earlier one failed, and the last line counts them. RELEASE=1.0 or
-# 1.1 signs off that release's database with its own configuration instead.
+# Everything from a clean checkout to the final GDS, then the sign-off command and our own scripts for what it
+# doesn't judge. Each step runs even when an earlier one failed, and the last line counts them.
 FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
 SIGNOFF_STEPS = signoff-command signoff-scan signoff-xprop signoff-clocks signoff-targets signoff-floorplan
-SIGNOFF_CONFIG = $(if $(filter 1.2,$(RELEASE)),signoff/hae.toml,signoff/release-$(RELEASE)/hae.toml)
-SIGNOFF_OUT = $(if $(filter 1.2,$(RELEASE)),build/signoff/hae,build/signoff/release-$(RELEASE))
-SCAN_SOURCES = $(if $(filter 1.0,$(RELEASE)),.,$(ECO_SOURCES))
-SIGNOFF_LAYOUT = $(if $(filter 1.0,$(RELEASE)),release-1.0,eco-layout eco-synth)
-SIGNOFF_SOURCES = $(if $(filter 1.0,$(RELEASE)),,eco-sources)
-ECO_XPROP_RTL = $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
-ECO_XPROP_MODELS = $(ECO_SOURCES)/tb/hae_macro_check.sv $(ECO_SOURCES)/tb/ICGx1_ASAP7_75t_L.sv \
-	$(ECO_SOURCES)/tb/fakeram_256x64.sv $(ECO_SOURCES)/tb/fakeram7_256x32.sv
+SIGNOFF_CONFIG = signoff/hae.toml
+SIGNOFF_OUT = build/signoff/hae
 
 .PHONY: signoff signoff-command signoff-scan signoff-xprop signoff-clocks signoff-targets signoff-floorplan
 
@@ -463,13 +405,11 @@ SIGNOFF_ARGS ?=
 signoff-command:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS)
 
-# The flush runs in the folder of the sources that it belongs to.
-signoff-scan: $(SIGNOFF_SOURCES)
-	cd $(SCAN_SOURCES) && SCAN_WORK=$(CURDIR)/build/scan sh scripts/scan_flush.sh $(abspath $(FINAL_ODB)) \
+signoff-scan:
+	SCAN_WORK=$(CURDIR)/build/scan sh scripts/scan_flush.sh $(abspath $(FINAL_ODB)) \
 	  $(abspath $(FINAL_RESULTS))/scan_chains.txt
 
-signoff-xprop: $(SIGNOFF_SOURCES)
-	$(MAKE) --no-print-directory xprop $(if $(filter 1.0,$(RELEASE)),,XPROP_RTL="$(ECO_XPROP_RTL)" XPROP_MODELS="$(ECO_XPROP_MODELS)")
+signoff-xprop: xprop
 
 # With the flow's extraction of the same layout; the hand-off's clock report reads sign-off's.
 signoff-clocks:
@@ -481,7 +421,7 @@ signoff-targets:
 signoff-floorplan:
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB)
 
-signoff: $(SIGNOFF_LAYOUT)
+signoff: layout
 	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "SIGNOFF STEP $$step: pass"; \
 	  else failed=$$((failed + 1)); echo "SIGNOFF STEP $$step: FAIL"; fi; \

@@ -47,6 +47,7 @@
   "bench": {
     "top": "hae_tb",
     "files": [
+      "tb/hae_macro_check.sv",
       "tb/fakeram_256x64.sv",
       "tb/fakeram7_256x32.sv",
       "tb/hae_tb.sv"

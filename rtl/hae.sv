@@ -60,6 +60,12 @@ module hae #(
   );
 
   // SCAN
+  // In scan shift no SRAM macro is selected, so the shifting flops neither read nor write them
+  // (interface, Scan test). Capture cycles leave the macros as in functional mode.
+  logic scan_shift;
+
+  assign scan_shift = test_mode & scan_en;
+
   // Scan chains are stitched after placement, so scan_in is left open here.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [SCAN_CHAINS-1:0] scan_open;
@@ -377,6 +383,7 @@ module hae #(
   hae_capture u_capture (
     .clk              (core_clk),
     .rst              (core_rst),
+    .scan_shift       (scan_shift),
     .ddc_valid        (ddc_valid),
     .ddc_data         (ddc_data),
     .hop_trigger      (hop_trigger),
@@ -515,6 +522,7 @@ module hae #(
     .clk          (accum_clk),
     .macro_clk    (core_clk),
     .rst          (core_rst),
+    .scan_shift   (scan_shift),
     .start        (accum_start),
     .first_hop    (accum_first),
     .flush        (flush),
@@ -539,6 +547,7 @@ module hae #(
     .clk           (template_clk),
     .macro_clk     (core_clk),
     .rst           (core_rst),
+    .scan_shift    (scan_shift),
     .run_start     (template_run_start),
     .update_begin  (accum_start),
     .update_seed   (accum_first),

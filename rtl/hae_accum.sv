@@ -3,6 +3,8 @@ module hae_accum (
   input  logic        clk,
   input  logic        macro_clk,
   input  logic        rst,
+  // Scan shift: holds every macro of the unit unselected
+  input  logic        scan_shift,
 
   // HOP CONTROL
   input  logic        start,
@@ -190,6 +192,7 @@ module hae_accum (
   // BANKS
   hae_sram_256x64 u_bank_0 (
     .clk   (macro_clk),
+    .scan_shift (scan_shift),
     .ce    (bank_ce[0]),
     .we    (bank_we[0]),
     .addr  (bank_addr[0]),
@@ -199,6 +202,7 @@ module hae_accum (
 
   hae_sram_256x64 u_bank_1 (
     .clk   (macro_clk),
+    .scan_shift (scan_shift),
     .ce    (bank_ce[1]),
     .we    (bank_we[1]),
     .addr  (bank_addr[1]),
@@ -208,6 +212,7 @@ module hae_accum (
 
   hae_sram_256x64 u_bank_2 (
     .clk   (macro_clk),
+    .scan_shift (scan_shift),
     .ce    (bank_ce[2]),
     .we    (bank_we[2]),
     .addr  (bank_addr[2]),
@@ -217,6 +222,7 @@ module hae_accum (
 
   hae_sram_256x64 u_bank_3 (
     .clk   (macro_clk),
+    .scan_shift (scan_shift),
     .ce    (bank_ce[3]),
     .we    (bank_we[3]),
     .addr  (bank_addr[3]),
@@ -226,6 +232,7 @@ module hae_accum (
 
   hae_sram_256x64 u_bank_4 (
     .clk   (macro_clk),
+    .scan_shift (scan_shift),
     .ce    (bank_ce[4]),
     .we    (bank_we[4]),
     .addr  (bank_addr[4]),
@@ -235,6 +242,7 @@ module hae_accum (
 
   hae_sram_256x64 u_bank_5 (
     .clk   (macro_clk),
+    .scan_shift (scan_shift),
     .ce    (bank_ce[5]),
     .we    (bank_we[5]),
     .addr  (bank_addr[5]),
@@ -244,6 +252,7 @@ module hae_accum (
 
   hae_sram_256x64 u_bank_6 (
     .clk   (macro_clk),
+    .scan_shift (scan_shift),
     .ce    (bank_ce[6]),
     .we    (bank_we[6]),
     .addr  (bank_addr[6]),
@@ -253,6 +262,7 @@ module hae_accum (
 
   hae_sram_256x64 u_bank_7 (
     .clk   (macro_clk),
+    .scan_shift (scan_shift),
     .ce    (bank_ce[7]),
     .we    (bank_we[7]),
     .addr  (bank_addr[7]),

@@ -2,6 +2,8 @@
 module hae_capture (
   input  logic        clk,
   input  logic        rst,
+  // Scan shift: holds every macro of the unit unselected
+  input  logic        scan_shift,
 
   // PORTS
   input  logic        ddc_valid,
@@ -272,6 +274,7 @@ module hae_capture (
   // SEGMENT A MACROS
   hae_sram_256x64 u_seg_a_0 (
     .clk   (clk),
+    .scan_shift (scan_shift),
     .ce    (macro_ce[0]),
     .we    (macro_we[0]),
     .addr  (macro_addr[0]),
@@ -281,6 +284,7 @@ module hae_capture (
 
   hae_sram_256x64 u_seg_a_1 (
     .clk   (clk),
+    .scan_shift (scan_shift),
     .ce    (macro_ce[1]),
     .we    (macro_we[1]),
     .addr  (macro_addr[1]),
@@ -290,6 +294,7 @@ module hae_capture (
 
   hae_sram_256x64 u_seg_a_2 (
     .clk   (clk),
+    .scan_shift (scan_shift),
     .ce    (macro_ce[2]),
     .we    (macro_we[2]),
     .addr  (macro_addr[2]),
@@ -299,6 +304,7 @@ module hae_capture (
 
   hae_sram_256x64 u_seg_a_3 (
     .clk   (clk),
+    .scan_shift (scan_shift),
     .ce    (macro_ce[3]),
     .we    (macro_we[3]),
     .addr  (macro_addr[3]),
@@ -309,6 +315,7 @@ module hae_capture (
   // SEGMENT B MACROS
   hae_sram_256x64 u_seg_b_0 (
     .clk   (clk),
+    .scan_shift (scan_shift),
     .ce    (macro_ce[4]),
     .we    (macro_we[4]),
     .addr  (macro_addr[4]),
@@ -318,6 +325,7 @@ module hae_capture (
 
   hae_sram_256x64 u_seg_b_1 (
     .clk   (clk),
+    .scan_shift (scan_shift),
     .ce    (macro_ce[5]),
     .we    (macro_we[5]),
     .addr  (macro_addr[5]),
@@ -327,6 +335,7 @@ module hae_capture (
 
   hae_sram_256x64 u_seg_b_2 (
     .clk   (clk),
+    .scan_shift (scan_shift),
     .ce    (macro_ce[6]),
     .we    (macro_we[6]),
     .addr  (macro_addr[6]),
@@ -336,6 +345,7 @@ module hae_capture (
 
   hae_sram_256x64 u_seg_b_3 (
     .clk   (clk),
+    .scan_shift (scan_shift),
     .ce    (macro_ce[7]),
     .we    (macro_we[7]),
     .addr  (macro_addr[7]),

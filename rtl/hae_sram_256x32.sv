@@ -1,6 +1,8 @@
 // Single-port 256x32 memory behind the kit macro.
 module hae_sram_256x32 (
   input  logic        clk,
+  // Scan shift (test_mode and scan_en both 1): the macro is not selected.
+  input  logic        scan_shift,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -10,7 +12,7 @@ module hae_sram_256x32 (
 
   fakeram7_256x32 u_macro (
     .clk     (clk),
-    .ce_in   (ce),
+    .ce_in   (ce & ~scan_shift),
     .we_in   (we),
     .addr_in (addr),
     .wd_in   (wdata),

@@ -3,6 +3,8 @@ module hae_template (
   input  logic        clk,
   input  logic        macro_clk,
   input  logic        rst,
+  // Scan shift: holds every macro of the unit unselected
+  input  logic        scan_shift,
 
   // RUN EVENTS
   input  logic        run_start,
@@ -172,6 +174,7 @@ module hae_template (
   // BUFFERS
   hae_sram_256x32 u_buffer_0 (
     .clk   (macro_clk),
+    .scan_shift (scan_shift),
     .ce    (buffer_ce[0]),
     .we    (buffer_we[0]),
     .addr  (buffer_addr[0]),
@@ -181,6 +184,7 @@ module hae_template (
 
   hae_sram_256x32 u_buffer_1 (
     .clk   (macro_clk),
+    .scan_shift (scan_shift),
     .ce    (buffer_ce[1]),
     .we    (buffer_we[1]),
     .addr  (buffer_addr[1]),

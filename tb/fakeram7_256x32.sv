@@ -21,6 +21,21 @@ module fakeram7_256x32 (
       rd_out <= 'x;
   end
 
+  // SCAN SHIFT
+  import hae_macro_check::*;
+
+  initial
+    models = 1'b1;
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1)
+      selects += 1;
+    if (shift && ce_in !== 1'b0) begin
+      shift_selects += 1;
+      $error("fakeram7_256x32 %m selected in scan shift with ce_in %b, we_in %b", ce_in, we_in);
+    end
+  end
+
   // KNOWN CONTROLS
   always @(posedge clk)
     if (ce_in === 1'b1)

@@ -1,8 +1,8 @@
 #!/bin/sh
-# Hand-made mutants of the scan shift gate, each built from a fresh copy of a patched project and run through
-# every bench run of its design.json. Usage: sh eco/mutants.sh PATCHED_COPY [WORK]
+# Hand-made mutants of the macro selects' scan shift gate, each built from a fresh copy of the project and run
+# through every bench run of its design.json. Usage: sh tests/gate_mutants.sh COPY [WORK]
 set -u
-source=$(cd "${1:?usage: sh eco/mutants.sh PATCHED_COPY [WORK]}" && pwd)
+source=$(cd "${1:?usage: sh tests/gate_mutants.sh COPY [WORK]}" && pwd)
 work=$(mkdir -p "${2:-build/mutants}" && cd "${2:-build/mutants}" && pwd)
 table=$work/table.txt
 printf '%-18s %s\n' mutant "failing runs" > "$table"
@@ -10,7 +10,7 @@ survivors=0
 broken=0
 
 # MUTANTS
-# name|file|sed expression; the first line is the patched design as it is, on which every run must pass
+# name|file|sed expression; the first line is the design as it is, on which every run must pass
 while IFS='|' read -r name file expression <&3; do
   copy=$work/$name
   rm -rf "$copy"
