@@ -206,6 +206,20 @@ gds-image:
 report-targets:
 	$(CHECK_RUN)=$(CURDIR)/scripts/report_targets.tcl
 
+# SPARE CELLS
+# The spares of a database (the flow's final one unless SPARE_ODB names another): a listing by type, region
+# and group with the nearest group to each macro's chip enable, their checks, and a picture of their places.
+SPARE_ODB ?= $(FLOW_RESULTS)/6_final.odb
+SPARE_WORK ?= build/spares
+SPARE_PNG ?= runs/spares.png
+
+.PHONY: check-spares
+
+check-spares:
+	mkdir -p $(SPARE_WORK)
+	$(ORFS) SPARE_ODB=$(abspath $(SPARE_ODB)) SPARE_LISTING=$(abspath $(SPARE_WORK))/listing.txt \
+	  SPARE_PNG=$(abspath $(SPARE_PNG)) RUN_LOG_NAME_STEM=check_spares run RUN_SCRIPT=$(CURDIR)/scripts/check_spares.tcl
+
 # Windows of the die that signoff's drc draws covered, over the --out folders of the draws in DRC_OUTS
 DRC_OUTS ?= build/signoff/hae
 drc-windows:
@@ -393,11 +407,13 @@ shift-power:
 # Everything from a clean checkout to the final GDS, then the sign-off command and our own scripts for what it
 # doesn't judge. Each step runs even when an earlier one failed, and the last line counts them.
 FINAL_ODB = $(FINAL_RESULTS)/6_final.odb
-SIGNOFF_STEPS = signoff-command signoff-scan signoff-xprop signoff-clocks signoff-targets signoff-floorplan
+SIGNOFF_STEPS = signoff-command signoff-scan signoff-xprop signoff-clocks signoff-targets signoff-floorplan \
+	signoff-spares
 SIGNOFF_CONFIG = signoff/hae.toml
 SIGNOFF_OUT = build/signoff/hae
 
-.PHONY: signoff signoff-command signoff-scan signoff-xprop signoff-clocks signoff-targets signoff-floorplan
+.PHONY: signoff signoff-command signoff-scan signoff-xprop signoff-clocks signoff-targets signoff-floorplan \
+	signoff-spares
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 SIGNOFF_ARGS ?=
@@ -420,6 +436,10 @@ signoff-targets:
 
 signoff-floorplan:
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(FINAL_ODB)
+
+# The picture goes to the build folder here; make check-spares draws the committed one.
+signoff-spares:
+	$(MAKE) --no-print-directory check-spares SPARE_ODB=$(FINAL_ODB) SPARE_PNG=$(CURDIR)/build/spares/spares.png
 
 signoff: layout
 	@passed=0; failed=0; for step in $(SIGNOFF_STEPS); do \

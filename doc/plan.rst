@@ -506,48 +506,25 @@ aspect, east-west over        204.444 / 128.520 = 1.591 (target 1.6)
 north-south
 ============================  ========================================================
 
-Release 1.1 is the first change after freeze. Release 1.0 left the SRAM macros live in scan shift, a weakness
+Release 1.1 was the first change after freeze. Release 1.0 left the SRAM macros live in scan shift, a weakness
 listed at its release: their chip enables followed the shifting flops, so any macro could be read or written at
 a random address on every shift clock, its contents were lost, and shift power held macro accesses that nobody
 had measured. Release 1.1 holds every macro unselected while ``test_mode`` and ``scan_en`` are both 1
 (interface, Scan test), by one AND term at each macro's enable in its wrapper.
 
-Because the top has already integrated release 1.0, the change is an ECO on release 1.0's routed database, and
-the files of release 1.0 stay as they are:
+Because the top had already integrated release 1.0, releases 1.1 and 1.2 were ECOs on release 1.0's routed
+database. Their RTL and test changes were patches applied to a copy of release 1.0's sources, and an ECO stage
+added 23 cells and routed their nets. Release 1.2 changed only how the ECO was routed: every other wire was held
+as fixed shapes, and a second stage cleared the corner-spacing markers that the router left at the held wires
+(three signal neighbours moved, no clock net). Run records 018 to 023 give the details.
 
-* ``rtl/``, ``tb/``, ``tests/`` and the flow are release 1.0's, so ``make release-1.0`` (and ``make signoff
-  RELEASE=1.0``) rebuild and sign off release 1.0 from the checkout alone, with no tag and no other commit.
-* Release 1.1's RTL and test changes are the patches in ``eco/``. Make applies them to a copy
-  (``build/eco/src``), which the ECO's synthesis, bench, four-state check and scan flush read.
-* The ECO stage (``flow/eco_scan_shift.tcl``) runs on release 1.0's database after its timing ECO and writes a
-  flow variant of its own (``build/flow/results/asap7/hae/eco``), leaving release 1.0's results as they are.
-
-Release 1.2 has release 1.1's function, sources and cells, and changes only how the ECO is routed. In release
-1.1 the detailed router also moved the wires of 39 nets that the ECO did not touch, 27 of them clock nets with
-the trunk's non-default rule, so a top timed with release 1.0's clock report had to be timed again. The router
-rips up any wire that lies in the way of its repairs, and neither wire type FIXED nor dont_touch stops it. For
-release 1.2 the stage holds every other wire (``flow/eco_route_held.tcl``):
-
-* Each routed net that the ECO does not change becomes a special net for the route, with its wire's shapes
-  copied as special wiring, so global and detailed route see it only as fixed shapes. Its own wire is detached
-  first, because the router destroys the regular wire of every net when it writes back, and is attached again
-  after the route, when the copies are removed. The pin access points of release 1.0's route are removed too,
-  since the router stops on them once nets have become special.
-* Only the 43 nets whose pins the ECO changes are routed, and the stage compares the shapes of every other net
-  before and after and stops on any difference. A held net that stood in a marker that the router cannot clear
-  would be released by name, and the stage stops if it is a clock net. In release 1.2 none was released.
-* The router does not check corner spacing between its new wires and the held shapes, and left six such
-  markers in the first build (run 021). So after the route a stage of its own (``flow/eco_route_clear.tcl``)
-  runs the router's checker over 20 um tiles that hold the ECO's wires, on the database as written, with every
-  net regular. For each marker between an ECO net and another net, the ECO nets in it are routed again with
-  that neighbour left regular beside them and every other net held, so that the router sees the rule. A
-  neighbour that moves is named with its marker, a clock net or any other net that changes stops the stage,
-  and the check runs again. In release 1.2 three signal neighbours moved and no clock net did.
-* Sign-off's [frozen] section keeps the wiring of every routing and via layer, except the ECO's 43 nets and VSS
-  with its added cuts.
-
-Release 1.1's route stays as flow variant ``eco-1.1`` (``make eco-layout RELEASE=1.1``), and rebuilds release
-1.1's DEF byte for byte.
+Release 2.0 is the next full-mask revision. Release 1.1's patches (RTL, bench and scan flush) are folded into
+``rtl/``, ``tb/``, ``tests/scan`` and ``scripts/scan_flush.sh`` with no other change, so the folded files are the
+same, file for file, as release 1.2's patched copy (run 025). The flow builds release 2.0 from RTL to GDS in one
+run, with the same floorplan, pins, tree and repair plan, the M5 grid moved (section Power grid) and spare cells
+for metal-only changes (section Spare cells). Releases 1.0, 1.1 and 1.2 are built only from their own commits
+(``f6185a2``, ``7568aac`` and ``cae46f5``); their flow variants, patches and sign-off configurations are no longer
+in make.
 
 Floorplan
 ---------
@@ -577,12 +554,116 @@ M8 and M9 carry supply only, and the block's supply pins are its M9 straps. The 
 drop is one too. The flow's own analysis at floorplan gave 1.09% on VDD and 1.07% on VSS at LANES = 4, with
 136 mW of macros fed at the M9 straps.
 
-Where a template buffer abuts its bank, the VSS M5 strap at x = 114.72 um overlaps the buffer's M4 stripe ends by
-one cut width (0.024 um), too little for the grid generator's via with its end enclosure, so release 1.0 has no
-cut there (110 warnings PDN-0110) and each template buffer's ground is fed by one strap. Release 1.1 adds a single
-V4 cut at each of these crossings, enclosed across the stripe, inside the existing metal (runs 018 and 019). A
-later change of the base layers should move the strap off the abutment, so that the grid generator places these
-cuts itself.
+Where a template buffer abuts its bank, the VSS M5 strap at x = 114.72 um of releases 1.0 to 1.2 overlapped
+the buffer's M4 stripe ends by one cut width (0.024 um), too little for the grid generator's via with its end
+enclosure, so release 1.0 had no cut there (110 warnings PDN-0110) and each template buffer's ground was fed by
+one strap. Releases 1.1 and 1.2 added a single V4 cut at each of these crossings by hand (runs 018 and 019). For
+release 2.0 the M5 straps start at an offset of 4.256 um in place of 0.3 um, the offset in the 4.32 um pitch
+that keeps the centre of every strap farthest from a macro edge (0.184 um at the least). The grid generator then
+places every V4 cut itself, with no PDN-0110, and every macro is fed by at least two straps of each net (the
+template buffers by two, against one). The block's supply pins are the M9 straps, which do not move, so the LEF
+stays the same.
+
+Spare cells
+-----------
+
+Release 2.0 carries spare cells, so that a later fix can be made in the metal layers alone. They stand in 64
+groups of 12 spares and one tie cell, 768 spares and 64 tie cells in all. That is about 1.2% of the 66,000
+placed cells of release 1.2, on 72.8 um2 of cell area (0.9% of the standard-cell area, half a point of
+utilization).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - cell
+     - a group
+     - in all
+     - used for
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 128
+     - inversions, and the select input of a mux built from ``AO22x1``
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - 128
+     - repeaters on new or rerouted nets
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 128
+     - decodes, such as ``test_mode`` and ``scan_en`` in release 1.1
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 1
+     - 64
+     - decodes
+   * - ``AND2x2_ASAP7_75t_L``
+     - 2
+     - 128
+     - gating an enable, one for each macro of a pin channel
+   * - ``OR2x2_ASAP7_75t_L``
+     - 1
+     - 64
+     - merging requests or forcing a signal high
+   * - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - 64
+     - a controlled inversion or a parity term
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 64
+     - a two-input mux with a spare inverter, since the kit has none
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 64
+     - holds every input of its group low
+
+Every spare is LVT, which the Vt limit leaves free. Its inputs are tied low by the group's own tie cell and its
+output is left open, so it does not switch and costs only leakage. There are no spare flops. The tree builder
+stops on a dont_touch flop (ODB-0370), and a flop added in a metal fix would need a clock pin on the tree,
+which would change the tree.
+
+Placement
+^^^^^^^^^
+
+The groups cover the whole standard-cell area, the pin channels included:
+
+* Each of the ten pin channels (five in each macro row) holds two groups. One stands at the channel's mouth,
+  level with the ``ce_in`` pins of the macros that face it, and one two thirds of the way from there to the
+  core edge.
+* The other 44 groups stand on a grid of 11 columns and 4 rows over the logic band, 18.6 um by 11.1 um apart.
+
+Each macro's chip enable then has its channel's mouth group nearest, and no group is nearest to more than the
+two macros of its channel, for each of which it has an AND2. A change like release 1.1's (an AND2 at each of
+the 18 ``ce_in`` pins, a decode of ``test_mode`` and ``scan_en``, and four buffers) can so be made from the
+spares nearest to each macro. In a trial on run 019's global placement (the same floorplan), carried
+through the clock tree step, legalization moved the spares by 0.7 um on average and 2.1 um at most,
+and every ``ce_in`` pin then had an AND2 of its nearest group within 4.8 to 7.2 um. Repair, legalization and
+the tree kept all 832 cells, and the tree's hold repair gave as many hold buffers as without spares (4,272
+against 4,281).
+
+Flow
+^^^^
+
+``flow/spare_cells.tcl`` makes the spares in the hook after global placement, once the scan chains are
+stitched. It finds the macro rows, the logic band and the pin channels from the database, and the count, grid
+and mix are flow settings (``HAE_SPARE_*``). Each group's cells are placed in three short lines around its
+point, and detailed placement legalizes them with the rest.
+
+* Names: ``spare_<group>_<cell>_<n>`` (``spare_17_and2_1``), the tie cell ``spare_<group>_tie`` and its net
+  ``spare_<group>_lo``. They match none of the patterns by which our scripts pick other cells, so repair's
+  hold buffers (``hold*``) and the output hold chains (``output_hold*``) stay the only cells counted as hold
+  buffers.
+* Every spare, tie cell and tie net is dont_touch, so that repair, the tree and the removal of unloaded cells
+  leave them. The supply pins are joined before that, since odb refuses to connect a pin of a dont_touch
+  instance. A metal fix must likewise lift dont_touch from a spare and its tie net before it moves their pins.
+* The spares are not flops, so they are in no scan chain.
+
+``make check-spares`` lists the spares of the final database by type, region (north channels, band west,
+centre and east, south channels) and group, gives the nearest group to each macro's ``ce_in`` with its
+distance, and draws their places into ``runs/spares.png``. It fails on a spare input that is not driven by its
+group's tie cell alone, a spare output with a load, a spare that is not dont_touch or not placed, a group that
+lacks a cell of the mix, a group that is nearest to more chip enables than it has AND2 cells, and a database
+without spares.
 
 Clock tree
 ----------

@@ -46,7 +46,15 @@ export POST_PDN_TCL = $(HAE_ROOT)/flow/power_check.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(HAE_ROOT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(HAE_ROOT)/flow/global_place_post.tcl
+# Spare cells for metal-only fixes, made after the scan stitch (flow/spare_cells.tcl): two groups in each
+# pin channel and a grid of columns by rows over the logic band, HAE_SPARE_GROUPS in all. Each group holds
+# the mix (master and count) and one tie cell that holds every input low.
+export HAE_SPARE_GROUPS = 64
+export HAE_SPARE_GRID = 11 4
+export HAE_SPARE_MIX = INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 2 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 1 \
+                       AND2x2_ASAP7_75t_L 2 OR2x2_ASAP7_75t_L 1 XOR2x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1
+export HAE_SPARE_TIE = TIELOx1_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(HAE_ROOT)/flow/place_repair.tcl
 export HAE_SCAN_CHAINS = 32
 export HAE_SCAN_MAX_LENGTH = 400

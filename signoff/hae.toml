@@ -88,6 +88,13 @@ build = "FAULT_IN=build/flow/results/asap7/hae/base/6_final.odb FAULT_OUT=build/
 command = "make signoff-scan"
 says = "SCAN FAIL"
 
+# A spare's output on a real load, as a half-made metal fix would leave it.
+[[fault]]
+name = "spare_output_loaded"
+build = "FAULT_IN=build/flow/results/asap7/hae/base/6_final.odb FAULT_OUT=build/flow/results/asap7/hae/base/6_final.odb openroad -no_init -no_splash -exit tests/faults/spare_output_loaded.tcl"
+command = "make check-spares SPARE_PNG=build/spares/fault.png"
+says = "SPARES FAIL"
+
 [[fault]]
 name = "xprop_lost_reset"
 patch = "tests/faults/xprop_lost_reset.patch"

@@ -1,0 +1,2 @@
+source $::env(HAE_ROOT)/flow/scan_stitch.tcl
+source $::env(HAE_ROOT)/flow/spare_cells.tcl
