@@ -164,11 +164,26 @@ cases:
 model-check:
 	python3 model/test_model.py
 
+# LANE COUNTS
+# The bench at four and eight lanes on the cases that the model writes for each, and the second draw's
+# survivors that only those lane counts reach
+LANES_WORK = build/lanes
+
+.PHONY: bench-lanes lane-mutants
+
+bench-lanes:
+	@failed=0; for lanes in 4 8; do \
+	  sh tests/lanes/run_lanes.sh $$lanes $(LANES_WORK)/$$lanes || failed=$$((failed + 1)); \
+	done; [ $$failed -eq 0 ]
+
+lane-mutants:
+	sh tests/lanes/lane_mutants.sh $(LANES_WORK)/mutants
+
 # CONTINUOUS INTEGRATION
 # The README's test command. Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS = ci-function ci-model ci-xprop ci-flow
+CI_STEPS = ci-function ci-model ci-xprop ci-lanes ci-flow
 
-.PHONY: ci ci-function ci-model ci-xprop
+.PHONY: ci ci-function ci-model ci-xprop ci-lanes
 
 ci-function:
 	$(SIGNOFF) run signoff/hae.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
@@ -176,6 +191,8 @@ ci-function:
 ci-model: model-check
 
 ci-xprop: signoff-xprop
+
+ci-lanes: bench-lanes
 
 ci:
 	@passed=0; failed=0; for step in $(CI_STEPS); do \

@@ -128,12 +128,17 @@ write-back at most 2,068 cycles later (i0 = 6), and the accumulator is free one 
 therefore comes at least 84 cycles after the accumulator is free. A hop that waits for its writer is fully
 stored before the next trigger, and its accumulation ends about 20 cycles after its last sample, long before
 the next hop's result. So no aligned hop waits for the accumulator, and the coefficient register is never
-reloaded during an accumulation. At four and eight lanes the correlation (1,051 and 543 cycles) is shorter than
-the accumulation, so this bound does not hold there. We did not run other lane counts.
+reloaded during an accumulation. At four and eight lanes the correlation (1,051 and 543 cycles) is shorter than the accumulation, and the bound
+becomes one on the spacing of the triggers. An accepted hop is taken 1,437 or 993 cycles after its trigger at
+the earliest, and the hop before frees the accumulator about 3,505 or 3,061 cycles after its own trigger. An
+aligned hop therefore waits for the accumulator only when its trigger follows the one before within about
+2,068 cycles, which is the shortest lossless repeat at both lane counts. A capture takes 2,048.
 
-The case ``pairs`` comes closest. The second hop of each pair waits for the first one's take, and the first hop
-lies at lag 14 with a positive fraction, so the model gives exactly the 84 cycles. It runs in ``test=minrepeat``
-and catches none of the three.
+The case ``pairs`` comes closest at two lanes. The second hop of each pair waits for the first one's take, and
+the first hop lies at lag 14 with a positive fraction, so the model gives exactly the 84 cycles. It runs in
+``test=minrepeat`` and catches none of the three. No case before ``queued`` had triggers closer than 2,080
+cycles, so at four and eight lanes no hop waited for the accumulator either, and numbers 0 and 20 survived all
+twelve runs there (run 024).
 
 .. list-table::
    :header-rows: 1
@@ -271,6 +276,48 @@ number 28 does in the ABORT sweep of ``test=runend``. Those of numbers 0 and 104
      - ``starting`` stuck at 1 as the condition of ``if (starting)`` (logic of ``shortfall``)
      - Unreachable at ``LANES`` = 2. ``shortfall`` then follows the coefficient register at every edge of the
        resample clock, and that register is not reloaded while a hop is filtered (bound above).
+
+Four and eight lanes
+~~~~~~~~~~~~~~~~~~~~
+
+We ran the twelve runs at four and eight lanes on the cases that the model writes for each lane count
+(``make bench-lanes``), and applied the six survivors to copies of the sources (``make lane-mutants``, run 024).
+The new case ``queued`` has two trains of four hops 2,048 to 2,051 cycles apart. From four lanes on, each later
+hop of a train waits 20 to 59 cycles for the accumulator, an odd number in two of them, and four are taken 22 to
+44 cycles before the last segment read of the hop before. The generator stops if the case loses either
+property. It runs in ``test=minrepeat`` at every lane count. At two lanes a train has two hops and no hop waits,
+so signoff's draw, which builds the block at two lanes, still leaves the three as survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 80
+
+   * - #
+     - module
+     - outcome at four and eight lanes
+   * - 0
+     - ``hae_control``
+     - Caught by ``test=minrepeat`` (case ``queued``). The head stays on the emptied slot beside the waiting hop,
+       so that hop never starts, and the run stops on the watchdog at both lane counts. At two lanes ``queued``
+       does not catch it.
+   * - 5
+     - ``hae_accum``
+     - Not caught. No output changes at any lane count.
+   * - 16
+     - ``hae_clock_gate`` (``u_gate_resample``)
+     - Not caught. No output changes at any lane count.
+   * - 20
+     - ``hae_control``
+     - Caught by ``test=minrepeat`` (case ``queued``). A hop that waits an odd number of cycles is derotated with
+       bit 0 of its cosine inverted, and 2,046 of the 2,049 record words differ. At two lanes ``queued`` does not
+       catch it.
+   * - 28
+     - ``hae_control``
+     - Not caught. No output changes at any lane count.
+   * - 104
+     - ``hae_interp``
+     - Caught by ``test=minrepeat`` (case ``queued``). The last samples of a hop are filtered with the next hop's
+       shortfall, and 25 words near the end of the record differ. At two lanes ``queued`` does not catch it.
 
 Closure findings
 ----------------

@@ -21,6 +21,7 @@ LAST_TEMPLATE_READ = 257          # correlation start to the last template read 
 
 CONFIG_FIELDS = ("HOPS", "TAG", "LINES", "SNAP_HOPS") + model.COUNTERS + ("SNAP_ALIGN", "SPAN")
 FOLLOWS = {"seed_b": "seed_a"}
+ORDINALS = ("first", "second", "third", "fourth", "fifth", "sixth", "seventh")
 
 
 # WAVEFORMS
@@ -248,10 +249,12 @@ def gaps(lanes):
 
 def runedge(lanes):
     # The run ends with the last write-back of its second hop. The third hop is then correlating, and its
-    # trigger is placed so that the run end's flush comes one cycle after the last template read of its seventh
-    # pass. The counts of the two triggers in the run's last cycle and the cycle after rest on the exact cycle
-    # of the run end.
+    # trigger is placed so that the run end's flush comes one cycle after the last template read of its last
+    # pass but one (the seventh at two lanes). The counts of the two triggers in the run's last cycle and the
+    # cycle after rest on the exact cycle of the run end. From four lanes on a correlation ends before its hop's
+    # capture, so the trigger in the run's last cycle meets that capture and is an overrun.
     repeat = 2500
+    passes = model.LAGS // lanes
     length = FIRST_TRIGGER + repeat + 4600
 
     def build():
@@ -264,14 +267,17 @@ def runedge(lanes):
     run_end = model.run(probe.stream(), probe.hops_register, probe.tag_register, model.Schedule(lanes)).run_end
     if run_end + STREAM_TAIL > length:
         raise ValueError(f"runedge: the run ends at {run_end}, too late for the stream")
-    start = run_end + FLUSH_LATENCY - 1 - (lanes + LAST_TEMPLATE_READ) - 6 * (model.WINDOW + lanes)
+    start = run_end + FLUSH_LATENCY - 1 - (lanes + LAST_TEMPLATE_READ) - (passes - 2) * (model.WINDOW + lanes)
     third = start - (model.CORRELATION_READY_SAMPLES - 1 + model.STORE_LATENCY + model.CORRELATION_START_LATENCY)
     case = build()
     case.note = (f"run end in cycle {run_end}; the third hop's correlation starts in cycle {start}, so the flush "
-                 "comes one cycle after the last template read of its seventh pass")
+                 f"comes one cycle after the last template read of its {ORDINALS[passes - 2]} pass")
+    capturing = third + model.SEGMENT_SAMPLES > run_end
+    if capturing:
+        case.note += "\nthe trigger in the run end's cycle meets the third hop's capture"
     case.exact = ("IGNORED", "OVERRUNS", "CANCELLED")
     case.add(third, 7.3, expect="cancelled")
-    case.add(run_end, expect="cancelled", capture=False)
+    case.add(run_end, expect="overrun" if capturing else "cancelled", capture=False)
     case.add(run_end + 1, expect="ignored", capture=False)
     return case
 
@@ -317,8 +323,53 @@ def pairs(lanes):
     return case
 
 
+def queued(lanes):
+    # Trains of hops 2,048 to 2,051 cycles apart, each captured right after the one before. From four lanes on,
+    # every later hop of a train is taken while the hop before it is still accumulated and waits for the
+    # accumulator, longer down the train, so the coefficient register is loaded while the hop before is still
+    # read. Two lanes take only two hops a train without an overrun, and there no hop waits.
+    between = 2600
+    trains = (((2048, 2049, 2048), (8.0, 9.3, 7.6, 6.2)), ((2049, 2050, 2051), (9.0, 8.45, 6.7, 10.2)))
+    cycles = [FIRST_TRIGGER]
+    delays = [8.0]
+    trigger = FIRST_TRIGGER + 2500
+    for spacings, plan in trains:
+        if lanes == 2:
+            spacings, plan = spacings[:1], plan[:2]
+        cycles.append(trigger)
+        for spacing in spacings:
+            trigger += spacing
+            cycles.append(trigger)
+        delays += plan
+        trigger += between
+    note = f"trains of {len(delays[1:]) // len(trains)} hops, {between} cycles from a train's last trigger to the next"
+    case = Case("queued", stream_end(cycles[-1]), len(cycles) - 1, 0x0C0C, seed=116, note=note)
+    for cycle, delay in zip(cycles, delays):
+        case.add(cycle, delay, frequency=float(case.random.uniform(-3e-6, 3e-6)))
+    if lanes > 2:
+        # Some hop must wait an odd number of cycles, and some must be taken well before the last read of the
+        # hop before, with taps of another sum.
+        result = model.run(case.stream(), case.hops_register, case.tag_register, model.Schedule(lanes))
+        added = [entry for entry in result.triggers if entry["outcome"] == "added"]
+        waits = []
+        early = False
+        for before, entry in zip(added, added[1:]):
+            wait = entry["accumulation"][0] - entry["take"] - model.ACCUMULATION_START_LATENCY
+            last_read = before["segment_free"] - model.SEGMENT_FREE_LATENCY
+            if wait:
+                waits.append(wait)
+            other_taps = sum(entry["alignment"].taps) != sum(before["alignment"].taps)
+            if entry["take"] + model.TIMING_MARGIN <= last_read and other_taps:
+                early = True
+        if not any(wait % 2 for wait in waits) or not early:
+            raise ValueError(f"queued: at LANES = {lanes} no hop waits an odd number of cycles for the accumulator "
+                             f"or is taken early enough (waits {waits})")
+        case.note += "\nwaits for the accumulator: " + ", ".join(str(wait) for wait in waits) + " cycles"
+    return case
+
+
 BUILDERS = (workload, edges, fullscale, reject, minrepeat, seed_a, seed_b, freqoff, lagsweep, runend, tagmask, gaps,
-            runedge, chase, pairs)
+            runedge, chase, pairs, queued)
 
 
 # EXPECTATIONS

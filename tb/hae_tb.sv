@@ -1016,8 +1016,8 @@ module hae_tb;
     $display("core reset %s: done", label);
   endtask
 
-  // In the case reject, the second hop is added by stream cycle 7,031 and the third is rejected in cycle 7,424.
-  // The next trigger comes in cycle 7,540.
+  // In the case reject, the second hop is added by stream cycle 7,031 and the third is rejected in cycle 7,424
+  // at two lanes, and both happen earlier at four and eight. The next trigger comes in cycle 7,540.
   task automatic snapshot_in_core_reset(int offset_ns);
     apb_result_t result;
     logic [31:0] copied [0:8];
@@ -2116,9 +2116,11 @@ module hae_tb;
         run_case("fullscale", READY_ALWAYS);
         run_case("reject", READY_RANDOM);
       end
+      // From four lanes on, the later hops of each train in queued wait for the accumulator.
       "minrepeat": begin
         run_case("minrepeat", READY_RANDOM);
         run_case("pairs", READY_ALWAYS);
+        run_case("queued", READY_RANDOM);
       end
       "seed": begin
         run_case("seed_a", READY_ALWAYS);
