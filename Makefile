@@ -97,7 +97,7 @@ rerun-final:
 .PHONY: eco
 
 eco: final
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_output_vt.tcl
+	$(ORFS) RUN_LOG_NAME_STEM=eco_output_vt run RUN_SCRIPT=$(CURDIR)/flow/eco_output_vt.tcl
 	$(ORFS) DONT_USE_CELLS="$(DONT_USE)" do-gds
 
 # The routed database after the timing ECO, built once
@@ -408,6 +408,25 @@ touched-paths:
 	done; done; failed=0; for job in $$jobs; do wait $$job || failed=1; done; \
 	grep -h "^TOUCHED SUMMARY\|^TOUCHED FAIL" $(TOUCHED_WORK)/*.log; \
 	[ $$(grep -h "^TOUCHED SUMMARY" $(TOUCHED_WORK)/*.log | wc -l) -eq 4 ] && [ $$failed -eq 0 ]
+
+# Each output's slack in the chains' view on the legalized placement and in the timing ECO's view of the routed
+# database, against sign-off's extraction (setup at SS, hold at FF), for the chains' aims in the plan
+OUTPUT_WORK ?= build/output_offsets
+OUTPUT_SPEF ?= $(SIGNOFF_PARASITICS)/{corner}.spef
+
+.PHONY: output-offsets
+
+output-offsets:
+	@mkdir -p $(OUTPUT_WORK)
+	@jobs=""; for corner in SS FF; do \
+	  OUTPUT_MODE=func OUTPUT_CORNER=$$corner OUTPUT_WORK=$(abspath $(OUTPUT_WORK)) HAE_ROOT=$(CURDIR) \
+	    PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIBERTY_ODB=$(abspath $(FINAL_ODB)) LIBERTY_SPEF=$(abspath $(OUTPUT_SPEF)) \
+	    openroad -no_init -no_splash -threads 1 -exit scripts/output_slacks.tcl > $(OUTPUT_WORK)/func_$$corner.log 2>&1 \
+	    & jobs="$$jobs $$!"; \
+	done; failed=0; for job in $$jobs; do wait $$job || failed=1; done; [ $$failed -eq 0 ]
+	python3 scripts/output_offsets.py $(FLOW_WORK)/logs/asap7/hae/base/4_1_cts.log \
+	  $(FLOW_WORK)/logs/asap7/hae/base/eco_output_vt.log $(OUTPUT_WORK)/func_SS.txt $(OUTPUT_WORK)/func_FF.txt \
+	  | tee $(OUTPUT_WORK)/offsets.txt
 
 # Shift power at TT: the scan flush's shift and capture sequence simulated on the final netlist, its activity read
 # with sign-off's TT extraction in the shift mode (scripts/shift_power.sh)

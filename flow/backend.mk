@@ -35,6 +35,9 @@ export HAE_OUTPUT_HOLD_MARGIN = 40
 export HAE_SCAN_OUTPUT_HOLD_MARGIN = 55
 export HAE_OUTPUT_SETUP_FLOOR = 20
 export SETUP_SLACK_MARGIN = 0
+# Repair keeps slews 20% under the Liberty limit in its own view, since the routed extraction read a net of
+# 42 loads at 344 ps against 320 where global route's repair had seen nothing to do (run 025).
+export SLEW_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # TIMING ECO

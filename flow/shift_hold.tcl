@@ -22,6 +22,9 @@ report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 -format end
 
 # REPAIR
+# The macro selects' scan-shift term hangs on test_mode, which the functional view holds at 0, so its nets
+# are repaired for slew and capacitance only here (43 pins over the slew limit in run 025).
+repair_design_helper
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
