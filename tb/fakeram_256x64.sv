@@ -44,7 +44,8 @@ module fakeram_256x64 (
 
   // READ-MODIFY-WRITE HAZARD
   // A write that follows a read of its address within four cycles is taken as a write-back, and no other read
-  // of that address may come between the two.
+  // of that address may come between the two. In a scan test the capture cycles after a shift stretch follow no
+  // schedule, so the rule is not checked from the test's start to the resets after it.
   logic [7:0] past_address [1:4];
   logic       past_read    [1:4];
   int         reads_of_address;
@@ -63,7 +64,7 @@ module fakeram_256x64 (
           reads_of_address++;
           write_back_read = i;
         end
-      assert (reads_of_address <= 1)
+      assert (scrambled || reads_of_address <= 1)
       else $error("fakeram_256x64 address %h read while its write-back from %0d cycles before was pending",
                   addr_in, write_back_read);
     end

@@ -1383,6 +1383,9 @@ module hae_tb;
   always @(test_mode, scan_en)
     hae_macro_check::shift = test_mode === 1'b1 && scan_en === 1'b1;
 
+  always @(scan_disturbed)
+    hae_macro_check::scrambled = scan_disturbed;
+
   // Selects in the next cycles with the scan pins given; called a little after a core edge
   task automatic scan_cycles(logic mode, logic enable, int cycles, output int unsigned selected);
     int unsigned first_count;
