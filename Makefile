@@ -10,7 +10,7 @@ FLOW_WORK ?= $(CURDIR)/build/flow
 NUM_CORES = 8
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hae/base
 # Release 2.0 is the flow's own layout. A metal-only ECO on it writes a flow variant of its own (section
-# METAL-ONLY ECO).
+# METAL-ONLY ECO TRIAL).
 FINAL_RESULTS = $(FLOW_RESULTS)
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan
@@ -389,12 +389,78 @@ gate-mutants:
 	cp scripts/scan_flush.sh $(GATE_MUTANTS)/source/scripts/
 	sh tests/gate_mutants.sh $(GATE_MUTANTS)/source $(GATE_MUTANTS)
 
+# METAL-ONLY ECO TRIAL
+# A trial of the metal-only ECO flow on the flow's own layout, not a release: every macro's write enable is
+# held low in scan shift as well as its chip select. The RTL change is a patch applied to a copy in
+# TRIAL_SOURCES, which the trial's synthesis and sign-off bench read. The layout change maps the gates of
+# TRIAL_CHANGE onto free spare cells (flow/eco_metal.tcl) and routes only their nets with every other wire
+# held. A stage is done again when the content of its inputs changes.
+TRIAL_SOURCES = build/trial/src
+TRIAL_PATCHES = eco/trial_write_enables.patch
+TRIAL_SOURCE_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv)) $(TRIAL_PATCHES)
+TRIAL_RESULTS = $(FLOW_WORK)/results/asap7/hae/trial
+TRIAL_ORFS = $(ORFS) FLOW_VARIANT=trial
+TRIAL_CHANGE = eco/trial_write_enables.tcl
+# How far (um) from its target pins a gate's spare may lie
+TRIAL_SETTINGS = HAE_ECO_CHANGE=$(CURDIR)/$(TRIAL_CHANGE) HAE_ECO_REACH=40 HAE_ECO_ROUTE=held
+TRIAL_LAYOUT_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(TRIAL_CHANGE) flow/eco_metal.tcl \
+	flow/eco_route_held.tcl flow/eco_route_clear.tcl flow/eco_route_check.tcl flow/eco_wiring.tcl
+
+.PHONY: trial-sources trial-synth trial-layout trial-unmappable
+
+trial-sources:
+	@sum=$$(cat $(TRIAL_SOURCE_INPUTS) | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(TRIAL_SOURCES)/.inputs 2>/dev/null)" != "$$sum" ]; then \
+	  rm -rf $(TRIAL_SOURCES) && mkdir -p $(TRIAL_SOURCES) && cp -r rtl tb $(TRIAL_SOURCES)/ && \
+	  for patch in $(TRIAL_PATCHES); do patch -s -p1 -d $(TRIAL_SOURCES) < $$patch || exit 1; done && \
+	  echo $$sum > $(TRIAL_SOURCES)/.inputs && echo "trial-sources: $(TRIAL_SOURCES) written"; \
+	fi
+
+# Synthesis of the patched RTL, which sign-off's equivalence check compares with the trial's netlist
+trial-synth: trial-sources
+	$(TRIAL_ORFS) DONT_USE_CELLS="$(DONT_USE) *_ASAP7_75t_SL" \
+	  VERILOG_FILES="$$(ls $(CURDIR)/$(TRIAL_SOURCES)/rtl/*.sv | tr '\n' ' ')" synth
+
+# The stage (flow/eco_metal.tcl) writes the variant's 6_1_fill.odb, the check of its wires follows in a session
+# of its own (flow/eco_route_clear.tcl), then the flow's final report and GDS. The start's constraints serve
+# every later stage. The touched paths are the macros' chip and write enables.
+trial-layout: layout
+	@sum=$$(echo "$(TRIAL_SETTINGS)" | cat - $(TRIAL_LAYOUT_INPUTS) | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(TRIAL_RESULTS)/eco.inputs 2>/dev/null)" != "$$sum" ]; then \
+	  mkdir -p $(TRIAL_RESULTS) && rm -f $(TRIAL_RESULTS)/5_* $(TRIAL_RESULTS)/6_* $(TRIAL_RESULTS)/eco_nets.txt && \
+	  cp $(FLOW_RESULTS)/6_final.odb $(TRIAL_RESULTS)/5_eco_start.odb && \
+	  for stem in 5_eco_start 5_route 6_1_fill; do cp $(FLOW_RESULTS)/6_final.sdc $(TRIAL_RESULTS)/$$stem.sdc || exit 1; done && \
+	  cp $(FLOW_RESULTS)/scan_chains.txt $(TRIAL_RESULTS)/ && \
+	  $(TRIAL_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(TRIAL_SETTINGS) RUN_LOG_NAME_STEM=5_4_eco run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl && \
+	  $(TRIAL_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(TRIAL_SETTINGS) RUN_LOG_NAME_STEM=5_5_eco_clear run \
+	    RUN_SCRIPT=$(CURDIR)/flow/eco_route_clear.tcl && \
+	  $(TRIAL_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_final.sdc do-6_report do-gds && \
+	  $(MAKE) --no-print-directory touched-paths FINAL_RESULTS=$(TRIAL_RESULTS) \
+	    TOUCHED_SPEF=$(TRIAL_RESULTS)/6_final.spef TOUCHED_PINS="ce_in we_in" TOUCHED_WORK=build/touched/trial && \
+	  echo $$sum > $(TRIAL_RESULTS)/eco.inputs; \
+	else echo "trial-layout: $(TRIAL_RESULTS) is up to date"; fi
+
+# The stage must stop on a gate that no spare can take (eco/trial_unmappable.tcl asks for a three-input NAND).
+# The target passes only when the stage fails with FLW-0957, which it reaches before any routing.
+TRIAL_UNMAPPABLE_RESULTS = $(FLOW_WORK)/results/asap7/hae/trial-unmappable
+
+trial-unmappable: layout
+	mkdir -p $(TRIAL_UNMAPPABLE_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(TRIAL_UNMAPPABLE_RESULTS)/5_eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(TRIAL_UNMAPPABLE_RESULTS)/5_eco_start.sdc
+	! $(ORFS) FLOW_VARIANT=trial-unmappable DONT_USE_CELLS="$(DONT_USE)" \
+	  HAE_ECO_CHANGE=$(CURDIR)/eco/trial_unmappable.tcl HAE_ECO_REACH=40 RUN_LOG_NAME_STEM=5_4_eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl
+	grep "FLW-0957" $(FLOW_WORK)/logs/asap7/hae/trial-unmappable/5_4_eco.log
+
 # Worst setup and hold at the macros' chip enables, the paths that the ECO touches, and over the whole block, in
 # each mode at SS and FF, a session each, on FINAL_RESULTS with the parasitics in TOUCHED_SPEF ({corner} stands
 # for SS or FF). Any enable below TOUCHED_HOLD_GOAL of hold or below 0 of setup fails the target.
 TOUCHED_SPEF ?= $(SIGNOFF_PARASITICS)/{corner}.spef
 TOUCHED_WORK ?= build/touched/final
 TOUCHED_HOLD_GOAL ?= 15
+TOUCHED_PINS ?= ce_in
 
 .PHONY: touched-paths
 
@@ -402,6 +468,7 @@ touched-paths:
 	@mkdir -p $(TOUCHED_WORK)
 	@jobs=""; for mode in func shift; do for corner in SS FF; do \
 	  TOUCHED_MODE=$$mode TOUCHED_CORNER=$$corner TOUCHED_WORK=$(abspath $(TOUCHED_WORK)) TOUCHED_HOLD_GOAL=$(TOUCHED_HOLD_GOAL) \
+	    TOUCHED_PINS="$(TOUCHED_PINS)" \
 	    HAE_ROOT=$(CURDIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LIBERTY_ODB=$(abspath $(FINAL_ODB)) \
 	    LIBERTY_SPEF=$(abspath $(TOUCHED_SPEF)) openroad -no_init -no_splash -threads 1 -exit scripts/touched_paths.tcl \
 	    > $(TOUCHED_WORK)/$${mode}_$$corner.log 2>&1 & jobs="$$jobs $$!"; \

@@ -8,10 +8,15 @@ set library_copies $work
 set_cmd_units -time ps -capacitance fF
 source $::env(HAE_ROOT)/scripts/liberty_block.tcl
 
-# CHIP ENABLES
-set enables [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == ce_in"]
-if {[llength $enables] != 18} {
-  error "found [llength $enables] macro chip enables, not 18"
+# MACRO ENABLES
+# The chip enables unless TOUCHED_PINS names other macro pins (ce_in we_in for a change of the write enables)
+set pin_names [expr {[info exists ::env(TOUCHED_PINS)] ? $::env(TOUCHED_PINS) : "ce_in"}]
+set enables {}
+foreach name $pin_names {
+  lappend enables {*}[get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == $name"]
+}
+if {[llength $enables] != 18 * [llength $pin_names]} {
+  error "found [llength $enables] macro pins $pin_names, not [expr {18 * [llength $pin_names]}]"
 }
 set worst_setup ""
 set worst_hold ""
