@@ -4,16 +4,16 @@ hae,bench_hop_interval_cycles,2500
 hae,bench_overrun_hops,0
 hae,bench_workload_end_ns,34533.5
 hae,bench_workload_start_ns,443.5
-hae,cell_area_um2,7989.52
+hae,cell_area_um2,7886.19
 hae,core_area_um2,26275.1
 hae,die_area_um2,27732.2
 hae,excepted_endpoints,4210
 hae,exceptions,17
-hae,hold_slack_ns,0.007713
-hae,max_delays_ns,7.58529
+hae,hold_slack_ns,0.008288
+hae,max_delays_ns,7.58551
 hae,period_ns,1
-hae,power_mw,204.878
-hae,setup_slack_ns,0.027547
+hae,power_mw,204.308
+hae,setup_slack_ns,0.011027
 hae,synth_cells,60319
 hae,timed_endpoints,31012
-hae,wire_length_um,320897
+hae,wire_length_um,308965

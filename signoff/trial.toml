@@ -14,16 +14,14 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "cl
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = [
   "eco_scan_shift_n*", "*.eco_we",
-  "test_mode", "net4714",
-  "u_accum.u_bank_0.we", "u_accum.u_bank_1.we", "u_accum.u_bank_3.we", "u_accum.u_bank_4.we", "u_accum.u_bank_5.we",
-  "u_accum.u_bank_7.we", "u_capture.u_seg_a_0.we", "u_capture.u_seg_a_1.we", "u_capture.u_seg_b_0.we",
-  "u_capture.u_seg_b_1.we", "u_capture.u_seg_b_3.we", "u_template.u_buffer_1.we",
-  "net5441", "net5709", "net5718", "net5747", "net5879", "net5896",
-  "spare_5_lo", "spare_6_lo", "spare_7_lo", "spare_8_lo", "spare_9_lo", "spare_12_lo", "spare_37_lo", "spare_44_lo",
-  "spare_45_lo", "spare_46_lo", "spare_48_lo", "spare_50_lo", "spare_51_lo", "spare_54_lo", "spare_55_lo", "spare_56_lo",
-  "spare_57_lo",
+  "net4658", "net5328", "net5384", "net5714", "test_mode",
+  "u_accum.u_bank_0.we", "u_accum.u_bank_1.we", "u_accum.u_bank_2.we", "u_accum.u_bank_3.we", "u_accum.u_bank_4.we",
+  "u_accum.u_bank_5.we", "u_accum.u_bank_6.we", "u_accum.u_bank_7.we", "u_capture.u_seg_a_0.we", "u_capture.u_seg_a_1.we",
+  "u_capture.u_seg_a_3.we", "u_capture.u_seg_b_0.we", "u_capture.u_seg_b_1.we", "u_capture.u_seg_b_3.we", "u_template.u_buffer_0.we",
+  "spare_5_lo", "spare_6_lo", "spare_7_lo", "spare_8_lo", "spare_9_lo", "spare_12_lo", "spare_25_lo", "spare_45_lo",
+  "spare_52_lo", "spare_54_lo", "spare_55_lo", "spare_56_lo", "spare_57_lo", "spare_58_lo",
 ]
-reason = "the trial's own nets are routed again: the spares' new nets, the write enables that now end at a spare, test_mode and the scan-enable leaf that gain a spare input, and the tie nets of the used spares; every other wire is held by the ECO stage"
+reason = "the trial's own nets are routed: the spares' new nets, the write enables that now end at a spare, test_mode and the scan-enable leaf that gain a spare input, and the tie nets of the used spares; every other wire is held"
 
 # MODES
 
