@@ -702,7 +702,9 @@ target or port budget is eased to make room.
    * - output hold chains, after the tree
      - functional, slow and fast corners, legalized placement
      - hold 40 ps (data), 55 ps (scan); setup at least 20 ps
-     - sign-off read 6 ps less hold at data outputs and 28 ps less at scan outputs (run 014)
+     - sign-off read 6 ps less hold at data outputs and 28 ps less at scan outputs (run 014). Derived again on
+       release 2.0's layout (run 026, ``make output-offsets``): 6.8 ps less at data outputs (12.8 ps at most)
+       and 15.3 ps less at scan outputs (5.7 to 28.6 ps), so the aims stand
    * - repair after the tree and after global route
      - functional with the scan enable free, slow and fast corners
      - hold 15 ps, setup 0
@@ -714,7 +716,8 @@ target or port budget is eased to make room.
    * - output ECO on the routed database
      - functional, the flow's own extraction
      - SLVT in the chain until setup at SS reaches hold at FF or 50 ps, hold at least 8 ps
-     - this view read output setup within 1 ps of sign-off and hold 3 to 13 ps below it (run 014)
+     - this view read output setup within 1 ps of sign-off and hold 3 to 13 ps below it (run 014), and
+       setup 2.0 ps above and hold 10.3 to 12.6 ps below it on release 2.0's layout (run 026)
    * - the ECO stage of releases 1.1 and 1.2, touched paths (the macro enables)
      - both modes, SS and FF, a session each, the flow's extraction of the ECO layout
      - hold 15 ps, setup 0
@@ -727,7 +730,8 @@ neighbours' 350 ps insertion less our own mean arrival, about 170 ps. A chain bu
 at SS for 11.5 ps at FF, so the chains are sized where the view is closest to sign-off and the ECO then
 trades any spare hold for setup at about 2.5 to 1. With these aims a clean run gave output setup +28.3 ps at
 SS and output hold +12.8 ps at FF in signoff's view, against +10.8 ps and +6.4 ps before (runs 016 and 014),
-and the shift mode's hold went from +3.3 ps to +7.8 ps. The thinnest hold left, at an APB scan input, is one
+and the shift mode's hold went from +3.3 ps to +7.8 ps. On release 2.0's new layout the same aims gave output
+setup +26.8 ps (``dma_data[41]``) and output hold +19.1 ps (``dma_valid``) in sign-off's view (run 026). The thinnest hold left, at an APB scan input, is one
 that the flow's view had at 15 ps or more. The readout registers' own clock arrives about 26 ps after
 the mean at SS and 10 ps before it at FF (run 014); moving it was not tried, because it also moves the
 registers' internal paths.
