@@ -637,7 +637,8 @@ two macros of its channel, for each of which it has an AND2. A change like relea
 the 18 ``ce_in`` pins, a decode of ``test_mode`` and ``scan_en``, and four buffers) can so be made from the
 spares nearest to each macro. In a trial on run 019's global placement (the same floorplan), carried
 through the clock tree step, legalization moved the spares by 0.7 um on average and 2.1 um at most,
-and every ``ce_in`` pin then had an AND2 of its nearest group within 4.8 to 7.2 um. Repair, legalization and
+and every ``ce_in`` pin then had an AND2 of its nearest group within 4.8 to 7.2 um (7.44 um at most in
+release 2.0's final database, run 026). Repair, legalization and
 the tree kept all 832 cells, and the tree's hold repair gave as many hold buffers as without spares (4,272
 against 4,281).
 
@@ -658,12 +659,31 @@ point, and detailed placement legalizes them with the rest.
   instance. A metal fix must likewise lift dont_touch from a spare and its tie net before it moves their pins.
 * The spares are not flops, so they are in no scan chain.
 
+The fill keeps the platform's list, which holds decoupling cells (``DECAPx1`` to ``DECAPx10``) beside the plain
+fillers. In release 2.0's final database (run 026) decoupling cells take 4,584.3 um2 of the fill's 5,363.6 um2
+(85.5%, 31,360 cells), and plain fillers the 1 and 2 site gaps that no decoupling cell fits (779.3 um2, 37,324
+cells). The spares take no fill's place, since they are made before the fill.
+
 ``make check-spares`` lists the spares of the final database by type, region (north channels, band west,
 centre and east, south channels) and group, gives the nearest group to each macro's ``ce_in`` with its
 distance, and draws their places into ``runs/spares.png``. It fails on a spare input that is not driven by its
 group's tie cell alone, a spare output with a load, a spare that is not dont_touch or not placed, a group that
 lacks a cell of the mix, a group that is nearest to more chip enables than it has AND2 cells, and a database
 without spares.
+
+Metal-only fixes
+^^^^^^^^^^^^^^^^
+
+A fix is an RTL patch and a change file of gates (``eco/trial_write_enables.tcl`` is one). ``flow/eco_metal.tcl``
+maps each gate onto the nearest free spare of its type within 40 um of its loads and stops if there is none,
+lifts dont_touch from the spares and tie nets that it rewires, checks that every cell keeps its master and
+place, and routes only the nets whose pins change with every other wire held, as release 1.2's stage did.
+``flow/eco_route_clear.tcl`` then clears the router's markers at the new wires beside their neighbours.
+Sign-off's [frozen] keeps ``base_layers`` against the release's database. In the trial on release 2.0 (run 027)
+the stage mapped 23 gates within 12.4 um and moved no cell, but its check stage stopped on a marker that its
+second route made, and the spare NAND2 driving four buffers across the die broke the slew limit. A change file
+must therefore buffer a net of that reach from the spares near its loads, and a fix may need more than one
+round of clearing, which the stage does not yet do.
 
 Clock tree
 ----------

@@ -56,7 +56,7 @@ faults                9 of 10: the build of ``targets_all_slvt`` stopped with ``
                       change master of dont_touch instance spare_59_and2_1``
 ====================  =========================================================================================
 
-Every other check passed. The two new faults, ``spare_output_loaded`` on a layout with spares and
+Every other check passed, with setup +6.8 ps and hold +2.5 ps in sign-off's view. The two new faults, ``spare_output_loaded`` on a layout with spares and
 ``macro_select_in_shift`` with the macro selects in the RTL, each failed their check as they must. The
 fault ``targets_all_slvt`` swaps every LVT cell to SLVT, and odb refuses to swap a dont_touch spare; the script
 now leaves dont_touch cells as they are (commit ``63b2f97``), and on this build's final database it swapped

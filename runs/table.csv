@@ -40,3 +40,8 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 020-held-route-trials,detailed route,28.5,0,7.8,0,,,,release 1.2 ECO route trials on a copy of run 019's release 1.0 database: the router destroys held wires on write-back (fixed by detaching them); third trial routed only the ECO's 43 nets and [frozen] with layers passed; release 1.1's route rebuilt byte for byte as variant eco-1.1
 021-first-release-1.2-build,sign-off,28.5,0,7.8,0,7,7989.5,,first release 1.2 build from a clean checkout of 9355bbc: SIGNOFF FAIL on routing (six corner-spacing markers next to held wires) and drc (one); every other check passed; fixes tried in the ECO stage
 022-release-1.2,sign-off,28.5,0,7.8,0,0,7989.5,66284,release 1.2 on run 021's build moved to cae46f5: SIGNOFF PASS with [frozen] keeping every layer outside the ECO's nets (47 rerouted: 43 own + VSS + 3 named neighbours); table Liberty models checked; views compared with releases 1.0 and 1.1
+023-release-1.2-rebuild,sign-off,28.5,0,7.8,0,0,7989.5,66284,release 1.2 rebuilt from an empty folder at c8f65b7: SIGNOFF PASS and release bars PASS; DEFs of releases 1.0 and 1.2 byte for byte run 022's; release 1.1's route and views rebuilt (DEF byte for byte run 019's)
+024-lane-counts,bench,,,,,,,,the bench at 4 and 8 lanes: 12 of 12 runs pass at each; case queued catches the second draw's survivors 0 20 104 at both
+025-release-2.0-first-build,sign-off,6.8,0,2.5,0,0,7945.5,65918,first release 2.0 build from an empty folder (2da13cc): SIGNOFF FAIL on electrical (43 pins over the slew limit) gatesim (scan test's write-back rule) and faults (a dont_touch spare); no PDN-0110; 768 spares
+026-release-2.0,sign-off,11.0,0,8.3,0,0,7886.2,65073,release 2.0 from an empty folder (dc77cf7 moved to 63b2f97 before sign-off): SIGNOFF PASS with faults 10 of 10 and seven own steps; LEF the same as release 1.2's
+027-metal-eco-trial,sign-off,8.4,0,8.2,0,4,,,metal-only ECO trial on release 2.0: 23 gates on spares; 57 nets routed with the rest held; check stage stopped on one marker after moving 4 named neighbours; [frozen] with base_layers passed; routing drc and electrical failed
