@@ -10,9 +10,11 @@ the plan.
 
 The figures below come from run 017 (commit ``f6185a2``), release 1.0's closing and release run, except where
 a table names run 014 (commit ``0a7ebc5``), whose pin places and scan chains we read before it, run 019
-(commit ``7568aac``), release 1.1's, or run 022, release 1.2's. Releases 1.1 and 1.2 keep release 1.0's
-outline, pins, placement and clock tree, and release 1.2 also the wiring of every net outside its ECO (section
-Hand-off views). Each table and paragraph of figures names its run and the report it was read from.
+(commit ``7568aac``), release 1.1's, run 022, release 1.2's, or run 026 (commit ``63b2f97``), release 2.0's.
+Releases 1.1 and 1.2 keep release 1.0's outline, pins, placement and clock tree, and release 1.2 also the
+wiring of every net outside its ECO. Release 2.0 keeps the outline, pins and LEF, and its placement, tree and
+wiring are new (section Hand-off views), so a figure of run 017 describes release 1.0's layout; release 2.0's
+clock figures are in its clock report. Each table and paragraph of figures names its run and the report it was read from.
 Budgets and rules taken from the constraints or the specification carry no run.
 
 Outline and pins
@@ -582,6 +584,29 @@ and a late model for each mode and corner. With ``make compare-views`` in run 02
 * The netlists hold release 1.1's 23 new cells, and the GDS and SPEF the ECO's wires, which differ from
   release 1.1's. Three signal nets, ``_025512_``, ``_048863_`` and ``net3700``, were rerouted beside the
   ECO's wires.
+
+Release 2.0's views replace release 1.2's file for file. Its layout is new: the same flow built it from RTL with
+release 1.1's change in the RTL, spare cells and a moved M5 grid. With ``make compare-views`` against release
+1.2's views of run 023 (run 026):
+
+* ``hae.lef`` is the same as release 1.2's in every pin, shape and obstruction, so the top's floorplan and pin
+  access stand.
+* The clock listings keep 5,653 of the 5,656 register and macro clock pins. Three register clock pins carry new
+  names from synthesis (``_113947_`` to ``_113949_`` for ``_117425_`` to ``_117427_``), which ``make
+  compare-views`` reports as removed and added, and for which it fails. The core clock's insertion is at most
+  280.5 ps at SS, 225.6 ps at TT and 198.3 ps at FF (286.6, 231.3 and 203.7 ps in release 1.2), with skew of
+  61.7, 58.1 and 57.9 ps and the macros 32.9, 29.4 and 28.7 ps ahead of the flops' mean.
+* Every Liberty arc differs, most by the new output and APB paths (up to 148.2 ps at ``apb_prdata[8]``'s
+  clock-to-output at SS); the listing by arc is ``changes_from_release_1.2.txt``. The top must re-time with
+  the new models and clock report. check-liberty passed on all six views with no difference at the SDC's
+  driver left to the lumped pin capacitance.
+
+* The netlists no longer hold the ECO cells of releases 1.1 and 1.2; synthesis makes the macro selects' gating.
+  They hold 768 spare cells and 64 tie cells (``spare_*``), whose inputs are tied low and whose outputs are open.
+  A top that checks its netlist for unloaded outputs should accept these. They switch never and add only
+  leakage.
+* A later metal-only fix of release 2.0 changes only the metal and via layers of the GDS, and the netlists,
+  SPEF, models and clock report as its own release says; the LEF stays the same.
 
 The Liberty models since release 1.2 are tables, a late and an early model in place of each older model
 (section Using the Liberty models). ``make compare-views`` compares them arc by arc with an older set, taking

@@ -5,67 +5,118 @@ measurement ASIC. It captures each triggered synthesizer hop from the downconver
 it to a fraction of a sample by cross-correlating its leading edge against a running template, resamples and
 derotates it, and adds it into a coherent complex average of 2,048 samples, which leaves on a 64-bit
 valid/ready stream to the capture DMA. A host programs and starts each run over APB. The block is flat, in
-ASAP7, with a 1.0 GHz core clock, two correlator lanes, about 66,000 placed cells and 18 SRAM macros.
+ASAP7, with a 1.0 GHz core clock, two correlator lanes, about 65,000 placed cells and 18 SRAM macros.
 
-![Routed layout of run 022, release 1.2, M2 to M7: two macro rows of nine, logic band and pin channels](runs/routed.png)
+![Routed layout of run 026, release 2.0, M2 to M7: two macro rows of nine, logic band and pin channels](runs/routed.png)
 
-Release 1.2 has release 1.1's function: the SRAM macros are held off in scan shift. It is an ECO on release
-1.0's routed database that routes only the ECO's own nets and three named neighbours, so the outline, pins,
-placement, clock tree and the wiring of every other net, every clock net's included, are release 1.0's. Its
-timing models are tables in an early and a late model for each mode and corner. `make signoff` gave **SIGNOFF
-PASS** (run 022): the ECO database against release 1.0's, with the lock compared, [frozen] keeping every
-routing and via layer outside the ECO's nets and the three neighbours, and our six sign-off steps passing. On
-the same build the release bars (`signoff run --release`) gave SIGNOFF PASS with 31 checks, the record compared and nothing open, and `make handoff` passed its three
-view checks. The figures below
-come from run 022 unless a row names another source.
+The current release is 2.0, a full-mask revision with release 1.2's function, outline, pins and LEF, built
+from RTL to GDS in one flow with spare cells for metal-only fixes. From a clean clone with an empty build
+folder (run 026), `make signoff` gave **SIGNOFF PASS** with the lock compared, the record renewed and our
+seven sign-off steps passing; on the same build the release bars (`signoff run --release`) gave SIGNOFF PASS
+with 30 checks, the record compared and nothing open, and `make handoff` passed its three view
+checks. The figures below come from run 026, beside release 1.2's from runs 022 and 023.
 
 ## Targets
 
-| target | required | measured | from |
+| target | required | release 2.0 (run 026) | release 1.2 (runs 022 and 023) |
 |---|---|---|---|
-| core clock | 1.0 GHz at SS with 5% OCV and 30 ps uncertainty | setup +28.5 ps (output `scan_out[19]`), +29.2 ps register paths; shift mode +213.4 ps | signoff, run 022 |
-| hold at SS and FF | no violation, 8 ps uncertainty, both modes | +28.8 ps (SS), +7.8 ps (FF, `scan_in[13]`), output hold +13.7 ps (FF, `dma_valid`); shift mode +7.8 ps (FF) | signoff, run 022 |
-| throughput | hops of 2,048 samples every 2,500 cycles, no gap | hop interval 2,500 cycles, 0 overruns | signoff goals, run 022 |
-| clock insertion | at most 350 ps to every flop and macro pin | at most 286.6 ps (SS), 231.3 ps (TT), 203.7 ps (FF) | hand-off clock report, sign-off's extraction, run 022 |
-| clock skew | at most 80 ps over flops and macro pins | 67.4 ps (SS), 63.8 ps (TT), 63.4 ps (FF) | hand-off clock report, run 022 |
-| macro clock lead | macros about 30 ps before the flop mean | 31.1 ps (SS), 27.9 ps (TT), 27.5 ps (FF) | hand-off clock report, run 022 |
-| hold buffers | under 10% of standard-cell area | 4.2% (4,630 buffers, output chains included) | clock report, run 022 |
-| port budgets | samples 400 ps, trigger and tag 500 ps, readout 450 ps, APB 4.0 ns | in the SDC with the neighbours' 350 ps; met in both modes | signoff, run 022 |
-| outline | about 1.6:1, 53% starting utilization | core 204.444 x 128.520 um, 1.591:1, 52.8% (55.7% as placed); die area goal met | floorplan check and signoff goals, run 022 |
-| pin edges | samples west, readout east, clock, APB and trigger north | as required, core_clk at the north centre | floorplan check, run 022 |
-| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7; no overflow at release 1.0's global route (20.0% of their capacity, run 017); routing check clean | signoff routing, run 022 |
-| SLVT share | at most 35% of cells | 0.55% of 66,284 cells | target report, run 022 |
-| static IR drop | at most 3% a rail | 1.21% (8.5 mV), at 204.9 mW of which the macros' stated figures are 186.9 mW | signoff ir, run 022 |
-| DRC and LVS | the kit's deck clean beyond a stock block's rules | drc 0 violations in seven draws; lvs passed | signoff, run 022 |
-| scan | full scan, chains of at most 400 flops, none ending on a synchronizer's first stage; no macro selected in shift | 30 core and 2 APB chains, longest 177; the flush with capture cycles passes every chain of the routed netlist with no macro enable active in shift | scan flush, run 022 |
-| bench | every run passes on RTL and netlists; mutants 85% and 70% | 16 of 16 runs, gatesim 24 of 24; mutants 93.3% and 95.0% | signoff, run 022 and CI |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | signoff, run 022 and CI |
+| core clock | 1.0 GHz at SS with 5% OCV and 30 ps uncertainty | setup +11.0 ps (input `dma_ready` to the readout registers); shift mode +267.8 ps | +28.5 ps (output `scan_out[19]`); shift mode +213.4 ps |
+| hold at SS and FF | no violation, 8 ps uncertainty, both modes | +29.5 ps (SS), +8.3 ps (FF, a correlator-to-alignment register path), +9.1 ps at an APB input (`apb_pwdata[24]`); the same in shift mode | +28.8 ps (SS), +7.8 ps (FF, `scan_in[13]`); the same in shift mode |
+| throughput | hops of 2,048 samples every 2,500 cycles, no gap | hop interval 2,500 cycles, 0 overruns | the same |
+| clock insertion | at most 350 ps to every flop and macro pin | at most 280.5 ps (SS), 225.6 ps (TT), 198.3 ps (FF) | 286.6 ps (SS), 231.3 ps (TT), 203.7 ps (FF) |
+| clock skew | at most 80 ps over flops and macro pins | 61.7 ps (SS), 58.1 ps (TT), 57.9 ps (FF) | 67.4 ps (SS), 63.8 ps (TT), 63.4 ps (FF) |
+| macro clock lead | macros about 30 ps before the flop mean | 32.9 ps (SS), 29.4 ps (TT), 28.7 ps (FF) | 31.1 ps (SS), 27.9 ps (TT), 27.5 ps (FF) |
+| hold buffers | under 10% of standard-cell area | 4.0% (4,355 buffers, output chains included) | 4.2% (4,630) |
+| port budgets | samples 400 ps, trigger and tag 500 ps, readout 450 ps, APB 4.0 ns | in the SDC with the neighbours' 350 ps; met in both modes | the same |
+| outline | about 1.6:1, 53% starting utilization | core 204.444 x 128.520 um, 1.591:1, 52.8% at the floorplan (55.0% as placed); die area goal met | the same outline (55.7% as placed) |
+| pin edges | samples west, readout east, clock, APB and trigger north | as required, core_clk at the north centre; the LEF is release 1.2's in every pin, shape and obstruction | as required |
+| layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, no overflow at global route (19.3% of their capacity); routing check clean | the same, release 1.0's global route (20.0%) |
+| SLVT share | at most 35% of cells | 0.50% of 65,009 cells | 0.55% of 66,284 |
+| static IR drop | at most 3% a rail | 1.24% (8.7 mV), at 204.3 mW of which the macros' stated figures are 186.9 mW | 1.21% (8.5 mV), 204.9 mW |
+| DRC and LVS | the kit's deck clean beyond a stock block's rules | drc 0 violations in seven draws (171 of 294 windows); lvs passed | drc clean in seven draws (174 of 294 windows); lvs passed |
+| scan | full scan, chains of at most 400 flops, none ending on a synchronizer's first stage; no macro selected in shift | 30 core and 2 APB chains, longest 177; the flush with capture cycles passes every chain, with no macro enable active in 21,690 macro-cycles of shift | the same |
+| bench | every run passes on RTL and netlists; mutants 85% and 70% | 16 of 16 runs, gatesim 24 of 24; mutants 93.3% and 95.0% | the same |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | the same |
+| shift power | (measured, no limit) | 11.60 mW at TT, 0.032 macro selects a cycle (capture cycles only) | 11.71 mW at TT, 0.025 selects a cycle |
 
-Figures that rest on the fakeram macros' typical-only, abstract timing models are estimates, and so are power
-and IR drop, which take the macros' stated 8 mW and 4 mW.
+The clock rows come from the hand-off's clock report on sign-off's extraction, the hold-buffer and SLVT rows
+from our target report, and the rest from sign-off's report. Figures that rest on the fakeram macros'
+typical-only, abstract timing models are estimates, and so are power and IR drop, which take the macros'
+stated 8 mW and 4 mW.
 
 signoff's drc checks, by its rule for a die of this size, 59 of the die's 294 windows of 10 um a draw, favouring
-the windows with more wiring; other seeds draw others. On release 1.1's layout, seven draws (run 019's default
-and seeds 3 to 8) covered 174 of the 294 windows and found no violation. They covered 17 of the 21 windows that
-hold the ECO's 23 cells, but only 1 of the 10 windows with the new V4 cuts, which lie in the macro rows that the
-draws seldom pick. Around both groups of cuts, a window check with the kit's deck on release 1.0's layout with
-the same cuts added found the same markers as without them (runs/018-eco-trials.rst).
+the windows with more wiring; other seeds draw others. On release 2.0's layout, seven draws (run 026's default
+and seeds 3 to 8) covered 171 of the 294 windows and found no violation; the whole die was never checked in one
+run.
+
+## Release 2.0
+
+Release 2.0 is commit `63b2f97`, built and signed off in run 026. The build started from a clean clone of
+`dc77cf7` into an empty build folder (`make signoff SIGNOFF_ARGS=--record`, 8 threads); before its sign-off
+began, the clone was moved to `63b2f97`, which changes only a fault's script (`tests/faults/targets_all_slvt.tcl`
+leaves the dont_touch spares alone), so the layout was built from the same inputs. `make signoff` gave SIGNOFF
+PASS with the lock compared, faults 10 of 10 and our seven steps passing, and `signoff run --release` on the
+same build gave SIGNOFF PASS with the record compared. Later commits renew runs/signoff.csv from the run and
+add the metal-only ECO trial below (flow/eco_metal.tcl, eco/, signoff/trial.toml and make targets of its own),
+documents and run records; none changes the flow of the layout or a sign-off step.
+
+What changes for the chip team:
+
+- Every mask is new. The function, ports, outline and pin placement are release 1.2's, and the LEF is the same
+  in every pin, shape and obstruction (`make compare-views` against release 1.2's views of run 023). The
+  netlists, SPEF, Liberty models and clock report are new, so the top must re-time with them; the differences
+  by arc and by clock pin are in `changes_from_release_1.2.txt` beside the views. Every Liberty arc differs,
+  most by the new layout's output and APB paths (up to 148.2 ps at `apb_prdata[8]`'s clock-to-output at SS);
+  the core clock's insertion fell from 286.6 to 280.5 ps at SS. The clock listings keep 5,653 of the 5,656
+  pins; three register clock pins carry new names from synthesis (`_113947_` to `_113949_` for `_117425_` to
+  `_117427_`), so `make compare-views`, which requires every clock pin kept, reports them and fails.
+  check-liberty passed on all six views at four points each, with no difference at the SDC's driver left to
+  the lumped pin capacitance.
+- The RTL holds release 1.1's change (the macros unselected in scan shift), so the netlists no longer carry the
+  ECO cells `eco_scan_shift_*` and `*.eco_ce_gate`; synthesis makes the gating.
+- The grid's M5 straps start at 4.256 um in place of 0.3 um, so that none straddles a macro edge. The grid
+  generator places every V4 cut itself (no PDN-0110), and each template buffer is fed by two straps of each
+  net. The supply pins, the M9 straps, do not move.
+- 768 spare cells in 64 groups (two in each pin channel, 44 over the logic band): inverters, buffers, NAND2,
+  NOR2, AND2, OR2, XOR2 and AO22, all LVT, inputs tied low by a tie cell of their group, outputs open,
+  dont_touch and outside the scan chains (doc/plan.rst, section Spare cells; runs/spares.png). They are about
+  1.2% of the placed cells and are not counted as hold buffers. There are no spare flops.
+- A later fix can use them in the metal layers alone. The fix is written as an RTL patch and a change file of
+  gates. `flow/eco_metal.tcl` maps each gate onto the nearest free spare of its type within 40 um and stops if
+  there is none, adds, removes and moves no cell and takes out no fill, routes only the nets whose pins change
+  with every other wire held, and then checks the new wires with the router's own rules and clears each marker
+  beside its neighbour, naming every neighbour that moves; a clock net never moves. Sign-off's [frozen] keeps
+  `base_layers` against release 2.0's database (`signoff/trial.toml`).
+
+The stage was tried once on release 2.0's database (run 027), on a trial change of release 1.1's size kept as a
+patch in eco/ (each macro's write enable held low in scan shift too), which is not a release. It mapped the 23
+gates onto spares 5.5 to 12.4 um from their loads and routed the 57 changed nets with 0 other nets changed.
+The check stage then found 13 corner-spacing markers at the new wires; its second route moved four named
+signal neighbours (`_031377_`, `_055121_`, `net3525`, `net4679`) and no clock net, but left one new marker, so
+the stage stopped, as it must. On the routing stage's layout, the trial's sign-off passed [frozen] (25 of 25:
+ports, pins, pin order, outline, placement, base_layers, clock tree, and every layer outside the 57 nets),
+equiv against a synthesis of the patched RTL, the bench and gatesim on the patched sources, lvs and timing
+(setup +8.4 ps, hold +8.2 ps), and failed routing and drc on those markers and electrical on slew at the
+four buffers that the spare NAND2 drives across the die (0.397 ns at SS). The write enables' hold at FF went
+from +14.8 to +23.2 ps. `make trial-unmappable` shows the stage stopping on a gate that no spare provides.
 
 ## Release 1.2
 
-Release 1.2 is commit `cae46f5`, built and signed off in run 022. That build continued run 021's clean
-checkout: release 1.0's database in it came from a clean checkout of `9355bbc` into an empty build folder,
-and none of its inputs changed up to `cae46f5`, where `make signoff` redid the ECO and everything after it. A
-rebuild from an empty folder at `cae46f5` was not run. Its function, RTL, bench and cells are release 1.1's.
-Two things change for the chip team:
+Release 1.2 is commit `cae46f5`. It was signed off in run 022 and rebuilt in run 023 from a clean clone of
+`c8f65b7` (the release commit plus documents) into an empty build folder: `make signoff` gave SIGNOFF PASS
+with 31 checks and our six steps passing, `signoff run --release` on the same build SIGNOFF PASS, and `make
+handoff` passed its three checks. Release 1.0's and release 1.2's DEFs of run 023 are byte for byte those of
+run 022, and every figure of sign-off's report but the bench's wall time is the same. At main, make builds
+release 2.0; release 1.2 builds only from its commit (`git checkout cae46f5`, then `make signoff`).
+
+Its function, RTL, bench and cells are release 1.1's. Two things changed for the chip team:
 
 - The ECO's layout touches the 43 nets whose pins it changes (23 of them new), VSS, which gains the 110 V4
   cuts, and three signal nets that the router moved to clear corner-spacing markers at the ECO's wires. Every
   other wire, every clock net's among them, is release 1.0's shape for shape, so a top timed with release 1.0's
-  clock report keeps its clock timing. The ECO stage holds every other routed net as fixed shapes during its
-  route, checks the ECO's wires with the router's own rules afterwards and clears each marker with the one
-  neighbour in it, names every neighbour that moved, and stops if a clock net or any other net would change
-  (flow/eco_route_held.tcl, flow/eco_route_clear.tcl; doc/plan.rst, section RTL freeze).
+  clock report keeps its clock timing. The ECO stage held every other routed net as fixed shapes during its
+  route, checked the ECO's wires with the router's own rules afterwards and cleared each marker with the one
+  neighbour in it, named every neighbour that moved, and stopped if a clock net or any other net would change.
 - The Liberty models are tables, an early and a late model for each mode and corner, which any Liberty timer
   reads as a minimum and a maximum library, with no `sdf_cond` tags. Setup and hold follow the data and clock
   transitions, and clock-to-output the clock transition and the load (doc/integration.rst, section Using the
@@ -98,12 +149,12 @@ before the change (release 1.0) and in each release:
 | shift, FF | +9,783.7 ps | +5,361.1 ps | +5,352.4 ps | +14.4 ps | +18.7 ps | +18.5 ps |
 
 Release 1.0's and 1.2's columns are from run 022 (release 1.0's read again with its own sign-off extraction,
-equal to run 019's), release 1.1's from run 019. In the shift mode the enables' setup comes from `scan_en`
+equal to run 019's) and are the same in run 023, release 1.1's from run 019. In the shift mode the enables' setup comes from `scan_en`
 with its 4.0 ns budget.
 
 Over the whole block, in sign-off (5% OCV, sign-off's extraction):
 
-| figure | release 1.0 (run 017) | release 1.1 (run 019) | release 1.2 (run 022) |
+| figure | release 1.0 (run 017) | release 1.1 (run 019) | release 1.2 (runs 022 and 023) |
 |---|---|---|---|
 | setup, SS (worst, `scan_out[19]`) | +28.3 ps | +27.5 ps | +28.5 ps |
 | register setup, SS | +29.5 ps | +31.3 ps | +29.2 ps |
@@ -117,16 +168,17 @@ Over the whole block, in sign-off (5% OCV, sign-off's extraction):
 Shift power at TT is 11.71 mW with 0.025 macro selects a cycle, as in release 1.1 (`make shift-power`).
 
 Views (`make handoff`, then `make compare-views` against release 1.0's views written on the same build with
-the same scripts, and with `OLD_RELEASE=1.1` against release 1.1's views from run 019): the LEF is the same
+the same scripts, and with `OLD_RELEASE=1.1` against release 1.1's views, runs 022 and 023): the LEF is the same
 as both in every pin, shape and obstruction. The clock report lists the same 5,656 clock pins; against
 release 1.0 their arrivals moved by at most 0.7 ps (at the capture flops of segment B), although every clock
 wire is release 1.0's shape for shape. The cause is in the extraction of their surroundings, the new wires
 and cells beside the clock wires, which we did not trace pin by pin; against release 1.1 they moved by at most
 2.0 ps. The Liberty models are the new early and late tables. Against release 1.0's tables, 241 to 270 of each
 model's 395 (functional) or 405 (shift) arcs moved, by at most 1.0 ps in the functional models and 2.7 ps in
-the shift models (the reset bypass to `dma_last`). Against release 1.1's scalar models, compared at 10 ps and
+the shift models (the reset bypass to `dma_last`). Against release 1.1's scalar models of run 019, compared at 10 ps and
 10 fF, every arc differs, most by the new output transitions, which now include the block's output wire (up
-to 68.6 ps at `apb_prdata[30]`). check-liberty passed on all six views at four points each, with 20
+to 68.6 ps at `apb_prdata[30]`). Run 023 rebuilt release 1.1's views as tables: against them release 1.2's
+arcs differ by at most 2.2 ps and its clock pins by at most 2.0 ps. check-liberty passed on all six views at four points each, with 20
 differences at the SDC's driver listed as lumped (up to 3.3 ps at `dma_ready`'s hold and 2.2 ps at
 `apb_clk`'s early insertion). The listings by arc and by clock pin are `changes_from_release_1.0.txt` and
 `changes_from_release_1.1.txt` in the hand-off folder.
@@ -183,10 +235,9 @@ moved by at most 2.5 ps; the Liberty models are renewed, and 463 to 474 of each 
 by at most 2.8 ps (`scan_in[3]` hold at FF). The listing by arc is `changes_from_release_1.0.txt` in the
 hand-off folder. The netlists, SPEF and GDS hold the new cells and wires.
 
-Release 1.1's route stays in the ECO stage as flow variant eco-1.1: `make eco-layout RELEASE=1.1` rebuilds
-its layout from release 1.0's database (in run 020 its DEF was byte-identical to run 019's), and `make handoff
-RELEASE=1.1` its views, with the timing models in release 1.2's form. `make signoff RELEASE=1.1` has its own
-configuration (signoff/release-1.1/hae.toml) and was not run in full after release 1.1.
+Release 1.1 builds only from its own commit (`git checkout 7568aac`, then `make signoff`), or as release 1.2's
+flow variant eco-1.1 at release 1.2's commit (`make eco-layout RELEASE=1.1` and `make handoff RELEASE=1.1`),
+which rebuilt its layout and views in run 023.
 
 ## Release 1.0
 
@@ -196,12 +247,10 @@ the same build gave SIGNOFF PASS with nothing open, and `make handoff` wrote the
 database and sign-off's extraction, with its three view checks passing. Run 017 counted 29 checks because it
 ran with `--record`, which leaves the record check out; a plain run of the same configuration has 30.
 
-Release 1.0 stays buildable from this checkout, since rtl/, tb/, tests/ and the flow are still its own:
-`make release-1.0` builds its routed database after the timing ECO (in run 019 its DEF was byte-identical to run
-017's), `make signoff RELEASE=1.0` signs it off with its own configuration (signoff/release-1.0/hae.toml), and
-`make handoff RELEASE=1.0` writes its views into build/handoff-1.0, with the timing models in release 1.2's
-form. Later releases' views have the same files, but for the timing models, which are an early and a late
-table model for each mode and corner since release 1.2.
+Release 1.0 builds only from its own commit (`git checkout f6185a2`, then `make signoff`), or at release 1.2's
+commit as `make release-1.0` and `make handoff RELEASE=1.0`, which rebuilt its database and views in run 023
+(its DEF byte-identical to run 022's). Later releases' views have the same files, but for the timing models,
+which are an early and a late table model for each mode and corner since release 1.2.
 
 | view | file in build/handoff |
 |---|---|
@@ -222,86 +271,81 @@ signoff/pending; the open items under Status are weaknesses, not misses of a bar
 
 ## Status
 
-The RTL of release 1.0 is frozen since commit `4e6d790` (doc/plan.rst, section RTL freeze): die 208.764 x
-132.840 um, core 204.444 x 128.520 um (26,275.1 um2), 18 macros on 11,938.1 um2, and a scan netlist of 7,568.6
-um2, which gives 52.8% of the core less the macros and an aspect of 1.591:1. Release 1.1 changes it only by the
-patch in eco/, as an ECO that keeps that outline, and release 1.2 changes no RTL.
+The RTL is frozen since commit `4e6d790` (doc/plan.rst, section RTL freeze): die 208.764 x 132.840 um, core
+204.444 x 128.520 um (26,275.1 um2), 18 macros on 11,938.1 um2. Release 1.1's change, the macros held off in
+scan shift, is the only RTL change since, and release 2.0 carries it in rtl/.
 
 Closed:
 
-- Specification (doc/interface.rst, with the scan test since release 1.1), plan with the datapath arithmetic,
-  schedule, floorplan, clocking, measured size by unit and timing margins (doc/plan.rst), review table with the
-  closure findings and the second mutant draw (doc/design_review.rst), and integration notes
+- Specification (doc/interface.rst, with the scan test), plan with the datapath arithmetic, schedule,
+  floorplan, clocking, power grid, spare cells, measured size by unit and timing margins (doc/plan.rst), review
+  table with the closure findings and the second mutant draw (doc/design_review.rst), and integration notes
   (doc/integration.rst).
-- Bit-exact reference model (model/), calibrated cycle for cycle against the RTL, and fifteen cases written
+- Bit-exact reference model (model/), calibrated cycle for cycle against the RTL, and sixteen cases written
   from it (tests/cases/).
-- RTL of every unit at full size, with `LANES` = 2; release 1.1's macro hold-off as a patch of the macro
-  wrappers' enables.
-- Self-checking bench with twelve runs (tb/); release 1.1's macro check in the macro models and its scan-shift
-  test come as a patch in eco/. Bench, coverage and mutants in CI on the patched sources; four-state reset
-  check. Eleven hand-made mutants of the new gate are each caught (`make eco-mutants`).
+- RTL of every unit at full size, with `LANES` = 2, and the macro selects held off in scan shift.
+- Self-checking bench with twelve runs (tb/), with the macro models' select count and the scan-shift test.
+  Bench, coverage and mutants in CI; the bench at four and eight lanes in CI (`make bench-lanes`), with every
+  run passing; four-state reset check. Eleven hand-made mutants of the shift gate are each caught (`make
+  gate-mutants`), and the second mutant draw's three survivors that need a hop to wait for the accumulator are
+  each caught at four and eight lanes by the case `queued` (`make lane-mutants`, run 024).
 - Constraints for the functional and shift modes, with a written reason for every exception.
-- Flow from a clean checkout to release 1.0's GDS with our own macro, pin, tap, grid, scan, clock-tree and
-  repair scripts (about 60 minutes at 8 threads), and the ECO stages on that database (about 20 minutes for
-  release 1.2), which route only the ECO's nets with every other wire held, clear the router's markers at its
-  wires beside their neighbours, compare every net's shapes before and after, and check the touched paths
-  against the plan's margins.
-- `make signoff` with our own scan flush (now with capture cycles and the macro enables), four-state check,
-  clock report, target report and floorplan check, and `make handoff` with our own LEF, clock-report and
-  Liberty checks. Each of these is a signoff fault seen to fail on its bad input (faults 9 of 9 in run 022),
-  the scan flush also on release 1.0's own routed database, where it counts 11,661 macro selects in shift.
-- SIGNOFF PASS with the lock compared: from a clean checkout in runs 016 and 017 (release 1.0) and run 019
-  (release 1.1), and in run 022 (release 1.2) on run 021's build of a clean checkout, with [frozen] against
-  release 1.0's database, in release 1.2 with the wiring of every net outside the ECO kept but three named
-  neighbours.
+- Flow from a clean checkout to release 2.0's GDS with our own macro, pin, tap, grid, scan, spare, clock-tree
+  and repair scripts and the timing ECO (about 75 minutes at 8 threads), with every V4 cut placed by the grid
+  generator and 768 spare cells in 64 groups.
+- A metal-only ECO stage (flow/eco_metal.tcl) that maps a change onto the spares alone and routes only its nets
+  with every other wire held, tried once on a trial change (run 027).
+- `make signoff` with our own scan flush (with capture cycles and the macro enables), four-state check, clock
+  report, target report, floorplan check and spare check, and `make handoff` with our own LEF, clock-report and
+  Liberty checks. Each of these is a signoff fault seen to fail on its bad input (faults 10 of 10 in run 026).
+- SIGNOFF PASS with the lock compared from an empty build folder: runs 016 and 017 (release 1.0), 019 (release
+  1.1), 023 (release 1.2, the rebuild) and 026 (release 2.0).
 - Timing models as early and late tables over transition and load, which any Liberty timer reads alike,
   checked against the block at table points of every kind.
-- The grid's missing V4 cuts at the template buffers (110 warnings PDN-0110 in every layout), added by the ECO.
 
 Open:
 
-- The thinnest hold is +7.8 ps at FF, at the APB chain's scan input `scan_in[13]` in both modes, where the
-  flow's view had 15 ps or more. Output hold has +13.7 ps (`dma_valid`).
-- Release 1.2's sign-off build reused release 1.0's database from run 021's build of a clean checkout (no
-  input of it changed); a rebuild from an empty build folder at the release commit was not run.
-- The router does not check corner spacing between its new wires and held shapes. The ECO stage works around
-  it with the router's own checker in a fresh session and a second route beside the neighbour, which moved
-  three signal nets (named in the run record and excepted in [frozen]); the next ECO may move others.
-- Release 1.1's views were not rebuilt in release 1.2's build (its route variant was stopped by the kernel for
-  memory in run 021's clone), so `make compare-views` against release 1.1 read run 019's views, whose models
-  are scalar and were compared at 10 ps and 10 fF.
-- The ECO stage checks the touched paths against the plan's margins and stops below them, but has no repair
-  step of its own; release 1.2's paths needed none (+18.5 ps of hold at FF at the enables). Its release of a
-  held net that stands in a marker that the router cannot clear was never exercised, since no marker was left.
-- At the SDC's driver the Liberty models and the block differ by more than 2 ps or 2% at two pins, because a
-  Liberty pin is one lumped capacitance: `dma_ready`'s setup by up to 2.7 ps (pessimistic) and hold by up to
-  3.2 ps (optimistic), and `apb_clk`'s early insertion by up to 2.3 ps (optimistic). check-liberty lists these
-  as lumped and does not fail on them; at every table point the models follow the block within 0.01 ps, but
-  for `dma_valid` and `dma_last` (and `apb_pready` in shift), whose paths meet an input's and whose
-  clock-to-output moves up to 2.3 ps with that input's transition, which no arc can hold. Only OpenSTA has read
-  the models. Transitions above 320 ps and loads above 92 fF are extrapolated by the top's timer.
+- Release 2.0's build began at `dc77cf7` and was moved to `63b2f97` before its sign-off; the commits differ in
+  one fault script, which no layout step reads. A build that begins and ends at `63b2f97` was not run.
+- The metal-only ECO stage was tried once and did not finish (run 027): on release 2.0's database it mapped
+  the trial's 23 gates onto spares and routed its 57 nets with every other wire held, but its check found 13
+  corner-spacing markers at the new wires, and after the second route, which moved four named signal
+  neighbours and no clock net, one new marker was left (`_008302_` beside `u_accum.u_bank_1.eco_we`). The
+  stage clears markers in one round and stops on what is left, as it must; a further round was not written or
+  tried. [frozen] with `base_layers` was judged on the routing stage's layout instead (run 027). The router
+  does not check corner spacing between new wires and held shapes, so every routed fix needs that stage.
+- The trial's touched paths and sign-off ran on the routing stage's layout, which keeps those markers.
+- There are no spare flops: a fix that needs a register needs new base layers.
+- `make compare-views` against release 1.2 fails on its rule that every clock pin is kept, since three
+  register clock pins of release 2.0 carry new names from synthesis; the other 5,653 are kept, and the LEF is
+  the same.
+- Release 2.0's worst setup is +11.0 ps (`dma_ready` to the readout registers at SS), against +28.5 ps in
+  release 1.2; the input's hold buffer and its 64-load enable net carry it. The thinnest hold is +8.3 ps at FF
+  (a correlator-to-alignment register path), where the flow's view kept 15 ps.
+- The bench's read-modify-write rule for the accumulator banks is not checked from a scan test's start to the
+  resets after it, since the capture cycles after a shift stretch follow no schedule.
+- The bench at four and eight lanes runs the RTL only: gatesim, coverage, the four-state check and the scan
+  flush were not run at those lane counts. signoff's own mutant draws build the block at two lanes, so the
+  second draw (`--seed 2`) still catches 25 of 30, under the 85% bar; the three survivors that need four lanes
+  or more are caught there by `make lane-mutants`, and three change no output at any lane count.
+- A Liberty pin is one lumped capacitance, so at the SDC's driver the models can differ from the block; in
+  release 1.2 by up to 3.3 ps at `dma_ready` and `apb_clk`, which check-liberty lists as lumped and does not
+  fail on. In release 2.0 it listed none. Only OpenSTA has read the models. Transitions above 320 ps and loads
+  above 92 fF are extrapolated by the top's timer.
 - The output chains exist because the SDC takes the neighbours' 350 ps insertion at every corner while our
   tree ends near 180 ps at FF, so every core output is padded about 170 ps at FF. If the neighbours' trees
   scale with the corner this is pessimistic; the integration notes state the assumption.
-- The chain aims rest on how far the flow's views lay from signoff's in runs 014 and 015; another layout
-  may move those offsets.
 - The clock trunk's rule is double spacing with three times the minimum width on M6 and M7 and the minimum
   width on M5, not double width: the kit's deck forbids widths of even multiples of the minimum on M4 to M7,
   and the router's Rect Only rule forbids a wide M5 wire that bends.
-- A second draw of mutants (`--seed 2`) caught 25 of 30 on release 1.0 and again on release 1.2's sources
-  (19 of 20 in control logic), under the 85% bar over all modules. The six survivors are the same: three need a
-  hop to wait for the accumulator, which two lanes never make, and three change no output at any lane count,
-  so no test was added. None was proved unreachable by signoff (doc/design_review.rst, section Second mutant
-  draw).
 - signoff allows twelve bench runs, so the scan-shift test runs at the end of `test=apb_reset`, after that run's
-  own checks.
-- The scan flush now compares 10,370 bits (32,762 before), since after a capture it compares only bits shifted
-  in after it; every chain is still compared in every shift stretch.
+  own checks. The scan flush compares 10,370 bits, since after a capture it compares only bits shifted in
+  after it; every chain is still compared in every shift stretch.
 - Timing through the SRAM macros rests on the fakeram models' single typical view, derated by 10%. The kit's
-  macro Liberty charges every clock edge alike, so shift power's macro part does not see the accesses that
-  release 1.1 removed; the access estimate rests on the stated macro figures.
+  macro Liberty charges every clock edge alike, so shift power's macro part does not see the accesses that the
+  scan-shift hold-off removed; the access estimate rests on the stated macro figures.
 - The SDC sets no clock-path transition limit, so no clock slew is measured against one of ours (signoff
-  reads 54.4 ps against its 60 ps).
+  reads 56.7 ps against its 60 ps in release 2.0).
 - The Liberty models carry the block's derates, so the top must not derate the instance again
   (doc/integration.rst, section Using the Liberty models).
 - The LEF abstract has no antenna data: the ASAP7 kit on this machine states no antenna rules (no ANTENNA
@@ -316,32 +360,34 @@ Open:
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` signs the block
 off. It also needs OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys, OpenROAD, KLayout with
 its Python module (`PYTHON_EXE`, for the layout picture and the drc window count), Verilator, Icarus Verilog,
-Python 3 and patch (release 1.1's sources are release 1.0's with the patches of eco/ applied).
+Python 3 and patch (the metal-only ECO trial's RTL change is a patch in eco/).
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the model's self-checks, the four-state reset check, and the flow through global placement with our floorplan and constraint checks and `signoff run --early` |
-| `make final` | release 1.0: synthesis, floorplan, placement, clock tree, routing, fill and GDS (build/flow) |
-| `make eco` | release 1.0's timing ECO on the routed database: SLVT buffers in the hold chains of outputs whose setup is below their hold |
-| `make release-1.0` | `make final` and `make eco` once, for release 1.0's routed database |
-| `make eco-sources` | the copy of rtl/, tb/ and the scan test with the patches of eco/ applied (build/eco/src) |
-| `make eco-layout` | release 1.2's ECO stage on release 1.0's database, then the final report, GDS and touched-path check (build/flow/results/asap7/hae/eco); `RELEASE=1.1` runs release 1.1's route instead (.../eco-1.1) |
-| `make eco-synth` | synthesis of the changed RTL, for the equivalence check |
-| `make signoff` | all of the above, then `signoff run signoff/hae.toml` on release 1.2 and our own scripts: scan flush, four-state check, clock report, target report, floorplan check; `RELEASE=1.0` or `RELEASE=1.1` signs off that release with its own configuration instead |
-| `make touched-paths` | worst setup and hold at the macros' chip enables and over the block, both modes at SS and FF |
-| `make shift-power` | shift power at TT from the scan flush's activity (`RELEASE=1.0` for release 1.0's netlist) |
-| `make eco-mutants` | hand-made mutants of the new gate, each through every bench run |
-| `make sim` | builds the bench in Verilator and runs every run, on release 1.0's RTL |
-| `make xprop` | four-state reset check in Icarus, on release 1.0's RTL (`make signoff-xprop` on release 1.1's) |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the model's self-checks, the four-state reset check, the bench at four and eight lanes, and the flow through global placement with our floorplan and constraint checks and `signoff run --early` |
+| `make final` | synthesis, floorplan, placement with the spare cells, clock tree, routing, fill and GDS (build/flow) |
+| `make eco` | the timing ECO on the routed database: SLVT buffers in the hold chains of outputs whose setup is below their hold |
+| `make layout` | `make final` and `make eco` once, for the signed-off routed database |
+| `make signoff` | all of the above, then `signoff run signoff/hae.toml` and our own scripts: scan flush, four-state check, clock report, target report, floorplan check, spare check |
+| `make handoff` | after `make signoff`: GDS, LEF, both netlists, sign-off's SPEF, each mode's SDC, early and late Liberty models at SS, TT and FF, and the clock report in build/handoff, then our LEF, clock-report and Liberty checks |
+| `make compare-views OLD_RELEASE=1.2 OLD_HANDOFF=...` | the views against an older release's (written by `make handoff` at that release's commit): the LEF must be the same and every clock pin kept; Liberty arcs and clock arrivals that moved are listed |
+| `make check-spares` | the spares listed by type, region and group, checked (inputs tied, outputs open, dont_touch, placed, the mix complete) and drawn into runs/spares.png |
+| `make trial-sources`, `trial-synth`, `trial-layout` | the metal-only ECO trial: the patched RTL copy, its synthesis for equiv, and the ECO stage on the routed database (flow variant trial); `signoff run signoff/trial.toml` signs it off |
+| `make trial-unmappable` | passes only if the ECO stage stops on a gate that no spare can take |
+| `make touched-paths` | worst setup and hold at the macros' chip enables (`TOUCHED_PINS` for others) and over the block, both modes at SS and FF |
+| `make output-offsets` | each output's slack in the chains' and the timing ECO's views against sign-off's extraction, for the chains' aims |
+| `make shift-power` | shift power at TT from the scan flush's activity |
+| `make gate-mutants` | hand-made mutants of the macro selects' shift gate, each through every bench run |
+| `make bench-lanes`, `make lane-mutants` | the bench at four and eight lanes; the second draw's lane-count survivors there |
+| `make sim` | builds the bench in Verilator and runs every run |
+| `make xprop` | four-state reset check in Icarus |
 | `make cases` | writes the bench's cases from the reference model |
 | `make clock-report`, `make report-targets`, `make check-floorplan` | our own reports of the routed database |
-| `make handoff` | after `make signoff`: GDS, LEF, both netlists, sign-off's SPEF, each mode's SDC, early and late Liberty models at SS, TT and FF, and the clock report in build/handoff, then our LEF, clock-report and Liberty checks (`RELEASE=1.0` or `1.1`: that release's, in build/handoff-1.0 or build/handoff-1.1) |
-| `make compare-views` | release 1.2's views against release 1.0's (`OLD_RELEASE=1.1`: release 1.1's): the LEF must be the same and every clock pin kept; Liberty arcs and clock arrivals that moved are listed |
 | `make drc-windows DRC_OUTS=...` | how many distinct windows signoff's drc draws covered, and what each found |
 | `make size-by-unit` | cells and area by unit from the flow's synthesis, for the plan's size table |
 | `make gds-image` | the layout picture above, from the GDS |
 
 The flow's thread count is fixed at 8, since its results repeat exactly only at one count. Build results go
-to build/, which may be a link to a cache folder.
+to build/, which may be a link to a cache folder. Releases 1.0, 1.1 and 1.2 are built from their own commits.
