@@ -302,6 +302,8 @@ Closed:
   1.1), 023 (release 1.2, the rebuild) and 026 (release 2.0).
 - Timing models as early and late tables over transition and load, which any Liberty timer reads alike,
   checked against the block at table points of every kind.
+- CI (`make ci`, through .ci/run) from a clean clone with an empty HOME at `7a5b06b`: 5 passed, 0 failed, in
+  13 minutes. Later commits change documents and run records only.
 
 Open:
 
