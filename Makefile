@@ -403,10 +403,11 @@ TRIAL_ORFS = $(ORFS) FLOW_VARIANT=trial
 TRIAL_CHANGE = eco/trial_write_enables.tcl
 # How far (um) from its target pins a gate's spare may lie
 TRIAL_SETTINGS = HAE_ECO_CHANGE=$(CURDIR)/$(TRIAL_CHANGE) HAE_ECO_REACH=40 HAE_ECO_ROUTE=held
-TRIAL_LAYOUT_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(TRIAL_CHANGE) flow/eco_metal.tcl \
-	flow/eco_route_held.tcl flow/eco_route_clear.tcl flow/eco_route_check.tcl flow/eco_wiring.tcl
+TRIAL_ROUTE_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(TRIAL_CHANGE) flow/eco_metal.tcl \
+	flow/eco_route_held.tcl flow/eco_wiring.tcl
+TRIAL_CLEAR_INPUTS = flow/eco_route_clear.tcl flow/eco_route_check.tcl flow/eco_route_held.tcl flow/eco_wiring.tcl
 
-.PHONY: trial-sources trial-synth trial-layout trial-unmappable
+.PHONY: trial-sources trial-synth trial-layout trial-unmappable trial-clear-limit
 
 trial-sources:
 	@sum=$$(cat $(TRIAL_SOURCE_INPUTS) | sha1sum | cut -c1-40); \
@@ -421,24 +422,33 @@ trial-synth: trial-sources
 	$(TRIAL_ORFS) DONT_USE_CELLS="$(DONT_USE) *_ASAP7_75t_SL" \
 	  VERILOG_FILES="$$(ls $(CURDIR)/$(TRIAL_SOURCES)/rtl/*.sv | tr '\n' ' ')" synth
 
-# The stage (flow/eco_metal.tcl) writes the variant's 6_1_fill.odb, the check of its wires follows in a session
-# of its own (flow/eco_route_clear.tcl), then the flow's final report and GDS. The start's constraints serve
-# every later stage. The touched paths are the macros' chip and write enables.
+# The stage (flow/eco_metal.tcl) writes the variant's 6_1_fill.odb, kept as 5_4_eco.odb; the check and
+# clearing of its wires follow in a session of their own (flow/eco_route_clear.tcl), which starts again from
+# 5_4_eco.odb, then the flow's final report and GDS. The start's constraints serve every later stage. Each of
+# the two stages is done again when the content of its inputs changes. The touched paths are the macros' chip
+# and write enables.
 trial-layout: layout
-	@sum=$$(echo "$(TRIAL_SETTINGS)" | cat - $(TRIAL_LAYOUT_INPUTS) | sha1sum | cut -c1-40); \
-	if [ "$$(cat $(TRIAL_RESULTS)/eco.inputs 2>/dev/null)" != "$$sum" ]; then \
-	  mkdir -p $(TRIAL_RESULTS) && rm -f $(TRIAL_RESULTS)/5_* $(TRIAL_RESULTS)/6_* $(TRIAL_RESULTS)/eco_nets.txt && \
+	@route=$$(echo "$(subst $(CURDIR)/,,$(TRIAL_SETTINGS))" | cat - $(TRIAL_ROUTE_INPUTS) | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(TRIAL_RESULTS)/route.inputs 2>/dev/null)" != "$$route" ]; then \
+	  mkdir -p $(TRIAL_RESULTS) && rm -f $(TRIAL_RESULTS)/5_* $(TRIAL_RESULTS)/6_* $(TRIAL_RESULTS)/eco_nets.txt \
+	    $(TRIAL_RESULTS)/*.inputs && \
 	  cp $(FLOW_RESULTS)/6_final.odb $(TRIAL_RESULTS)/5_eco_start.odb && \
 	  for stem in 5_eco_start 5_route 6_1_fill; do cp $(FLOW_RESULTS)/6_final.sdc $(TRIAL_RESULTS)/$$stem.sdc || exit 1; done && \
 	  cp $(FLOW_RESULTS)/scan_chains.txt $(TRIAL_RESULTS)/ && \
 	  $(TRIAL_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(TRIAL_SETTINGS) RUN_LOG_NAME_STEM=5_4_eco run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl && \
+	  cp $(TRIAL_RESULTS)/6_1_fill.odb $(TRIAL_RESULTS)/5_4_eco.odb && echo $$route > $(TRIAL_RESULTS)/route.inputs || exit 1; \
+	fi; \
+	clear=$$(echo "$$route $(subst $(CURDIR)/,,$(TRIAL_SETTINGS))" | cat - $(TRIAL_CLEAR_INPUTS) | sha1sum | cut -c1-40); \
+	if [ "$$(cat $(TRIAL_RESULTS)/clear.inputs 2>/dev/null)" != "$$clear" ]; then \
+	  rm -f $(TRIAL_RESULTS)/6_final.* $(TRIAL_RESULTS)/6_report* $(TRIAL_RESULTS)/clear.inputs && \
+	  cp $(TRIAL_RESULTS)/5_4_eco.odb $(TRIAL_RESULTS)/6_1_fill.odb && \
 	  $(TRIAL_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(TRIAL_SETTINGS) RUN_LOG_NAME_STEM=5_5_eco_clear run \
 	    RUN_SCRIPT=$(CURDIR)/flow/eco_route_clear.tcl && \
 	  $(TRIAL_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_final.sdc do-6_report do-gds && \
 	  $(MAKE) --no-print-directory touched-paths FINAL_RESULTS=$(TRIAL_RESULTS) \
 	    TOUCHED_SPEF=$(TRIAL_RESULTS)/6_final.spef TOUCHED_PINS="ce_in we_in" TOUCHED_WORK=build/touched/trial && \
-	  echo $$sum > $(TRIAL_RESULTS)/eco.inputs; \
+	  echo $$clear > $(TRIAL_RESULTS)/clear.inputs; \
 	else echo "trial-layout: $(TRIAL_RESULTS) is up to date"; fi
 
 # The stage must stop on a gate that no spare can take (eco/trial_unmappable.tcl asks for a three-input NAND).
@@ -453,6 +463,19 @@ trial-unmappable: layout
 	  HAE_ECO_CHANGE=$(CURDIR)/eco/trial_unmappable.tcl HAE_ECO_REACH=40 RUN_LOG_NAME_STEM=5_4_eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl
 	grep "FLW-0957" $(FLOW_WORK)/logs/asap7/hae/trial-unmappable/5_4_eco.log
+
+# The check stage must stop on markers that it is not allowed to clear: with no round of clearing allowed, it
+# stops with FLW-0969 on the markers that the trial's route left (13 in run 028). It reads the routing stage's
+# database of trial-layout.
+TRIAL_CLEAR_LIMIT_RESULTS = $(FLOW_WORK)/results/asap7/hae/trial-clear-limit
+
+trial-clear-limit: trial-layout
+	mkdir -p $(TRIAL_CLEAR_LIMIT_RESULTS)
+	cp $(TRIAL_RESULTS)/5_4_eco.odb $(TRIAL_CLEAR_LIMIT_RESULTS)/6_1_fill.odb
+	cp $(TRIAL_RESULTS)/6_1_fill.sdc $(TRIAL_RESULTS)/eco_nets.txt $(TRIAL_CLEAR_LIMIT_RESULTS)/
+	! $(ORFS) FLOW_VARIANT=trial-clear-limit DONT_USE_CELLS="$(DONT_USE)" HAE_ECO_ROUTE=held HAE_ECO_CLEAR_ROUNDS=0 \
+	  RUN_LOG_NAME_STEM=5_5_eco_clear run RUN_SCRIPT=$(CURDIR)/flow/eco_route_clear.tcl
+	grep "FLW-0969" $(FLOW_WORK)/logs/asap7/hae/trial-clear-limit/5_5_eco_clear.log
 
 # Worst setup and hold at the macros' chip enables, the paths that the ECO touches, and over the whole block, in
 # each mode at SS and FF, a session each, on FINAL_RESULTS with the parasitics in TOUCHED_SPEF ({corner} stands

@@ -1,45 +1,76 @@
 # A TRIAL OF THE METAL-ONLY ECO FLOW, NOT A RELEASE
 # Every macro's write enable is held low in scan shift (eco/trial_write_enables.patch).
+#
+# The layout already decodes scan shift for the chip selects: each macro's ce_in comes from a NOR2 of its
+# select and a regional copy of scan_shift (test_mode and scan_en), buffered from one AND2. The change reads
+# those copies. Each region's copy gets a spare inverter, and each write enable an AND2 of the old enable and
+# its region's inverted copy, in front of the macro's we_in pin. So no net of the change crosses the die.
+# (Run 027's first change file decoded test_mode and a scan-enable leaf with a spare NAND2 in the middle of
+# the band and drove four quarter buffers from it: those inputs broke the slew limit.)
 set block [ord::get_db_block]
-
-# SCAN-SHIFT DECODE
-# scan_en is taken from the leaf of its tree nearest the middle of the logic band, as in release 1.2.
-set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
-set middle_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
-set middle_y [expr {([tcl::mathfunc::min {*}[lmap macro $macros {[$macro getBBox] yMax}]] +
-                     [tcl::mathfunc::max {*}[lmap macro $macros {[$macro getBBox] yMin}]]) / 2}]
-set tap ""
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-  set enables [lmap pin [$net getITerms] {expr {[[$pin getMTerm] getName] eq "SE" && [string match SDF* [[[$pin getInst] getMaster] getName]] ? $pin : [continue]}}]
-  if {[llength $enables] == 0} continue
-  lassign [[$driver getInst] getLocation] x y
-  set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
-  if {$tap eq "" || $distance < $tap_distance} {
-    set tap [$net getName]
-    set tap_distance $distance
-  }
-}
-if {$tap eq ""} {
-  error "no scan-enable leaf found"
-}
 set test_mode [[[$block findBTerm test_mode] getNet] getName]
-gate eco_scan_shift_n NAND2x1_ASAP7_75t_L [list A $test_mode B $tap]
 
-# QUARTER BUFFERS
-foreach quarter {north_west north_east south_west south_east} {
-  gate eco_scan_shift_n_$quarter BUFx2_ASAP7_75t_L {A eco_scan_shift_n}
+proc single_input {inst} {
+  set inputs [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
 }
 
-# WRITE ENABLE GATES
-foreach {quarter units} {
-  north_west {u_capture.u_seg_a_0 u_capture.u_seg_a_1 u_capture.u_seg_a_2 u_capture.u_seg_a_3}
-  north_east {u_template.u_buffer_0 u_accum.u_bank_0 u_accum.u_bank_1 u_accum.u_bank_2 u_accum.u_bank_3}
-  south_west {u_capture.u_seg_b_0 u_capture.u_seg_b_1 u_capture.u_seg_b_2 u_capture.u_seg_b_3}
-  south_east {u_template.u_buffer_1 u_accum.u_bank_4 u_accum.u_bank_5 u_accum.u_bank_6 u_accum.u_bank_7}
-} {
-  foreach unit $units {
-    gate $unit.eco_we AND2x2_ASAP7_75t_L [list A old B eco_scan_shift_n_$quarter] $unit.u_macro/we_in
+# Whether a net carries scan_shift: through buffers back to a gate that reads test_mode
+proc is_scan_shift {net} {
+  global test_mode
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getName] eq $test_mode} {
+        return 1
+      }
+    }
+    set input [single_input $inst]
+    if {$input eq "" || ![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [$input getNet]
   }
+}
+
+# The scan_shift copy that gates a macro's ce_in: back through buffers to the gate, then its input that
+# carries scan_shift
+proc scan_shift_copy {macro} {
+  set net [[$macro findITerm ce_in] getNet]
+  while {1} {
+    set inst [[$net getFirstOutput] getInst]
+    set input [single_input $inst]
+    if {$input eq "" || ![string match BUF* [[$inst getMaster] getName]]} break
+    set net [$input getNet]
+  }
+  set copies [lmap pin [$inst getITerms] {expr {[$pin isInputSignal] && [is_scan_shift [$pin getNet]] ? [[$pin getNet] getName] : [continue]}}]
+  if {[llength $copies] != 1} {
+    error "no single scan_shift input at the gate [$inst getName] of [$macro getName]/ce_in: $copies"
+  }
+  return [lindex $copies 0]
+}
+
+set units {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    dict lappend units [scan_shift_copy $inst] [string range [$inst getName] 0 end-[string length .u_macro]]
+  }
+}
+if {[dict size $units] == 0} {
+  error "no macro found"
+}
+
+# REGIONAL INVERTERS
+set region 0
+dict for {copy names} $units {
+  gate eco_scan_shift_n_$region INVx2_ASAP7_75t_L [list A $copy]
+  # WRITE ENABLE GATES
+  foreach unit [lsort $names] {
+    gate $unit.eco_we AND2x2_ASAP7_75t_L [list A old B eco_scan_shift_n_$region] $unit.u_macro/we_in
+  }
+  incr region
 }

@@ -13,15 +13,16 @@ start = "build/flow/results/asap7/hae/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 except = [
-  "eco_scan_shift_n*", "*.eco_we",
-  "net4658", "net5328", "net5384", "net5714", "test_mode",
+  "eco_scan_shift_n_*", "*.eco_we",
+  "net5328", "net5384", "net5714", "net7454", "net7455", "net7456", "net7457",
   "u_accum.u_bank_0.we", "u_accum.u_bank_1.we", "u_accum.u_bank_2.we", "u_accum.u_bank_3.we", "u_accum.u_bank_4.we",
   "u_accum.u_bank_5.we", "u_accum.u_bank_6.we", "u_accum.u_bank_7.we", "u_capture.u_seg_a_0.we", "u_capture.u_seg_a_1.we",
   "u_capture.u_seg_a_3.we", "u_capture.u_seg_b_0.we", "u_capture.u_seg_b_1.we", "u_capture.u_seg_b_3.we", "u_template.u_buffer_0.we",
-  "spare_5_lo", "spare_6_lo", "spare_7_lo", "spare_8_lo", "spare_9_lo", "spare_12_lo", "spare_25_lo", "spare_45_lo",
-  "spare_52_lo", "spare_54_lo", "spare_55_lo", "spare_56_lo", "spare_57_lo", "spare_58_lo",
+  "spare_5_lo", "spare_6_lo", "spare_7_lo", "spare_8_lo", "spare_9_lo", "spare_18_lo", "spare_45_lo", "spare_52_lo",
+  "spare_54_lo", "spare_55_lo", "spare_56_lo", "spare_57_lo", "spare_58_lo",
+  "net3525", "net3566",
 ]
-reason = "the trial's own nets are routed: the spares' new nets, the write enables that now end at a spare, test_mode and the scan-enable leaf that gain a spare input, and the tie nets of the used spares; every other wire is held"
+reason = "the trial's own nets are routed: the spares' new nets, the write enables that now end at a spare, the regional scan_shift copies that gain a spare inverter's input, and the tie nets of the used spares; net3525 and net3566 are the signal neighbours that the check stage moved to clear corner spacing on M3 and M2 beside the trial's nets (run 028); every other wire is held"
 
 # MODES
 
