@@ -678,12 +678,21 @@ A fix is an RTL patch and a change file of gates (``eco/trial_write_enables.tcl`
 maps each gate onto the nearest free spare of its type within 40 um of its loads and stops if there is none,
 lifts dont_touch from the spares and tie nets that it rewires, checks that every cell keeps its master and
 place, and routes only the nets whose pins change with every other wire held, as release 1.2's stage did.
-``flow/eco_route_clear.tcl`` then clears the router's markers at the new wires beside their neighbours.
-Sign-off's [frozen] keeps ``base_layers`` against the release's database. In the trial on release 2.0 (run 027)
-the stage mapped 23 gates within 12.4 um and moved no cell, but its check stage stopped on a marker that its
-second route made, and the spare NAND2 driving four buffers across the die broke the slew limit. A change file
-must therefore buffer a net of that reach from the spares near its loads, and a fix may need more than one
-round of clearing, which the stage does not yet do.
+``flow/eco_route_clear.tcl`` then checks the new wires with the router's own rules and clears each marker by
+routing its ECO nets again beside the marker's neighbour, in rounds, at most four, each round checking the
+neighbours that moved as well; it names every neighbour that moves and stops on a clock net or on markers
+left after the last round. Sign-off's [frozen] keeps ``base_layers`` against the release's database, with the
+change's nets and the named neighbours under ``except``.
+
+A change file should read the logic that the layout already has near its loads rather than decode a signal
+again in one place: the spares are small (INVx2 and AND2x2 are the strongest), so a spare that drives gates
+across the die breaks the slew limit. The first trial on release 2.0 (run 027) did that, with a NAND2 in the
+middle of the band driving four quarter buffers (0.397 ns at their inputs at SS), and its check stage, then
+one round long, stopped on a marker that its second route made. The second (run 028) took the four regional
+copies of ``scan_shift`` that gate the chip enables, one spare inverter each and an AND2 at each write
+enable, 22 gates within 12 um of their loads; one round of clearing moved two named signal neighbours and no
+clock net, and the trial's sign-off passed with [frozen] keeping ``base_layers`` and every wire outside the
+change's 57 nets and those two.
 
 Clock tree
 ----------

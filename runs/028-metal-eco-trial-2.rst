@@ -1,0 +1,147 @@
+Metal-only ECO trial, second try: regional decode and rounds of clearing
+========================================================================
+
+Run 027 left the trial without a layout free of markers: its change file decoded scan shift with a spare NAND2
+in the middle of the logic band that drove four quarter buffers across the die (0.397 ns of slew at their
+inputs at SS, against 0.32 ns), and the check stage cleared markers in one round and stopped on one that its
+second route had made. This run changes both and signs the trial off.
+
+Changes (commit ``a19cea9``):
+
+* ``eco/trial_write_enables.tcl`` reads the decode that the layout already has. Each macro's ``ce_in`` comes
+  from a NOR2 of its select and a regional copy of ``scan_shift`` (``test_mode`` and ``scan_en``), buffered
+  from one AND2: ``net7454`` to ``net7457``, one for each quarter of the band. The change file traces each
+  macro's ``ce_in`` back through buffers to that gate and takes its input that leads back to ``test_mode``.
+  Each copy gets a spare INVx2, and each write enable an AND2 of the old enable and its region's inverted
+  copy in front of the macro's ``we_in`` pin: 4 inverters and 18 AND2, 22 gates, of release 1.1's size and
+  kind, and no net of the change crosses the die. The RTL patch is unchanged.
+* ``flow/eco_route_clear.tcl`` clears in rounds. Each round checks the ECO's wires and the wires of the
+  neighbours moved so far with the router's checker, routes the ECO nets (and moved neighbours) of each marker
+  again with the marker's other net regular and every other net held, then names every neighbour that moved;
+  a clock net stops the stage. It stops with FLW-0969 on markers left after ``HAE_ECO_CLEAR_ROUNDS`` rounds
+  (4).
+* ``make trial-layout`` redoes the routing stage and the check stage each when the content of its own inputs
+  changes, and its stamps no longer hold the checkout's path. ``make trial-clear-limit`` runs the check stage
+  with no round allowed and passes only if it stops with FLW-0969.
+
+Where it ran: the routing stage in the trial folder of run 027 (``/var/cache/hae-trial20``, run 026's
+``6_final.odb`` as the start, byte for byte), with the new change file and the first form of the rounds
+(which checked only the ECO's own wires); then a clean clone of ``314844b`` with the committed scripts
+(``hae-trial28``), which took that routing stage's database (its stamp written from the same inputs' content)
+and ran the check stage again. 8 threads, beside the release build of run 029.
+
+Mapping and route (``5_4_eco``)
+-------------------------------
+
+::
+
+  [INFO FLW-0958] ECO: eco_scan_shift_n_0    INVx2_ASAP7_75t_L    spare_56_inv_1   11.43 um  mean of 5 pins at (147.90, 88.05)
+  [INFO FLW-0958] ECO: eco_scan_shift_n_1    INVx2_ASAP7_75t_L    spare_18_inv_2    6.22 um  mean of 4 pins at (160.70, 43.47)
+  [INFO FLW-0958] ECO: eco_scan_shift_n_2    INVx2_ASAP7_75t_L    spare_45_inv_2    7.21 um  mean of 4 pins at (47.31, 89.10)
+  [INFO FLW-0958] ECO: eco_scan_shift_n_3    INVx2_ASAP7_75t_L    spare_7_inv_1    11.97 um  mean of 5 pins at (58.30, 43.06)
+  (18 AND2 at 5.54 to 7.91 um from their we_in pins)
+  [INFO FLW-0951] ECO: 137887 cells with the start's masters and places after the edits
+  [INFO FLW-0959] ECO: 65460 routed nets held as fixed shapes
+  [INFO DRT-0199]   Number of violations = 147.   (then 2, 2, 2, 0)
+  [INFO FLW-0959] ECO: 57 nets of the ECO routed, 0 held nets released, 0 other nets changed
+  [INFO FLW-0951] ECO: 137887 cells with the start's masters and places after the route
+
+The 57 nets: the 4 inverters' and 18 AND2s' new nets, the 18 write-enable nets that now end at a spare
+(three are named after the hold buffer that drives them: ``net5328``, ``net5384``, ``net5714``), the four
+regional copies, and the 13 tie nets of the used spares. The stage took about 5 minutes, with a peak of
+9.5 GB (the router's figure).
+
+Check stage (``5_5_eco_clear``)
+-------------------------------
+
+The router's check over 21 boxes found 13 corner-spacing markers at the ECO's nets (12 on M3, one on M2),
+one of them beside the clock net ``clknet_leaf_12_clock_tap_north_east``. Round 1 routed the ECO nets of the
+13 markers again with the 13 neighbours regular and 65,447 nets held (87, then 15 for eight passes, then 0
+violations), and two signal neighbours moved::
+
+  [WARNING FLW-0977] ECO: round 1: net net3525 was moved to clear Corner Spacing on M3 at 138.0780 88.8910
+                     138.0960 88.8910 between net:net3525, net:eco_scan_shift_n_0
+  [WARNING FLW-0977] ECO: round 1: net net3566 was moved to clear Corner Spacing on M2 at 105.7960 46.2240
+                     105.7990 46.2420 between net:net3566, net:net7455
+  [INFO FLW-0978] ECO: the router's check over 23 boxes found 0 markers at the ECO's nets
+  [INFO FLW-0972] ECO: no marker at the ECO's wires after 1 rounds of clearing
+  [INFO FLW-0979] ECO: 2 neighbours moved: net3525 net3566; 0 held nets released:
+
+The clock net kept its wire. The first form of the stage checked 21 boxes after the round (the ECO's wires
+only); the committed form checked 23 (with the two moved neighbours' wires) and found none either. Its
+database, DEF and netlist are byte for byte the first form's, and so are the touched paths. The check stage
+took about 12 minutes (its detailed route 6.6), with a peak of 10.2 GB.
+
+``make trial-clear-limit`` (``HAE_ECO_CLEAR_ROUNDS=0``) on the same routing stage's database stopped as it
+must::
+
+  [ERROR FLW-0969] ECO: 13 markers at the ECO's wires after 0 rounds of clearing.
+
+Sign-off
+--------
+
+``signoff run signoff/trial.toml --record --out build/signoff/trial2 -j 4`` on the cleared layout
+(``--record`` because the trial has no record rows)::
+
+  PASS  frozen       25 of 25 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  electrical   13 of 13 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  routing      6 of 6 items passed
+  PASS  bench        16 of 16 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  mutants      2 of 2 items passed
+  SIGNOFF PASS hae-trial: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+[frozen] against release 2.0's database (run 026's ``6_final.odb``) kept ports, pins, pin order, outline,
+placement, ``base_layers``, the clock tree and every layer from M1 to M9: 0 cells added, removed, resized or
+moved, 59 nets rerouted, which are the 57 nets of the change and the two named neighbours under ``except``;
+no name under ``except`` matches no change. equiv passed against a synthesis of the patched RTL (``make
+trial-synth``), and the bench and gatesim ran on the patched sources. The router's rules over the whole die
+found 0 violations.
+
+=================================  ======================  ======================
+figure                             release 2.0 (run 026)   trial (this run)
+=================================  ======================  ======================
+setup, SS                          +11.0 ps                +10.2 ps
+hold, FF                           +8.3 ps                 +8.2 ps
+output setup, SS                   +26.8 ps                +27.5 ps
+output hold, FF (``dma_valid``)    +19.1 ps                +19.2 ps
+worst slew, SS (``_106472_/B1``)   0.264 ns                0.264 ns (at most 0.32)
+wire                               308,965 um              309,446 um
+power, IR drop                     204.3 mW, 1.24%         204.3 mW, 1.24%
+=================================  ======================  ======================
+
+The worst setup path is release 2.0's, ``dma_ready`` to ``u_readout.dma_data[16]``, with the same cells and
+data delays (to 0.1 ps). Its 0.8 ps come from the input delay, which follows the latest clock arrival at the
+reference registers: that arrival rose 0.7 ps, from the south-west tap to the north-east tap's
+``u_capture.cycle_count[23]``, whose branch lies beside the new wires of the north-east region. The clock
+wires are unchanged (``clock_tree`` and every layer kept), so the change is in the extraction of their
+surroundings; it was not traced further.
+
+Touched paths (``make touched-paths TOUCHED_PINS="ce_in we_in"``, the flow's extraction of each layout):
+
+================================  ==================  ==================
+worst at the macros               release 2.0         trial
+================================  ==================  ==================
+``we_in`` hold, FF                +14.8 ps            +23.2 ps
+``we_in`` setup, SS (functional)  +697.2 ps           +669.1 ps
+``ce_in`` hold, FF                +15.9 ps            +15.9 ps
+``ce_in`` setup, SS (functional)  +679.1 ps           +679.1 ps
+================================  ==================  ==================
+
+The target (every enable at least 15 ps of hold and 0 of setup) passes on the trial. In shift mode the
+write enables' setup comes from ``scan_en`` with its 4.0 ns budget (+5,055.7 ps at SS).
+
+Not checked
+-----------
+
+* The scan flush, the clock report and the Liberty views were not run on the trial; it is a trial of the
+  flow, not a release.
+* ``make trial-unmappable`` was not run again: it reads ``flow/eco_metal.tcl`` and its own change file, which
+  did not change since run 027.
+* The stage still checks no electrical rule of the gates that it maps; the sign-off's electrical check is
+  what showed the slew of run 027 and its absence here.
+* The trial's sign-off rows in runs/signoff.csv were written in the trial folder and are not committed, so a
+  later trial sign-off does not compare a record.

@@ -88,17 +88,22 @@ What changes for the chip team:
   beside its neighbour, naming every neighbour that moves; a clock net never moves. Sign-off's [frozen] keeps
   `base_layers` against release 2.0's database (`signoff/trial.toml`).
 
-The stage was tried once on release 2.0's database (run 027), on a trial change of release 1.1's size kept as a
-patch in eco/ (each macro's write enable held low in scan shift too), which is not a release. It mapped the 23
-gates onto spares 5.5 to 12.4 um from their loads and routed the 57 changed nets with 0 other nets changed.
-The check stage then found 13 corner-spacing markers at the new wires; its second route moved four named
-signal neighbours (`_031377_`, `_055121_`, `net3525`, `net4679`) and no clock net, but left one new marker, so
-the stage stopped, as it must. On the routing stage's layout, the trial's sign-off passed [frozen] (25 of 25:
-ports, pins, pin order, outline, placement, base_layers, clock tree, and every layer outside the 57 nets),
-equiv against a synthesis of the patched RTL, the bench and gatesim on the patched sources, lvs and timing
-(setup +8.4 ps, hold +8.2 ps), and failed routing and drc on those markers and electrical on slew at the
-four buffers that the spare NAND2 drives across the die (0.397 ns at SS). The write enables' hold at FF went
-from +14.8 to +23.2 ps. `make trial-unmappable` shows the stage stopping on a gate that no spare provides.
+The stage was tried on release 2.0's database on a trial change of release 1.1's size kept as a patch in eco/
+(each macro's write enable held low in scan shift too), which is not a release. The first try (run 027) decoded
+scan shift with a spare NAND2 in the middle of the band driving four buffers across the die, which broke the
+slew limit at their inputs (0.397 ns at SS), and its check stage, then one round long, stopped on a marker
+that its own second route had made. The second try (run 028, commit `a19cea9`) reads the four regional copies of
+`scan_shift` that already gate the chip enables: a spare inverter for each copy and an AND2 at each write
+enable, 22 gates mapped 5.5 to 12.0 um from their loads. The stage routed the change's 57 nets with 0 other
+nets changed; the check stage found 13 corner-spacing markers at the new wires, and one round of clearing
+moved two named signal neighbours (`net3525`, `net3566`) and no clock net and left none. The trial's sign-off
+(`signoff run signoff/trial.toml`) gave SIGNOFF PASS: [frozen] kept ports, pins, pin order, outline,
+placement, `base_layers` (0 cells added, removed, resized or moved, fill included), the clock tree and every
+layer from M1 to M9 outside the 57 nets and the two neighbours (59 nets rerouted); equiv against a synthesis
+of the patched RTL, the bench and gatesim on the patched sources, routing, drc, lvs, electrical and timing
+(setup +10.2 ps, hold +8.2 ps) passed. The write enables' hold at FF went from +14.8 to +23.2 ps. `make
+trial-unmappable` shows the stage stopping on a gate that no spare provides, and `make trial-clear-limit` the
+check stage stopping on markers that it may not clear.
 
 ## Release 1.2
 
@@ -294,7 +299,9 @@ Closed:
   and repair scripts and the timing ECO (about 75 minutes at 8 threads), with every V4 cut placed by the grid
   generator and 768 spare cells in 64 groups.
 - A metal-only ECO stage (flow/eco_metal.tcl) that maps a change onto the spares alone and routes only its nets
-  with every other wire held, tried once on a trial change (run 027).
+  with every other wire held, then clears the router's markers at the new wires in rounds, naming each
+  neighbour that moves. Its trial change on release 2.0 (run 028) gave SIGNOFF PASS with [frozen] keeping
+  `base_layers` and every wire outside the change's 57 nets and two named signal neighbours.
 - `make signoff` with our own scan flush (with capture cycles and the macro enables), four-state check, clock
   report, target report, floorplan check and spare check, and `make handoff` with our own LEF, clock-report and
   Liberty checks. Each of these is a signoff fault seen to fail on its bad input (faults 10 of 10 in run 026).
@@ -309,14 +316,12 @@ Open:
 
 - Release 2.0's build began at `dc77cf7` and was moved to `63b2f97` before its sign-off; the commits differ in
   one fault script, which no layout step reads. A build that begins and ends at `63b2f97` was not run.
-- The metal-only ECO stage was tried once and did not finish (run 027): on release 2.0's database it mapped
-  the trial's 23 gates onto spares and routed its 57 nets with every other wire held, but its check found 13
-  corner-spacing markers at the new wires, and after the second route, which moved four named signal
-  neighbours and no clock net, one new marker was left (`_008302_` beside `u_accum.u_bank_1.eco_we`). The
-  stage clears markers in one round and stops on what is left, as it must; a further round was not written or
-  tried. [frozen] with `base_layers` was judged on the routing stage's layout instead (run 027). The router
-  does not check corner spacing between new wires and held shapes, so every routed fix needs that stage.
-- The trial's touched paths and sign-off ran on the routing stage's layout, which keeps those markers.
+- The router does not check corner spacing between its new wires and held shapes, so every routed metal-only
+  fix needs the check stage, and a fix can move signal neighbours (two in run 028), each named and excepted
+  in [frozen] by hand. The stage maps gates without an electrical check of its own; sign-off's electrical check
+  is what judges a change file's drive (run 027 failed it).
+- The trial's record rows were written in its own folder and are not committed, so a later trial sign-off
+  compares no record.
 - There are no spare flops: a fix that needs a register needs new base layers.
 - `make compare-views` against release 1.2 fails on its rule that every clock pin is kept, since three
   register clock pins of release 2.0 carry new names from synthesis; the other 5,653 are kept, and the LEF is
@@ -378,6 +383,7 @@ Python 3 and patch (the metal-only ECO trial's RTL change is a patch in eco/).
 | `make check-spares` | the spares listed by type, region and group, checked (inputs tied, outputs open, dont_touch, placed, the mix complete) and drawn into runs/spares.png |
 | `make trial-sources`, `trial-synth`, `trial-layout` | the metal-only ECO trial: the patched RTL copy, its synthesis for equiv, and the ECO stage on the routed database (flow variant trial); `signoff run signoff/trial.toml` signs it off |
 | `make trial-unmappable` | passes only if the ECO stage stops on a gate that no spare can take |
+| `make trial-clear-limit` | passes only if the ECO's check stage, allowed no round of clearing, stops on the trial's markers |
 | `make touched-paths` | worst setup and hold at the macros' chip enables (`TOUCHED_PINS` for others) and over the block, both modes at SS and FF |
 | `make output-offsets` | each output's slack in the chains' and the timing ECO's views against sign-off's extraction, for the chains' aims |
 | `make shift-power` | shift power at TT from the scan flush's activity |
