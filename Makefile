@@ -237,10 +237,23 @@ check-spares:
 	$(ORFS) SPARE_ODB=$(abspath $(SPARE_ODB)) SPARE_LISTING=$(abspath $(SPARE_WORK))/listing.txt \
 	  SPARE_PNG=$(abspath $(SPARE_PNG)) RUN_LOG_NAME_STEM=check_spares run RUN_SCRIPT=$(CURDIR)/scripts/check_spares.tcl
 
-# Windows of the die that signoff's drc draws covered, over the --out folders of the draws in DRC_OUTS
+# Windows of the die that signoff's drc draws covered, over the --out folders of the draws in DRC_OUTS. With
+# DRC_FOCUS, a list of windows from make net-windows, the cover of those windows is counted apart.
 DRC_OUTS ?= build/signoff/hae
+DRC_FOCUS ?=
 drc-windows:
-	$(PYTHON_EXE) scripts/drc_windows.py 208.764 132.840 $(DRC_OUTS)
+	$(PYTHON_EXE) scripts/drc_windows.py $(if $(DRC_FOCUS),--focus $(DRC_FOCUS)) 208.764 132.840 $(DRC_OUTS)
+
+# The windows that hold the wires of the nets listed in WINDOWS_NETS on WINDOWS_ODB (by default the metal-only
+# trial's routed nets on its layout), written to WINDOWS_OUT
+WINDOWS_ODB ?= $(TRIAL_RESULTS)/6_final.odb
+WINDOWS_NETS ?= $(TRIAL_RESULTS)/eco_nets.txt
+WINDOWS_OUT ?= build/trial/windows.txt
+.PHONY: net-windows
+net-windows:
+	mkdir -p $(dir $(WINDOWS_OUT))
+	WINDOWS_ODB=$(abspath $(WINDOWS_ODB)) WINDOWS_NETS=$(abspath $(WINDOWS_NETS)) WINDOWS_OUT=$(abspath $(WINDOWS_OUT)) \
+	  openroad -no_init -no_splash -exit scripts/net_windows.tcl
 
 # Cells and area by unit, for the plan's size table. The flow's synthesis runs with the units cut out again
 # before mapping (scripts/size_by_unit.tcl), next to a flat mapping of the same netlist.

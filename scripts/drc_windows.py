@@ -1,7 +1,8 @@
 """Windows of the die that signoff's drc draws covered, and the markers they found.
 
-Usage: drc_windows.py DIE_WIDTH_UM DIE_HEIGHT_UM SIGNOFF_OUT...
-Each SIGNOFF_OUT is the --out folder of one signoff run with its drc check.
+Usage: drc_windows.py [--focus WINDOWS] DIE_WIDTH_UM DIE_HEIGHT_UM SIGNOFF_OUT...
+Each SIGNOFF_OUT is the --out folder of one signoff run with its drc check. WINDOWS, from
+scripts/net_windows.tcl, lists windows as "column row" lines; the draws' cover of those is counted apart.
 """
 import json
 import math
@@ -53,15 +54,28 @@ def drc_result(out):
 
 
 def main():
-    width, height = float(sys.argv[1]), float(sys.argv[2])
+    arguments = sys.argv[1:]
+    focus = None
+    if arguments[:1] == ["--focus"]:
+        focus = set()
+        for line in Path(arguments[1]).read_text().splitlines():
+            column, row = line.split()
+            focus.add((int(column), int(row)))
+        if not focus:
+            raise SystemExit(f"{arguments[1]}: no windows")
+        arguments = arguments[2:]
+    width, height = float(arguments[0]), float(arguments[1])
     covered = set()
-    for name in sys.argv[3:]:
+    for name in arguments[2:]:
         out = Path(name)
         count, cells, total = window_cells(out / "drc", width, height)
         status, violations = drc_result(out)
         covered |= cells
         print(f"{out}: {status}, {violations} violations, {count} windows, {len(covered)} distinct so far")
-    print(f"DRC WINDOWS: {len(covered)} of {total} windows covered by {len(sys.argv) - 3} draws")
+    print(f"DRC WINDOWS: {len(covered)} of {total} windows covered by {len(arguments) - 2} draws")
+    if focus is not None:
+        print(f"FOCUS WINDOWS: {len(covered & focus)} of {len(focus)} listed windows covered; not covered: "
+              + " ".join(f"{c},{r}" for c, r in sorted(focus - covered)))
 
 
 main()
