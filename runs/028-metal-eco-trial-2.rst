@@ -120,6 +120,18 @@ reference registers: that arrival rose 0.7 ps, from the south-west tap to the no
 wires are unchanged (``clock_tree`` and every layer kept), so the change is in the extraction of their
 surroundings; it was not traced further.
 
+DRC draws. Six more draws of sign-off's drc on the trial (``signoff run signoff/trial.toml --only drc --seed
+N`` for N = 3 to 8, each with its own ``--out``) passed with 0 violations. ``make net-windows`` lists the 49
+windows that hold a wire of the change's 57 nets (commit ``bce5c5e``), and ``make drc-windows`` with
+``DRC_FOCUS`` on the seven draws::
+
+  DRC WINDOWS: 171 of 294 windows covered by 7 draws
+  FOCUS WINDOWS: 37 of 49 listed windows covered; not covered: 1,4 5,4 5,9 6,9 9,9 10,4 11,4 11,9 15,4 16,9
+  17,9 19,9
+
+The twelve windows left undrawn lie in rows 4 and 9 (y from 38 to 47 um and from 85 to 95 um), where the
+write enables reach their macros' pins; the router's own rules over the whole die (sign-off's routing check) found no violation there.
+
 Touched paths (``make touched-paths TOUCHED_PINS="ce_in we_in"``, the flow's extraction of each layout):
 
 ================================  ==================  ==================
