@@ -155,5 +155,6 @@ Not checked
   did not change since run 027.
 * The stage still checks no electrical rule of the gates that it maps; the sign-off's electrical check is
   what showed the slew of run 027 and its absence here.
-* The trial's sign-off rows in runs/signoff.csv were written in the trial folder and are not committed, so a
-  later trial sign-off does not compare a record.
+* The trial's record rows (``hae-trial`` in runs/signoff.csv) were written by this run's ``--record`` in the
+  trial folder and committed afterwards, so a later trial sign-off compares them; no trial sign-off has
+  compared them yet.

@@ -7,18 +7,19 @@ derotates it, and adds it into a coherent complex average of 2,048 samples, whic
 valid/ready stream to the capture DMA. A host programs and starts each run over APB. The block is flat, in
 ASAP7, with a 1.0 GHz core clock, two correlator lanes, about 65,000 placed cells and 18 SRAM macros.
 
-![Routed layout of run 026, release 2.0, M2 to M7: two macro rows of nine, logic band and pin channels](runs/routed.png)
+![Routed layout of run 029, release 2.0, M2 to M7: two macro rows of nine, logic band and pin channels](runs/routed.png)
 
 The current release is 2.0, a full-mask revision with release 1.2's function, outline, pins and LEF, built
 from RTL to GDS in one flow with spare cells for metal-only fixes. From a clean clone with an empty build
-folder (run 026), `make signoff` gave **SIGNOFF PASS** with the lock compared, the record renewed and our
-seven sign-off steps passing; on the same build the release bars (`signoff run --release`) gave SIGNOFF PASS
-with 30 checks, the record compared and nothing open, and `make handoff` passed its three view
-checks. The figures below come from run 026, beside release 1.2's from runs 022 and 023.
+folder at the release commit (run 029), `make signoff` gave **SIGNOFF PASS** with the lock compared, the record
+renewed and our seven sign-off steps passing; on the same build the release bars (`signoff run --release`)
+gave SIGNOFF PASS with 30 checks, the record compared and nothing open, and `make handoff` passed its three
+view checks. The figures below come from run 029, which are run 026's to the last digit, beside release 1.2's
+from runs 022 and 023.
 
 ## Targets
 
-| target | required | release 2.0 (run 026) | release 1.2 (runs 022 and 023) |
+| target | required | release 2.0 (runs 026 and 029) | release 1.2 (runs 022 and 023) |
 |---|---|---|---|
 | core clock | 1.0 GHz at SS with 5% OCV and 30 ps uncertainty | setup +11.0 ps (input `dma_ready` to the readout registers); shift mode +267.8 ps | +28.5 ps (output `scan_out[19]`); shift mode +213.4 ps |
 | hold at SS and FF | no violation, 8 ps uncertainty, both modes | +29.5 ps (SS), +8.3 ps (FF, a correlator-to-alignment register path), +9.1 ps at an APB input (`apb_pwdata[24]`); the same in shift mode | +28.8 ps (SS), +7.8 ps (FF, `scan_in[13]`); the same in shift mode |
@@ -45,20 +46,22 @@ typical-only, abstract timing models are estimates, and so are power and IR drop
 stated 8 mW and 4 mW.
 
 signoff's drc checks, by its rule for a die of this size, 59 of the die's 294 windows of 10 um a draw, favouring
-the windows with more wiring; other seeds draw others. On release 2.0's layout, seven draws (run 026's default
-and seeds 3 to 8) covered 171 of the 294 windows and found no violation; the whole die was never checked in one
+the windows with more wiring; other seeds draw others. On release 2.0's layout, seven draws (the default and
+seeds 3 to 8, in run 026 and again in run 029) covered 171 of the 294 windows and found no violation; the whole die was never checked in one
 run.
 
 ## Release 2.0
 
-Release 2.0 is commit `63b2f97`, built and signed off in run 026. The build started from a clean clone of
-`dc77cf7` into an empty build folder (`make signoff SIGNOFF_ARGS=--record`, 8 threads); before its sign-off
-began, the clone was moved to `63b2f97`, which changes only a fault's script (`tests/faults/targets_all_slvt.tcl`
-leaves the dont_touch spares alone), so the layout was built from the same inputs. `make signoff` gave SIGNOFF
-PASS with the lock compared, faults 10 of 10 and our seven steps passing, and `signoff run --release` on the
-same build gave SIGNOFF PASS with the record compared. Later commits renew runs/signoff.csv from the run and
-add the metal-only ECO trial below (flow/eco_metal.tcl, eco/, signoff/trial.toml and make targets of its own),
-documents and run records; none changes the flow of the layout or a sign-off step.
+Release 2.0 is commit `314844b`, built from an empty build folder at that commit and signed off in run 029: a
+clean clone that was never moved, `make signoff SIGNOFF_ARGS=--record` at 8 threads, gave SIGNOFF PASS with the
+lock compared, faults 10 of 10 and our seven steps passing, and renewed the record to the committed file byte
+for byte; `signoff run --release` on the same build gave SIGNOFF PASS with 30 checks and the record compared.
+Its layout inputs are those of `63b2f97`, which run 026 signed off first from a build that had begun one
+commit earlier (`dc77cf7`, which differs in one fault script); run 029's DEF and netlist are byte for byte
+run 026's, and so is every figure of sign-off's report. Commits after `314844b` change the metal-only ECO
+trial (its change file, the check stage's rounds, its make targets and signoff/trial.toml), add a report of
+the drc windows that hold given nets, and documents and run records; none changes the flow of the layout or a
+sign-off step of release 2.0.
 
 What changes for the chip team:
 
@@ -304,9 +307,10 @@ Closed:
   `base_layers` and every wire outside the change's 57 nets and two named signal neighbours.
 - `make signoff` with our own scan flush (with capture cycles and the macro enables), four-state check, clock
   report, target report, floorplan check and spare check, and `make handoff` with our own LEF, clock-report and
-  Liberty checks. Each of these is a signoff fault seen to fail on its bad input (faults 10 of 10 in run 026).
+  Liberty checks. Each of these is a signoff fault seen to fail on its bad input (faults 10 of 10 in runs 026 and 029).
 - SIGNOFF PASS with the lock compared from an empty build folder: runs 016 and 017 (release 1.0), 019 (release
-  1.1), 023 (release 1.2, the rebuild) and 026 (release 2.0).
+  1.1), 023 (release 1.2, the rebuild), 026 and 029 (release 2.0; 029 from the release commit alone, with the
+  DEF and every sign-off figure of 026).
 - Timing models as early and late tables over transition and load, which any Liberty timer reads alike,
   checked against the block at table points of every kind.
 - CI (`make ci`, through .ci/run) from a clean clone with an empty HOME at `7a5b06b`: 5 passed, 0 failed, in
@@ -314,14 +318,10 @@ Closed:
 
 Open:
 
-- Release 2.0's build began at `dc77cf7` and was moved to `63b2f97` before its sign-off; the commits differ in
-  one fault script, which no layout step reads. A build that begins and ends at `63b2f97` was not run.
 - The router does not check corner spacing between its new wires and held shapes, so every routed metal-only
   fix needs the check stage, and a fix can move signal neighbours (two in run 028), each named and excepted
   in [frozen] by hand. The stage maps gates without an electrical check of its own; sign-off's electrical check
   is what judges a change file's drive (run 027 failed it).
-- The trial's record rows were written in its own folder and are not committed, so a later trial sign-off
-  compares no record.
 - There are no spare flops: a fix that needs a register needs new base layers.
 - `make compare-views` against release 1.2 fails on its rule that every clock pin is kept, since three
   register clock pins of release 2.0 carry new names from synthesis; the other 5,653 are kept, and the LEF is
