@@ -10,7 +10,8 @@ the plan.
 
 The figures below come from run 017 (commit ``f6185a2``), release 1.0's closing and release run, except where
 a table names run 014 (commit ``0a7ebc5``), whose pin places and scan chains we read before it, run 019
-(commit ``7568aac``), release 1.1's, run 022, release 1.2's, or run 026 (commit ``63b2f97``), release 2.0's.
+(commit ``7568aac``), release 1.1's, run 022, release 1.2's, or run 026 (commit ``63b2f97``), release 2.0's,
+whose views run 029 built again at release 2.0's commit ``314844b`` to the same arcs and clock arrivals.
 Releases 1.1 and 1.2 keep release 1.0's outline, pins, placement and clock tree, and release 1.2 also the
 wiring of every net outside its ECO. Release 2.0 keeps the outline, pins and LEF, and its placement, tree and
 wiring are new (section Hand-off views), so a figure of run 017 describes release 1.0's layout; release 2.0's

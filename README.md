@@ -47,8 +47,8 @@ stated 8 mW and 4 mW.
 
 signoff's drc checks, by its rule for a die of this size, 59 of the die's 294 windows of 10 um a draw, favouring
 the windows with more wiring; other seeds draw others. On release 2.0's layout, seven draws (the default and
-seeds 3 to 8, in run 026 and again in run 029) covered 171 of the 294 windows and found no violation; the whole die was never checked in one
-run.
+seeds 3 to 8, in run 026 and again in run 029) covered 171 of the 294 windows and found no violation; the whole
+die was never checked in one run.
 
 ## Release 2.0
 
@@ -88,8 +88,10 @@ What changes for the chip team:
   gates. `flow/eco_metal.tcl` maps each gate onto the nearest free spare of its type within 40 um and stops if
   there is none, adds, removes and moves no cell and takes out no fill, routes only the nets whose pins change
   with every other wire held, and then checks the new wires with the router's own rules and clears each marker
-  beside its neighbour, naming every neighbour that moves; a clock net never moves. Sign-off's [frozen] keeps
-  `base_layers` against release 2.0's database (`signoff/trial.toml`).
+  beside its neighbour, in rounds (at most four), naming every neighbour that moves; a clock net never moves.
+  A change file should take its inputs from logic near its loads: the spares are small, and one that drives
+  across the die breaks the slew limit (run 027). Sign-off's [frozen] keeps `base_layers` against release
+  2.0's database (`signoff/trial.toml`).
 
 The stage was tried on release 2.0's database on a trial change of release 1.1's size kept as a patch in eco/
 (each macro's write enable held low in scan shift too), which is not a release. The first try (run 027) decoded
