@@ -146,6 +146,24 @@ worst at the macros               release 2.0         trial
 The target (every enable at least 15 ps of hold and 0 of setup) passes on the trial. In shift mode the
 write enables' setup comes from ``scan_en`` with its 4.0 ns budget (+5,055.7 ps at SS).
 
+From the committed stage
+------------------------
+
+The trial was then built again in the clean clone (``hae-trial28``) at ``b553eb4``, which holds the committed
+stage and the trial's record rows (``hae-trial`` in runs/signoff.csv, from the ``--record`` run above), from
+the start database with no trial result left: ``make trial-layout``, ``make trial-sources``, then ``signoff run
+signoff/trial.toml --out build/signoff/trial -j 8``. The routing stage found the same 13 markers, the check
+stage moved the same two neighbours in one round, and the final database, DEF and netlist are byte for byte
+the ones signed off above; the touched paths printed the same lines. Sign-off, with the record compared::
+
+  PASS  frozen       25 of 25 items passed
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS hae-trial: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+An earlier attempt in that clone was stopped by hand: the clone still stood at ``314844b`` when ``make
+trial-layout`` was called, and that commit's target began the first change file's route; it was killed in its
+first minute and its results were removed.
+
 Not checked
 -----------
 
@@ -155,6 +173,3 @@ Not checked
   did not change since run 027.
 * The stage still checks no electrical rule of the gates that it maps; the sign-off's electrical check is
   what showed the slew of run 027 and its absence here.
-* The trial's record rows (``hae-trial`` in runs/signoff.csv) were written by this run's ``--record`` in the
-  trial folder and committed afterwards, so a later trial sign-off compares them; no trial sign-off has
-  compared them yet.

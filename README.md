@@ -108,7 +108,9 @@ layer from M1 to M9 outside the 57 nets and the two neighbours (59 nets rerouted
 of the patched RTL, the bench and gatesim on the patched sources, routing, drc, lvs, electrical and timing
 (setup +10.2 ps, hold +8.2 ps) passed. The write enables' hold at FF went from +14.8 to +23.2 ps. `make
 trial-unmappable` shows the stage stopping on a gate that no spare provides, and `make trial-clear-limit` the
-check stage stopping on markers that it may not clear.
+check stage stopping on markers that it may not clear. Built again from the committed stage in a clean clone
+at `b553eb4`, the trial gave the same layout byte for byte and SIGNOFF PASS with its record compared (30
+checks).
 
 ## Release 1.2
 
@@ -315,8 +317,8 @@ Closed:
   DEF and every sign-off figure of 026).
 - Timing models as early and late tables over transition and load, which any Liberty timer reads alike,
   checked against the block at table points of every kind.
-- CI (`make ci`, through .ci/run) from a clean clone with an empty HOME at `7a5b06b`: 5 passed, 0 failed, in
-  13 minutes. Later commits change documents and run records only.
+- CI (`make ci`, through .ci/run) from a clean clone with an empty HOME at `4ed943f`: 5 passed, 0 failed, in
+  12 minutes. Later commits change documents and run records only.
 
 Open:
 
@@ -395,7 +397,8 @@ Python 3 and patch (the metal-only ECO trial's RTL change is a patch in eco/).
 | `make xprop` | four-state reset check in Icarus |
 | `make cases` | writes the bench's cases from the reference model |
 | `make clock-report`, `make report-targets`, `make check-floorplan` | our own reports of the routed database |
-| `make drc-windows DRC_OUTS=...` | how many distinct windows signoff's drc draws covered, and what each found |
+| `make drc-windows DRC_OUTS=...` | how many distinct windows signoff's drc draws covered, and what each found; with `DRC_FOCUS=FILE`, how many of the windows listed in FILE |
+| `make net-windows` | the drc windows that hold the wires of the nets in `WINDOWS_NETS` (by default the metal-only trial's routed nets) |
 | `make size-by-unit` | cells and area by unit from the flow's synthesis, for the plan's size table |
 | `make gds-image` | the layout picture above, from the GDS |
 
