@@ -319,6 +319,14 @@ so signoff's draw, which builds the block at two lanes, still leaves the three a
      - Caught by ``test=minrepeat`` (case ``queued``). The last samples of a hop are filtered with the next hop's
        shortfall, and 25 words near the end of the record differ. At two lanes ``queued`` does not catch it.
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0's RTL is release 1.2's patched copy, and its bench also holds the case ``queued`` and the lane-count
+define. The same command on release 2.0's build at its commit (run 029, ``-j 8``, 147 s) caught 25 of the 30
+mutants over all modules and 19 of the 20 in control logic, with the same six survivors at the same lines, as
+the two-lane build predicts.
+
 Closure findings
 ----------------
 

@@ -71,3 +71,18 @@ Reports
   DRC WINDOWS: 171 of 294 windows covered by 7 draws
 
 The layout picture (runs/routed.png) is this run's; it differs from run 026's only in the PNG's metadata.
+
+Second mutant draw
+------------------
+
+``signoff run signoff/hae.toml --only mutants --seed 2 --out build/signoff/mutants-seed2 -j 8`` on the same
+clone (147 s)::
+
+  FAIL  mutants      1 of 2 items passed, 145 s
+        fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+The draw over all modules caught 25 of 30, one short of its bar, and the draw in control logic caught 19 of 20 and passed. The
+survivors are numbers 0, 5, 16, 20, 28 and 104, the six of release 1.2's draw (doc/design_review.rst, section
+Second mutant draw), at the same lines; the draw builds the block at two lanes, where the case ``queued``
+cannot reach numbers 0, 20 and 104 (run 024). The default draw passed in both sign-off runs above (28 of 30
+and 19 of 20).

@@ -36,7 +36,7 @@ from runs 022 and 023.
 | static IR drop | at most 3% a rail | 1.24% (8.7 mV), at 204.3 mW of which the macros' stated figures are 186.9 mW | 1.21% (8.5 mV), 204.9 mW |
 | DRC and LVS | the kit's deck clean beyond a stock block's rules | drc 0 violations in seven draws (171 of 294 windows); lvs passed | drc clean in seven draws (174 of 294 windows); lvs passed |
 | scan | full scan, chains of at most 400 flops, none ending on a synchronizer's first stage; no macro selected in shift | 30 core and 2 APB chains, longest 177; the flush with capture cycles passes every chain, with no macro enable active in 21,690 macro-cycles of shift | the same |
-| bench | every run passes on RTL and netlists; mutants 85% and 70% | 16 of 16 runs, gatesim 24 of 24; mutants 93.3% and 95.0% | the same |
+| bench | every run passes on RTL and netlists; mutants 85% and 70% | 16 of 16 runs, gatesim 24 of 24; mutants 93.3% and 95.0%; second draw (`--seed 2`, run 029) 83.3% (25 of 30, under the bar) and 95.0% | the same; second draw 25 of 30 and 19 of 20 |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | the same |
 | shift power | (measured, no limit) | 11.60 mW at TT, 0.032 macro selects a cycle (capture cycles only) | 11.71 mW at TT, 0.025 selects a cycle |
 
@@ -337,7 +337,7 @@ Open:
   resets after it, since the capture cycles after a shift stretch follow no schedule.
 - The bench at four and eight lanes runs the RTL only: gatesim, coverage, the four-state check and the scan
   flush were not run at those lane counts. signoff's own mutant draws build the block at two lanes, so the
-  second draw (`--seed 2`) still catches 25 of 30, under the 85% bar; the three survivors that need four lanes
+  second draw (`--seed 2`) still catches 25 of 30 on release 2.0 (run 029), under the 85% bar; the three survivors that need four lanes
   or more are caught there by `make lane-mutants`, and three change no output at any lane count.
 - A Liberty pin is one lumped capacitance, so at the SDC's driver the models can differ from the block; in
   release 1.2 by up to 3.3 ps at `dma_ready` and `apb_clk`, which check-liberty lists as lumped and does not
