@@ -418,7 +418,8 @@ TRIAL_CHANGE = eco/trial_write_enables.tcl
 TRIAL_SETTINGS = HAE_ECO_CHANGE=$(CURDIR)/$(TRIAL_CHANGE) HAE_ECO_REACH=40 HAE_ECO_ROUTE=held
 TRIAL_ROUTE_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(TRIAL_CHANGE) flow/eco_metal.tcl \
 	flow/eco_route_held.tcl flow/eco_wiring.tcl
-TRIAL_CLEAR_INPUTS = flow/eco_route_clear.tcl flow/eco_route_check.tcl flow/eco_route_held.tcl flow/eco_wiring.tcl
+TRIAL_CLEAR_INPUTS = flow/eco_route_clear.tcl flow/eco_route_check.tcl flow/eco_route_held.tcl flow/eco_wiring.tcl \
+	scripts/touched_paths.tcl
 
 .PHONY: trial-sources trial-synth trial-layout trial-unmappable trial-clear-limit
 
@@ -436,8 +437,9 @@ trial-synth: trial-sources
 	  VERILOG_FILES="$$(ls $(CURDIR)/$(TRIAL_SOURCES)/rtl/*.sv | tr '\n' ' ')" synth
 
 # The stage (flow/eco_metal.tcl) writes the variant's 6_1_fill.odb, kept as 5_4_eco.odb; the check and
-# clearing of its wires follow in a session of their own (flow/eco_route_clear.tcl), which starts again from
-# 5_4_eco.odb, then the flow's final report and GDS. The start's constraints serve every later stage. Each of
+# clearing of its wires follow (flow/eco_route_clear.tcl), which starts again from 5_4_eco.odb and does one
+# round a session until a session finds no marker (eco_clear.done) or fails, then the flow's final report and
+# GDS. The start's constraints serve every later stage. Each of
 # the two stages is done again when the content of its inputs changes. The touched paths are the macros' chip
 # and write enables.
 trial-layout: layout
@@ -454,10 +456,14 @@ trial-layout: layout
 	fi; \
 	clear=$$(echo "$$route $(subst $(CURDIR)/,,$(TRIAL_SETTINGS))" | cat - $(TRIAL_CLEAR_INPUTS) | sha1sum | cut -c1-40); \
 	if [ "$$(cat $(TRIAL_RESULTS)/clear.inputs 2>/dev/null)" != "$$clear" ]; then \
-	  rm -f $(TRIAL_RESULTS)/6_final.* $(TRIAL_RESULTS)/6_report* $(TRIAL_RESULTS)/clear.inputs && \
-	  cp $(TRIAL_RESULTS)/5_4_eco.odb $(TRIAL_RESULTS)/6_1_fill.odb && \
-	  $(TRIAL_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(TRIAL_SETTINGS) RUN_LOG_NAME_STEM=5_5_eco_clear run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_route_clear.tcl && \
+	  rm -f $(TRIAL_RESULTS)/6_final.* $(TRIAL_RESULTS)/6_report* $(TRIAL_RESULTS)/clear.inputs \
+	    $(TRIAL_RESULTS)/eco_clear_state.tcl $(TRIAL_RESULTS)/eco_clear.done && \
+	  cp $(TRIAL_RESULTS)/5_4_eco.odb $(TRIAL_RESULTS)/6_1_fill.odb || exit 1; \
+	  session=0; while [ ! -f $(TRIAL_RESULTS)/eco_clear.done ]; do \
+	    session=$$((session + 1)); [ $$session -le 8 ] || exit 1; \
+	    $(TRIAL_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(TRIAL_SETTINGS) RUN_LOG_NAME_STEM=5_5_eco_clear_$$session run \
+	      RUN_SCRIPT=$(CURDIR)/flow/eco_route_clear.tcl || exit 1; \
+	  done; \
 	  $(TRIAL_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_final.sdc do-6_report do-gds && \
 	  $(MAKE) --no-print-directory touched-paths FINAL_RESULTS=$(TRIAL_RESULTS) \
 	    TOUCHED_SPEF=$(TRIAL_RESULTS)/6_final.spef TOUCHED_PINS="ce_in we_in" TOUCHED_WORK=build/touched/trial && \
@@ -486,13 +492,15 @@ trial-clear-limit: trial-layout
 	mkdir -p $(TRIAL_CLEAR_LIMIT_RESULTS)
 	cp $(TRIAL_RESULTS)/5_4_eco.odb $(TRIAL_CLEAR_LIMIT_RESULTS)/6_1_fill.odb
 	cp $(TRIAL_RESULTS)/6_1_fill.sdc $(TRIAL_RESULTS)/eco_nets.txt $(TRIAL_CLEAR_LIMIT_RESULTS)/
+	rm -f $(TRIAL_CLEAR_LIMIT_RESULTS)/eco_clear_state.tcl $(TRIAL_CLEAR_LIMIT_RESULTS)/eco_clear.done
 	! $(ORFS) FLOW_VARIANT=trial-clear-limit DONT_USE_CELLS="$(DONT_USE)" HAE_ECO_ROUTE=held HAE_ECO_CLEAR_ROUNDS=0 \
-	  RUN_LOG_NAME_STEM=5_5_eco_clear run RUN_SCRIPT=$(CURDIR)/flow/eco_route_clear.tcl
-	grep "FLW-0969" $(FLOW_WORK)/logs/asap7/hae/trial-clear-limit/5_5_eco_clear.log
+	  RUN_LOG_NAME_STEM=5_5_eco_clear_1 run RUN_SCRIPT=$(CURDIR)/flow/eco_route_clear.tcl
+	grep "FLW-0969" $(FLOW_WORK)/logs/asap7/hae/trial-clear-limit/5_5_eco_clear_1.log
 
 # Worst setup and hold at the macros' chip enables, the paths that the ECO touches, and over the whole block, in
 # each mode at SS and FF, a session each, on FINAL_RESULTS with the parasitics in TOUCHED_SPEF ({corner} stands
-# for SS or FF). Any enable below TOUCHED_HOLD_GOAL of hold or below 0 of setup fails the target.
+# for SS or FF). Any enable below TOUCHED_HOLD_GOAL of hold or below 0 of setup, or any pin of the block over the
+# libraries' slew or load limits, fails the target.
 TOUCHED_SPEF ?= $(SIGNOFF_PARASITICS)/{corner}.spef
 TOUCHED_WORK ?= build/touched/final
 TOUCHED_HOLD_GOAL ?= 15

@@ -1,5 +1,6 @@
 # Worst setup and hold at the macros' chip enables, and over the whole block, as sign-off reads them, for one
-# mode and corner a session. These are the paths that the scan-shift ECO touches.
+# mode and corner a session, and the block's slew and load limits. These are the paths that the scan-shift ECO
+# touches.
 set mode $::env(TOUCHED_MODE)
 set corner $::env(TOUCHED_CORNER)
 set work [file normalize $::env(TOUCHED_WORK)/${mode}_$corner]
@@ -41,8 +42,20 @@ if {$worst_setup < 0 || $worst_hold < $::env(TOUCHED_HOLD_GOAL)} {
   exit 1
 }
 
+# SLEW AND LOAD
+# A change can break the electrical limits where no path fails, as a spare driving across the die did in the
+# metal-only trial's first try, so every pin of the block is held to the libraries' slew and load limits here.
+set slews [sta::max_slew_violation_count]
+set loads [sta::max_capacitance_violation_count]
+if {$slews > 0 || $loads > 0} {
+  report_check_types -max_slew -max_capacitance -violators > $work/electrical.rpt
+  puts [format "TOUCHED FAIL %s %s %d pins over the slew limit, %d over the load limit (%s)" \
+    $mode $corner $slews $loads $work/electrical.rpt]
+  exit 1
+}
+
 # WHOLE BLOCK
 set block_setup [sta::worst_slack_cmd max]
 set block_hold [sta::worst_slack_cmd min]
-puts [format "TOUCHED SUMMARY %s %s enables setup %.1f (%s) hold %.1f (%s); block setup %.1f hold %.1f" \
+puts [format "TOUCHED SUMMARY %s %s enables setup %.1f (%s) hold %.1f (%s); block setup %.1f hold %.1f; 0 pins over slew or load limits" \
   $mode $corner $worst_setup $setup_pin $worst_hold $hold_pin [expr {$block_setup * 1e12}] [expr {$block_hold * 1e12}]]

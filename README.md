@@ -388,7 +388,7 @@ Python 3 and patch (the metal-only ECO trial's RTL change is a patch in eco/).
 | `make trial-sources`, `trial-synth`, `trial-layout` | the metal-only ECO trial: the patched RTL copy, its synthesis for equiv, and the ECO stage on the routed database (flow variant trial); `signoff run signoff/trial.toml` signs it off |
 | `make trial-unmappable` | passes only if the ECO stage stops on a gate that no spare can take |
 | `make trial-clear-limit` | passes only if the ECO's check stage, allowed no round of clearing, stops on the trial's markers |
-| `make touched-paths` | worst setup and hold at the macros' chip enables (`TOUCHED_PINS` for others) and over the block, both modes at SS and FF |
+| `make touched-paths` | worst setup and hold at the macros' chip enables (`TOUCHED_PINS` for others) and over the block, both modes at SS and FF, and every pin held to the slew and load limits |
 | `make output-offsets` | each output's slack in the chains' and the timing ECO's views against sign-off's extraction, for the chains' aims |
 | `make shift-power` | shift power at TT from the scan flush's activity |
 | `make gate-mutants` | hand-made mutants of the macro selects' shift gate, each through every bench run |
