@@ -679,9 +679,10 @@ maps each gate onto the nearest free spare of its type within 40 um of its loads
 lifts dont_touch from the spares and tie nets that it rewires, checks that every cell keeps its master and
 place, and routes only the nets whose pins change with every other wire held, as release 1.2's stage did.
 ``flow/eco_route_clear.tcl`` then checks the new wires with the router's own rules and clears each marker by
-routing its ECO nets again beside the marker's neighbour, in rounds, at most four, each round checking the
-neighbours that moved as well; it names every neighbour that moves and stops on a clock net or on markers
-left after the last round. Sign-off's [frozen] keeps ``base_layers`` against the release's database, with the
+routing its ECO nets again beside the marker's neighbour, in rounds, at most four and each in a session of its
+own (a second route in one session left nets unrouted), each round checking the neighbours that moved as
+well; it names every neighbour that moves and stops on a clock net or on markers left after the last round.
+The touched-paths step then times the changed paths and holds every pin to the slew and load limits. Sign-off's [frozen] keeps ``base_layers`` against the release's database, with the
 change's nets and the named neighbours under ``except``.
 
 A change file should read the logic that the layout already has near its loads rather than decode a signal
@@ -692,7 +693,8 @@ one round long, stopped on a marker that its second route made. The second (run 
 copies of ``scan_shift`` that gate the chip enables, one spare inverter each and an AND2 at each write
 enable, 22 gates within 12 um of their loads; one round of clearing moved two named signal neighbours and no
 clock net, and the trial's sign-off passed with [frozen] keeping ``base_layers`` and every wire outside the
-change's 57 nets and those two.
+change's 57 nets and those two. Run 027's change file, tried again with the rounds, still stopped in its second
+round, on end-of-line markers between a neighbour and a held net that the router had to release.
 
 Clock tree
 ----------

@@ -164,6 +164,43 @@ An earlier attempt in that clone was stopped by hand: the clone still stood at `
 trial-layout`` was called, and that commit's target began the first change file's route; it was killed in its
 first minute and its results were removed.
 
+The first change file again
+---------------------------
+
+After the above, the first change file (run 027's, ``eco/trial_write_enables.tcl`` of ``314844b``, copied into
+the trial folder and named by ``TRIAL_CHANGE``) was routed again on the same start, to try the rounds on it.
+Its routing stage repeated run 027's (23 gates, 57 nets, 0 other nets changed, 13 markers).
+
+With every round in one session (the stage as committed in ``a19cea9``), round 1 moved run 027's four
+neighbours (``_031377_``, ``_055121_``, ``net3525``, ``net4679``), and the check after it, which now covers the
+moved neighbours' wires, found two markers: run 027's (``_008302_`` beside ``u_accum.u_bank_1.eco_we``) and
+one between the moved ``net4679`` and ``_058038_``. Round 2's route in the same session went 16, then 0
+violations over 2 nets, and the stage stopped::
+
+  [ERROR FLW-0989] ECO: nets left unrouted.
+
+A second route in one session had left nets unrouted before (the reason the check stage runs in a session of
+its own). So the stage now does one round a session (commit ``d234e7e``): it passes the rounds' state in
+``eco_clear_state.tcl``, and ``make trial-layout`` runs it until a session writes ``eco_clear.done`` or fails.
+With it, the second change file's trial gave the same layout byte for byte (its second session found no
+marker), and the first change file's round 2 ran in a session of its own: the router released the held net
+``_058327_`` (an end-of-line keep-out marker beside the regular neighbour ``_058038_``), stayed at 6 markers
+between those two nets for 52 passes, and the stage stopped, as it must::
+
+  [ERROR FLW-0986] ECO: 6 markers left after round 2, see .../5_route_drc_3_2.rpt.
+
+So the first change file still gives no layout free of markers, and no database of its was written.
+
+The electrical check. ``make touched-paths`` now also holds every pin of the block to the libraries' slew and
+load limits. On the second change file's layout it passes at every mode and corner (``0 pins over slew or
+load limits``), and on release 2.0's own database too. To see it fail, the flow's final report was made on the
+first change file's routing-stage database and the target run on it::
+
+  TOUCHED FAIL func SS 4 pins over the slew limit, 0 over the load limit (.../func_SS/electrical.rpt)
+  spare_56_buf_1/A   320.00  396.46  -76.46 (VIOLATED)   (spare_8_buf_2, spare_45_buf_2, spare_12_buf_1 the same)
+
+These are the four pins that sign-off's electrical check named in run 027.
+
 Not checked
 -----------
 
@@ -171,5 +208,5 @@ Not checked
   flow, not a release.
 * ``make trial-unmappable`` was not run again: it reads ``flow/eco_metal.tcl`` and its own change file, which
   did not change since run 027.
-* The stage still checks no electrical rule of the gates that it maps; the sign-off's electrical check is
-  what showed the slew of run 027 and its absence here.
+* The mapping step checks no electrical rule of the gates that it picks; the touched-paths step after the
+  route is the stage's first electrical check.

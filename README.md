@@ -60,7 +60,8 @@ Its layout inputs are those of `63b2f97`, which run 026 signed off first from a 
 commit earlier (`dc77cf7`, which differs in one fault script); run 029's DEF and netlist are byte for byte
 run 026's, and so is every figure of sign-off's report. Commits after `314844b` change the metal-only ECO
 trial (its change file, the check stage's rounds, its make targets and signoff/trial.toml), add a report of
-the drc windows that hold given nets, and documents and run records; none changes the flow of the layout or a
+the drc windows that hold given nets, hold the touched-paths report to the slew and load limits, and add
+documents and run records; none changes the flow of the layout or a
 sign-off step of release 2.0.
 
 What changes for the chip team:
@@ -88,7 +89,8 @@ What changes for the chip team:
   gates. `flow/eco_metal.tcl` maps each gate onto the nearest free spare of its type within 40 um and stops if
   there is none, adds, removes and moves no cell and takes out no fill, routes only the nets whose pins change
   with every other wire held, and then checks the new wires with the router's own rules and clears each marker
-  beside its neighbour, in rounds (at most four), naming every neighbour that moves; a clock net never moves.
+  beside its neighbour, in rounds (at most four, one a session), naming every neighbour that moves; a clock
+  net never moves.
   A change file should take its inputs from logic near its loads: the spares are small, and one that drives
   across the die breaks the slew limit (run 027). Sign-off's [frozen] keeps `base_layers` against release
   2.0's database (`signoff/trial.toml`).
@@ -110,7 +112,8 @@ of the patched RTL, the bench and gatesim on the patched sources, routing, drc, 
 trial-unmappable` shows the stage stopping on a gate that no spare provides, and `make trial-clear-limit` the
 check stage stopping on markers that it may not clear. Built again from the committed stage in a clean clone
 at `b553eb4`, the trial gave the same layout byte for byte and SIGNOFF PASS with its record compared (30
-checks).
+checks), and again the same layout with the check stage doing one round a session (`d234e7e`), which run 027's
+change file needed and still did not pass (run 028).
 
 ## Release 1.2
 
@@ -324,8 +327,11 @@ Open:
 
 - The router does not check corner spacing between its new wires and held shapes, so every routed metal-only
   fix needs the check stage, and a fix can move signal neighbours (two in run 028), each named and excepted
-  in [frozen] by hand. The stage maps gates without an electrical check of its own; sign-off's electrical check
-  is what judges a change file's drive (run 027 failed it).
+  in [frozen] by hand. The stage maps gates without an electrical check; the slew and load limits are checked
+  only after the route (`make touched-paths`, which fails on run 027's change file) and in sign-off.
+- Run 027's change file, routed again with the rounds of clearing (run 028), still stopped: its second round
+  left six end-of-line markers between a neighbour and a released held net (FLW-0986). Only the second change
+  file gave a layout free of markers.
 - There are no spare flops: a fix that needs a register needs new base layers.
 - `make compare-views` against release 1.2 fails on its rule that every clock pin is kept, since three
   register clock pins of release 2.0 carry new names from synthesis; the other 5,653 are kept, and the LEF is
