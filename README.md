@@ -320,8 +320,8 @@ Closed:
   DEF and every sign-off figure of 026).
 - Timing models as early and late tables over transition and load, which any Liberty timer reads alike,
   checked against the block at table points of every kind.
-- CI (`make ci`, through .ci/run) from a clean clone with an empty HOME at `4ed943f`: 5 passed, 0 failed, in
-  12 minutes. Later commits change documents and run records only.
+- CI (`make ci`, through .ci/run) from a clean clone with an empty HOME at `d234e7e`: 5 passed, 0 failed, in
+  11 minutes. Later commits change documents and run records only.
 
 Open:
 
