@@ -314,7 +314,8 @@ Closed:
   `base_layers` and every wire outside the change's 57 nets and two named signal neighbours.
 - `make signoff` with our own scan flush (with capture cycles and the macro enables), four-state check, clock
   report, target report, floorplan check and spare check, and `make handoff` with our own LEF, clock-report and
-  Liberty checks. Each of these is a signoff fault seen to fail on its bad input (faults 10 of 10 in runs 026 and 029).
+  Liberty checks. Each of these is a signoff fault seen to fail on its bad input (faults 10 of 10 in runs 026
+  and 029).
 - SIGNOFF PASS with the lock compared from an empty build folder: runs 016 and 017 (release 1.0), 019 (release
   1.1), 023 (release 1.2, the rebuild), 026 and 029 (release 2.0; 029 from the release commit alone, with the
   DEF and every sign-off figure of 026).
