@@ -4,7 +4,9 @@ HERAT-HAE design review
 The plan was reviewed before design work from the requirements and the plan alone, by working concrete cases
 through it and keeping the faults that a case could show. A second reading of the plan added the cases R10 to
 R13. Each row gives the failing case, its severity, the fix, and the bench run, assertion or flow run that
-covers it. Bench runs are named by their plusargs (``test=NAME``).
+covers it. Bench runs are named by their plusargs (``test=NAME``). Release 2.0 changed the physical
+architecture, and its plan was read for faults in the same way before its work began (section Release 2.0
+plan).
 
 .. list-table::
    :header-rows: 1
@@ -108,6 +110,73 @@ covers it. Bench runs are named by their plusargs (``test=NAME``).
      - When the last hop of the run is added, every later hop is cancelled, its segment freed and counted in
        ``CANCELLED``.
      - ``test=runend``: triggers keep coming after the run's last hop; cancellation count and a following run.
+
+Release 2.0 plan
+----------------
+
+Release 2.0 is a full-mask revision with release 1.1's patches folded into the sources, spare cells for
+metal-only fixes, the M5 straps at a new offset and a metal-only ECO stage (the plan, sections RTL freeze, Power
+grid, Spare cells and Metal-only fixes). Its plan was read for faults before the work began. The rows below are
+the cases that reading found, in the form of the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - A fill comparison of our own for the metal-only trial, before and after the fix, repeats a check that
+       sign-off's [frozen] makes with ``base_layers``: every cell, fill included, keeps its master and place
+       against the start database. The platform's fill list already holds decoupling cells, which the plan did
+       not state.
+     - low
+     - No own fill comparison: the trial's [frozen] keeps ``base_layers`` against release 2.0's database. The
+       plan states the decoupling cells' share of the fill (85.5% of its area in run 026; the plan, section
+       Spare cells, Flow).
+     - The trial's sign-off, run 028: [frozen] 25 of 25 items with ``base_layers``, 0 cells added, removed,
+       resized or moved, fill included.
+   * - D2
+     - A new layout with the old grid brings back the 110 missing V4 cuts at the template buffers
+       (PDN-0110): the VSS M5 strap at x = 114.72 um overlaps the buffers' M4 stripe ends by one cut width, and
+       only release 1.1's ECO had added the cuts by hand. Each template buffer's ground would again be fed by one
+       strap.
+     - high
+     - The M5 straps start at an offset of 4.256 um in place of 0.3 um, so that no strap straddles a macro
+       edge; the M9 straps, the supply pins, do not move (the plan, section Power grid).
+     - The grid logs of runs 025, 026 and 029 (no PDN-0110; on run 019's database 110 warnings with the old
+       offset and none with the new one, run 025), and ``make compare-views`` against release 1.2's views: the
+       LEF is the same (runs 026 and 029).
+   * - D3
+     - Folding release 1.1's patches into rtl/ breaks the make targets that apply them to a copy (release 1.0's
+       rebuild and the patched sources), and lets a record run of release 2.0 overwrite rows of the record that
+       older configurations share. A rebuild of release 1.2 at main would then build release 2.0.
+     - high
+     - Releases 1.0, 1.1 and 1.2 build only from their own commits; their flow variants, patches and sign-off
+       configurations left make (the plan, section RTL freeze).
+     - Run 023, release 1.2 rebuilt from a clean clone at its commit plus documents (``c8f65b7``): SIGNOFF PASS,
+       DEFs byte for byte run 022's. The build lines of each release in the release history.
+   * - D4
+     - A spare flop cannot join the clock tree in metal alone: the tree builder stops on a dont_touch flop
+       (ODB-0370), a sink added later is never balanced, and a flop left unclocked drops out of the clock
+       report.
+     - medium
+     - No spare flops; a fix that needs a register needs new base layers. Listed open in the release history
+       (section Open items, O4).
+     - The clock report over every flop and macro clock pin: ``CLOCK REPORT PASS`` for 5,638 register and 18
+       macro clock pins (run 029), every register and macro clock pin of the netlist at every corner.
+   * - D5
+     - Clearing the router's corner-spacing markers in a metal-only fix moves neighbouring nets: three signal
+       nets in release 1.2 (run 022). A moved net that [frozen] does not except fails sign-off, and a moved
+       clock net would change the clock report that the top timed with.
+     - medium
+     - The check stage names each signal neighbour that it moves (FLW-0977, FLW-0979), [frozen] lists those
+       under ``except``, and the stage stops on a clock net.
+     - Run 027 (four named signal neighbours moved, no clock net; the stage then stopped on a new marker) and
+       run 028 (two named neighbours, ``net3525`` and ``net3566``, no clock net; the trial's SIGNOFF PASS).
 
 Second mutant draw
 ------------------
