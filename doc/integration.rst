@@ -16,7 +16,8 @@ Releases 1.1 and 1.2 keep release 1.0's outline, pins, placement and clock tree,
 wiring of every net outside its ECO. Release 2.0 keeps the outline, pins and LEF, and its placement, tree and
 wiring are new (section Hand-off views), so a figure of run 017 describes release 1.0's layout; release 2.0's
 clock figures are in its clock report. Each table and paragraph of figures names its run and the report it was read from.
-Budgets and rules taken from the constraints or the specification carry no run.
+Budgets and rules taken from the constraints or the specification carry no run. The release history gives each
+release's commit, how it is built and what it changes for the top.
 
 Outline and pins
 ----------------
