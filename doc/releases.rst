@@ -1,12 +1,11 @@
 HERAT-HAE release history
 =========================
 
-Each release below opens with its commit, the run that built and signed it off, how it is built, and what
-changes for the chip team, then its tables. Every figure names the run that made it; the run records are in
-runs/ under their numbers. Releases are listed newest first. After them come the open items of the current
-release (sections Closed items and Open items) and the make targets (section Make targets).
-
-At main, make builds release 2.0. Releases 1.0, 1.1 and 1.2 build only from their own commits.
+HERAT-HAE has had four releases at one outline and one set of pins. Release 1.0 was the first signed-off
+layout. Releases 1.1 and 1.2 were ECOs on its routed database that hold the SRAM macros unselected in scan
+shift. Release 2.0 is a full-mask revision that carries that change in its RTL and adds spare cells for
+metal-only fixes. At main, make builds release 2.0, and releases 1.0, 1.1 and 1.2 build only from their own
+commits. Each figure names the run that made it, and the run records are in runs/ under their numbers.
 
 Release 2.0
 -----------

@@ -95,22 +95,22 @@ Closed (in full in the release history, section Closed items):
 Open, one line each; the detail is in the release history, section Open items, under the same number. Nothing
 is pending in signoff/pending: these are weaknesses, not misses of a bar.
 
-- O1: the router misses corner spacing at held shapes; a metal-only fix needs the check stage and may move neighbours.
-- O2: the metal-only stage maps gates with no electrical check; slew and load are checked only after the route.
+- O1: the router misses corner spacing at held shapes, so a metal-only fix needs the check stage and can move neighbours.
+- O2: the metal-only stage maps gates with no electrical check, which comes only after the route.
 - O3: run 027's change file still stops in the check stage's second round (six end-of-line markers).
-- O4: there are no spare flops; a fix that needs a register needs new base layers.
+- O4: there are no spare flops, so a fix that needs a register needs new base layers.
 - O5: `make compare-views` against release 1.2 fails its kept-clock-pin rule on three renamed register pins.
 - O6: setup +11.0 ps (`dma_ready`, against +28.5 ps in release 1.2) and hold +8.3 ps are the thinnest margins.
 - O7: the bench's read-modify-write rule for the accumulator banks is scoped out of the scan test.
 - O8: the bench at four and eight lanes runs the RTL only (no gatesim, coverage, four-state check or flush).
 - O9: signoff's second mutant draw (`--seed 2`) catches 25 of 30 at two lanes, under the 85% bar.
-- O10: a Liberty pin is one lumped capacitance; only OpenSTA has read the models.
+- O10: a Liberty pin is one lumped capacitance, and only OpenSTA has read the models.
 - O11: the output hold chains rest on the neighbours' 350 ps insertion at every corner, which may be pessimistic.
 - O12: the clock trunk's rule is double spacing and triple width on M6 and M7, not double width.
-- O13: the scan-shift test runs inside `test=apb_reset`; the scan flush compares 10,370 bits.
+- O13: the scan-shift test runs inside `test=apb_reset`, and the scan flush compares 10,370 bits.
 - O14: timing through the SRAM macros rests on the fakeram models' single typical view.
 - O15: the SDC sets no clock-path transition limit of its own.
-- O16: the Liberty models carry the block's derates; the top must not derate the instance again.
+- O16: the Liberty models carry the block's derates, so the top must not derate the instance again.
 - O17: the LEF abstract has no antenna data, since the kit states no antenna rules.
 - O18: the Liberty check times the models and the block with the same timer.
-- O19: seven drc draws covered 171 of 294 windows; the whole die was never checked in one run.
+- O19: seven drc draws covered 171 of 294 windows, and the whole die was never checked in one run.
