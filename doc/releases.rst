@@ -5,13 +5,15 @@ HERAT-HAE has had four releases at one outline and one set of pins. Release 1.0 
 layout. Releases 1.1 and 1.2 were ECOs on its routed database that hold the SRAM macros unselected in scan
 shift. Release 2.0 is a full-mask revision that carries that change in its RTL and adds spare cells for
 metal-only fixes. At main, make builds release 2.0, and releases 1.0, 1.1 and 1.2 build only from their own
-commits. Each figure names the run that made it, and the run records are in runs/ under their numbers.
+commits. A section's figures come from the release run that it names, unless a table or sentence names
+another run. The run records are in runs/ under their numbers.
 
 Release 2.0
 -----------
 
-Release 2.0 is commit ``314844b``, built from an empty build folder at that commit and signed off in run 029: a
-clean clone that was never moved, ``make signoff SIGNOFF_ARGS=--record`` at 8 threads, gave SIGNOFF PASS with the
+Release 2.0 is commit ``314844b``, a full-mask revision with release 1.2's function, outline, pins and LEF,
+built from RTL to GDS in one flow with spare cells for metal-only fixes. It was built from an empty build
+folder at that commit and signed off in run 029: a clean clone that was never moved, ``make signoff SIGNOFF_ARGS=--record`` at 8 threads, gave SIGNOFF PASS with the
 lock compared, faults 10 of 10 and our seven steps passing, and renewed the record to the committed file byte
 for byte; ``signoff run --release`` on the same build gave SIGNOFF PASS with 30 checks and the record compared,
 and ``make handoff`` passed its three view checks. Its layout inputs are those of ``63b2f97``, which run 026
@@ -23,8 +25,7 @@ report to the slew and load limits, and add documents and run records; none chan
 a sign-off step of release 2.0.
 
 How it is built: at main or at ``314844b``, from an empty build folder, ``make signoff`` and then ``make
-handoff`` (section Make targets). It is a full-mask revision with release 1.2's function, outline, pins and LEF,
-built from RTL to GDS in one flow with spare cells for metal-only fixes.
+handoff`` (section Make targets).
 
 What changes for the chip team:
 
@@ -59,7 +60,7 @@ What changes for the chip team:
 Whole block against release 1.2
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The targets of the requirements with release 2.0's figures (runs 026 and 029, equal to the last digit) beside
+The block's targets with release 2.0's figures (runs 026 and 029, equal to the last digit) beside
 release 1.2's (runs 022 and 023).
 
 .. list-table::
@@ -232,16 +233,17 @@ clone at ``b553eb4``, the trial gave the same layout byte for byte and SIGNOFF P
    * - equivalence
      - equiv against a synthesis of the patched RTL: pass
 
-Whole block and touched paths, the flow's extraction of each layout for the touched paths (``make touched-paths
-TOUCHED_PINS="ce_in we_in"``) and sign-off's report for the rest (run 028):
+Whole block and touched paths. The whole-block rows are sign-off's figures of run 026 (release 2.0) and run
+028 (the trial). The touched-path rows (``we_in`` and ``ce_in``) were measured in run 028 on both layouts, with
+the flow's extraction of each (``make touched-paths TOUCHED_PINS="ce_in we_in"``).
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
-     - release 2.0 (run 026)
-     - trial (run 028)
+     - release 2.0
+     - trial
    * - setup, SS
      - +11.0 ps
      - +10.2 ps
@@ -285,8 +287,8 @@ with 31 checks and our six steps passing, ``signoff run --release`` on the same 
 handoff`` passed its three checks. Release 1.0's and release 1.2's DEFs of run 023 are byte for byte those of
 run 022, and every figure of sign-off's report but the bench's wall time is the same.
 
-How it is built: at main, make builds release 2.0; release 1.2 builds only from its commit (``git checkout
-cae46f5``, then ``make signoff``).
+How it is built: only from its own commit (``git checkout cae46f5``, then ``make signoff``). At main, make
+builds release 2.0.
 
 Its function, RTL, bench and cells are release 1.1's. Two things changed for the chip team:
 
@@ -450,9 +452,9 @@ NAND2 of ``test_mode`` and ``scan_en``, four buffers and an AND2 at each macro's
 sites beside the pins. The same stage adds the 110 V4 cuts that the grid generator had left out where a VSS
 strap meets the template buffers' stripe ends (the plan, section Power grid).
 
-How it is built: only from its own commit (``git checkout 7568aac``, then ``make signoff``), or as release 1.2's
-flow variant eco-1.1 at release 1.2's commit (``make eco-layout RELEASE=1.1`` and ``make handoff
-RELEASE=1.1``), which rebuilt its layout and views in run 023.
+How it is built: from its own commit (``git checkout 7568aac``, then ``make signoff``). At release 1.2's
+commit its layout and views can also be rebuilt as the flow variant eco-1.1 (``make eco-layout RELEASE=1.1``
+and ``make handoff RELEASE=1.1``), which run 023 did. At main no target builds it.
 
 .. list-table::
    :header-rows: 1
@@ -549,9 +551,12 @@ the same build gave SIGNOFF PASS with nothing open, and ``make handoff`` wrote t
 database and sign-off's extraction, with its three view checks passing. Run 017 counted 29 checks because it
 ran with ``--record``, which leaves the record check out; a plain run of the same configuration has 30.
 
-How it is built: only from its own commit (``git checkout f6185a2``, then ``make signoff``), or at release 1.2's
-commit as ``make release-1.0`` and ``make handoff RELEASE=1.0``, which rebuilt its database and views in run 023
-(its DEF byte-identical to run 022's). Later releases' views have the same files, but for the timing models,
+How it is built: from its own commit (``git checkout f6185a2``, then ``make signoff``). At release 1.2's
+commit its database and views can also be rebuilt with ``make release-1.0`` and ``make handoff RELEASE=1.0``,
+which run 023 did (its DEF byte-identical to run 022's). At main no target builds it.
+
+What it gave the chip team: the block's outline, pins and LEF, which every later release keeps, and the first
+set of views, listed below. Later releases' views have the same files, but for the timing models,
 which are an early and a late table model for each mode and corner since release 1.2.
 
 .. list-table::
@@ -624,8 +629,9 @@ What release 2.0 closes, in full; the README gives it in a few lines.
 Open items
 ----------
 
-The open items of release 2.0. Each is a weakness or a check not made, not a miss of a sign-off bar; the
-README lists them one line each under these numbers.
+The open items of release 2.0, which the README lists one line each under these numbers. Each is a weakness
+or a check not made. None fails a bar of the signed-off configuration: the second mutant draw of O9 is an
+extra draw that the sign-off run does not make.
 
 .. list-table::
    :header-rows: 1
