@@ -421,7 +421,7 @@ TRIAL_ROUTE_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(T
 TRIAL_CLEAR_INPUTS = flow/eco_route_clear.tcl flow/eco_route_check.tcl flow/eco_route_held.tcl flow/eco_wiring.tcl \
 	scripts/touched_paths.tcl
 
-.PHONY: trial-sources trial-synth trial-layout trial-unmappable trial-clear-limit
+.PHONY: trial-sources trial-synth trial-layout trial-unmappable trial-electrical trial-clear-limit
 
 trial-sources:
 	@sum=$$(cat $(TRIAL_SOURCE_INPUTS) | sha1sum | cut -c1-40); \
@@ -482,6 +482,20 @@ trial-unmappable: layout
 	  HAE_ECO_CHANGE=$(CURDIR)/eco/trial_unmappable.tcl HAE_ECO_REACH=40 RUN_LOG_NAME_STEM=5_4_eco run \
 	  RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl
 	grep "FLW-0957" $(FLOW_WORK)/logs/asap7/hae/trial-unmappable/5_4_eco.log
+
+# The stage must stop before the route on a change that breaks the slew or load limit: the first trial's change
+# file (eco/trial_long_reach.tcl, run 027) drives four buffers across the die from one spare. The target passes
+# only when the stage fails with FLW-0947.
+TRIAL_ELECTRICAL_RESULTS = $(FLOW_WORK)/results/asap7/hae/trial-electrical
+
+trial-electrical: layout
+	mkdir -p $(TRIAL_ELECTRICAL_RESULTS)
+	cp $(FLOW_RESULTS)/6_final.odb $(TRIAL_ELECTRICAL_RESULTS)/5_eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(TRIAL_ELECTRICAL_RESULTS)/5_eco_start.sdc
+	! $(ORFS) FLOW_VARIANT=trial-electrical DONT_USE_CELLS="$(DONT_USE)" \
+	  HAE_ECO_CHANGE=$(CURDIR)/eco/trial_long_reach.tcl HAE_ECO_REACH=40 RUN_LOG_NAME_STEM=5_4_eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl
+	grep "FLW-0947" $(FLOW_WORK)/logs/asap7/hae/trial-electrical/5_4_eco.log
 
 # The check stage must stop on markers that it is not allowed to clear: with no round of clearing allowed, it
 # stops with FLW-0969 on the markers that the trial's route left (13 in run 028). It reads the routing stage's

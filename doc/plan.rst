@@ -682,8 +682,11 @@ place, and routes only the nets whose pins change with every other wire held, as
 routing its ECO nets again beside the marker's neighbour, in rounds, at most four and each in a session of its
 own (a second route in one session left nets unrouted), each round checking the neighbours that moved as
 well; it names every neighbour that moves and stops on a clock net or on markers left after the last round.
-The touched-paths step then times the changed paths and holds every pin to the slew and load limits. Sign-off's [frozen] keeps ``base_layers`` against the release's database, with the
-change's nets and the named neighbours under ``except``.
+Before the route the stage holds every pin on the nets whose pins change to the slow corner's slew and load
+limits, with placement parasitics, and stops on a pin over one (FLW-0947). After the route the touched-paths
+step times the changed paths and holds every pin of the block to the same limits with the flow's extraction.
+Sign-off's [frozen] keeps ``base_layers`` against the release's database, with the change's nets and the named
+neighbours under ``except``.
 
 A change file should read the logic that the layout already has near its loads rather than decode a signal
 again in one place: the spares are small (INVx2 and AND2x2 are the strongest), so a spare that drives gates
@@ -695,6 +698,12 @@ enable, 22 gates within 12 um of their loads; one round of clearing moved two na
 clock net, and the trial's sign-off passed with [frozen] keeping ``base_layers`` and every wire outside the
 change's 57 nets and those two. Run 027's change file, tried again with the rounds, still stopped in its second
 round, on end-of-line markers between a neighbour and a held net that the router had to release.
+
+Run 027's change file is kept as ``eco/trial_long_reach.tcl``, a bad input for the check before the route:
+placement parasitics read 411 ps at its four buffer inputs against the limit of 320 ps, where the route gave
+397 ps, and ``make trial-electrical`` passes only when the stage stops there (run 030). The second change
+file's worst pin read 118.7 ps. Placement parasitics take no detour of the route, so the check after the route
+stays.
 
 Clock tree
 ----------

@@ -19,8 +19,9 @@ for byte; ``signoff run --release`` on the same build gave SIGNOFF PASS with 30 
 and ``make handoff`` passed its three view checks. Its layout inputs are those of ``63b2f97``, which run 026
 signed off first from a build that had begun one commit earlier (``dc77cf7``, which differs in one fault
 script); run 029's DEF and netlist are byte for byte run 026's, and so is every figure of sign-off's report.
-Commits after ``314844b`` change the metal-only ECO trial (its change file, the check stage's rounds, its make
-targets and signoff/trial.toml), add a report of the drc windows that hold given nets, hold the touched-paths
+Commits after ``314844b`` change the metal-only ECO trial (its change file, the check stage's rounds, the
+stage's check of the slew and load limits before the route, its make targets and signoff/trial.toml), add a
+report of the drc windows that hold given nets, hold the touched-paths
 report to the slew and load limits, and add documents and run records; none changes the flow of the layout or
 a sign-off step of release 2.0.
 
@@ -50,7 +51,8 @@ What changes for the chip team:
   1.2% of the placed cells and are not counted as hold buffers. There are no spare flops.
 * A later fix can use them in the metal layers alone. The fix is written as an RTL patch and a change file of
   gates. ``flow/eco_metal.tcl`` maps each gate onto the nearest free spare of its type within 40 um and stops if
-  there is none, adds, removes and moves no cell and takes out no fill, routes only the nets whose pins change
+  there is none, adds, removes and moves no cell and takes out no fill, holds the changed nets to the slew and
+  load limits with placement parasitics (since run 030), routes only the nets whose pins change
   with every other wire held, and then checks the new wires with the router's own rules and clears each marker
   beside its neighbour, in rounds (at most four, one a session), naming every neighbour that moves; a clock
   net never moves. A change file should take its inputs from logic near its loads: the spares are small, and
@@ -644,8 +646,12 @@ extra draw that the sign-off run does not make.
        metal-only fix needs the check stage, and a fix can move signal neighbours (two in run 028), each named
        and excepted in [frozen] by hand.
    * - O2
-     - The metal-only ECO stage maps gates without an electrical check; the slew and load limits are checked
-       only after the route (``make touched-paths``, which fails on run 027's change file) and in sign-off.
+     - The metal-only ECO stage picks each spare by distance alone. Since run 030 it holds the change's nets to
+       the slow corner's slew and load limits before the route, with placement parasitics, and stops on a pin
+       over one (``make trial-electrical``: run 027's change file read 411 ps there and 397 ps after the route),
+       but it picks no other spare or stronger cell, and placement parasitics take no detour of the route. So
+       the check after the route (``make touched-paths``, which also fails on run 027's change file) and
+       sign-off stay the final ones. Until run 030 the stage had no electrical check before the route.
    * - O3
      - Run 027's change file, routed again with the rounds of clearing (run 028), still stopped: its second
        round left six end-of-line markers between a neighbour and a released held net (FLW-0986). Only the
@@ -751,6 +757,9 @@ build/, which may be a link to a cache folder.
        database (flow variant trial); ``signoff run signoff/trial.toml`` signs it off
    * - ``make trial-unmappable``
      - passes only if the ECO stage stops on a gate that no spare can take
+   * - ``make trial-electrical``
+     - passes only if the ECO stage stops before the route on a change that breaks the slew limit (run 027's
+       change file)
    * - ``make trial-clear-limit``
      - passes only if the ECO's check stage, allowed no round of clearing, stops on the trial's markers
    * - ``make touched-paths``

@@ -292,6 +292,43 @@ foreach object $lifted {
 }
 check_base_layers "after the edits"
 
+# ELECTRICAL LIMITS
+# The spares are small, and a gate mapped far from its loads breaks the slew limit where no path fails (0.397
+# ns at SS after the route in run 027). So before the route every pin on the nets whose pins changed is held
+# to the slow corner's slew and load limits with placement parasitics, and the stage stops on a pin over one.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+set over {}
+foreach name [lsort [dict keys $touched]] {
+  set net [get_nets $name]
+  set worst ""
+  foreach pin [get_pins -of_objects $net] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      utl::error FLW 947 "ECO: no slew at [get_full_name $pin]."
+    }
+    if {$worst eq "" || $slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  if {$worst eq ""} {
+    utl::error FLW 947 "ECO: net $name has no pin."
+  }
+  utl::info FLW 948 [format "ECO: worst slew %6.1f ps at %-40s net %s" $worst $worst_pin $name]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -net $net -violators -verbose
+  set report [string trim [sta::redirect_string_end]]
+  if {$report ne ""} {
+    lappend over $name
+    puts $report
+  }
+}
+if {[llength $over] > 0} {
+  utl::error FLW 947 "ECO: [llength $over] nets over the slew or load limit before the route: $over"
+}
+utl::info FLW 948 "ECO: every pin of [dict size $touched] nets within the slew and load limits before the route"
+
 # ROUTING
 # Only the nets whose pins changed lose their wires, and every other routed net is held.
 set own [lsort [dict keys $touched]]

@@ -66,7 +66,9 @@ commits (release history, each release's section).
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` signs the block
 off. It also needs OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`), Yosys, OpenROAD, KLayout with
 its Python module (`PYTHON_EXE`, for the layout picture and the drc window count), Verilator, Icarus Verilog,
-Python 3 and patch (the metal-only ECO trial's RTL change is a patch in eco/).
+Python 3 and patch (the metal-only ECO trial's RTL change is a patch in eco/). CI runs with Icarus Verilog 13
+and Verilator 5.046. With the older Icarus Verilog 12 and Verilator 5.032 first on PATH, the four-state check
+does not compile (it uses `break`) and signoff's coverage check stops with an error.
 
 Documents in doc/, in reStructuredText: the interface specification, the plan with the floorplan, clocking,
 power grid, spare cells and timing margins, the design review, the integration notes and the release history.
@@ -89,7 +91,7 @@ Open, one line each, with the detail in the release history, section Open items,
 Nothing is pending in signoff/pending.
 
 - O1: the router misses corner spacing at held shapes, so a metal-only fix needs the check stage and can move neighbours.
-- O2: the metal-only stage maps gates with no electrical check, which comes only after the route.
+- O2: the metal-only stage picks spares by distance alone, and its check before the route sees no detour.
 - O3: run 027's change file still stops in the check stage's second round (six end-of-line markers).
 - O4: there are no spare flops, so a fix that needs a register needs new base layers.
 - O5: `make compare-views` against release 1.2 fails its kept-clock-pin rule on three renamed register pins.
