@@ -215,7 +215,9 @@ trial-unmappable`` shows the stage stopping on a gate that no spare provides, an
 the check stage stopping on markers that it may not clear. Built again from the committed stage in a clean
 clone at ``b553eb4``, the trial gave the same layout byte for byte and SIGNOFF PASS with its record compared
 (30 checks), and again the same layout with the check stage doing one round a session (``d234e7e``), which run
-027's change file needed and still did not pass (run 028).
+027's change file needed and still did not pass (run 028). Run 030 added the stage's slew and load check before
+the route, on which run 027's change file now stops (``make trial-electrical``); the trial's layout from the
+changed stage is run 028's byte for byte, and its sign-off gave SIGNOFF PASS again with the record compared.
 
 .. list-table::
    :header-rows: 1

@@ -11,8 +11,8 @@ ASAP7, with a 1.0 GHz core clock, two correlator lanes, about 65,000 placed cell
 
 The current release is 2.0, commit `314844b`: a full-mask revision with release 1.2's function, outline, pins
 and LEF, built from RTL to GDS in one flow with spare cells for metal-only fixes. Built from an empty build
-folder at that commit in run 029, `make signoff` gave **SIGNOFF PASS** with the lock compared and our seven
-sign-off steps passing, `signoff run --release` on the same build gave SIGNOFF PASS with 30 checks and nothing
+folder at that commit in run 029, `make signoff` gave **SIGNOFF PASS** with the lock compared and our six own
+scripts passing, `signoff run --release` on the same build gave SIGNOFF PASS with 30 checks and nothing
 open, and `make handoff` passed its three view checks. The figures below come from run 029 at `314844b`, which
 are run 026's to the last digit. Earlier releases, the views compared and the metal-only ECO trial are in the
 release history in doc/.
