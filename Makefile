@@ -470,32 +470,26 @@ trial-layout: layout
 	  echo $$clear > $(TRIAL_RESULTS)/clear.inputs; \
 	else echo "trial-layout: $(TRIAL_RESULTS) is up to date"; fi
 
-# The stage must stop on a gate that no spare can take (eco/trial_unmappable.tcl asks for a three-input NAND).
-# The target passes only when the stage fails with FLW-0957, which it reaches before any routing.
-TRIAL_UNMAPPABLE_RESULTS = $(FLOW_WORK)/results/asap7/hae/trial-unmappable
+# BAD CHANGE FILES
+# Each target passes only when the stage fails with its message before any routing: trial-unmappable on a gate
+# that no spare can take (eco/trial_unmappable.tcl asks for a three-input NAND, FLW-0957), and
+# trial-electrical on a change that breaks the slew or load limit (eco/trial_long_reach.tcl, the first trial's
+# change file of run 027, drives four buffers across the die from one spare, FLW-0947).
+define trial_must_stop
+	mkdir -p $(FLOW_WORK)/results/asap7/hae/$@
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/results/asap7/hae/$@/5_eco_start.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_WORK)/results/asap7/hae/$@/5_eco_start.sdc
+	! $(ORFS) FLOW_VARIANT=$@ DONT_USE_CELLS="$(DONT_USE)" \
+	  HAE_ECO_CHANGE=$(CURDIR)/$(1) HAE_ECO_REACH=40 RUN_LOG_NAME_STEM=5_4_eco run \
+	  RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl
+	grep "$(2)" $(FLOW_WORK)/logs/asap7/hae/$@/5_4_eco.log
+endef
 
 trial-unmappable: layout
-	mkdir -p $(TRIAL_UNMAPPABLE_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(TRIAL_UNMAPPABLE_RESULTS)/5_eco_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(TRIAL_UNMAPPABLE_RESULTS)/5_eco_start.sdc
-	! $(ORFS) FLOW_VARIANT=trial-unmappable DONT_USE_CELLS="$(DONT_USE)" \
-	  HAE_ECO_CHANGE=$(CURDIR)/eco/trial_unmappable.tcl HAE_ECO_REACH=40 RUN_LOG_NAME_STEM=5_4_eco run \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl
-	grep "FLW-0957" $(FLOW_WORK)/logs/asap7/hae/trial-unmappable/5_4_eco.log
-
-# The stage must stop before the route on a change that breaks the slew or load limit: the first trial's change
-# file (eco/trial_long_reach.tcl, run 027) drives four buffers across the die from one spare. The target passes
-# only when the stage fails with FLW-0947.
-TRIAL_ELECTRICAL_RESULTS = $(FLOW_WORK)/results/asap7/hae/trial-electrical
+	$(call trial_must_stop,eco/trial_unmappable.tcl,FLW-0957)
 
 trial-electrical: layout
-	mkdir -p $(TRIAL_ELECTRICAL_RESULTS)
-	cp $(FLOW_RESULTS)/6_final.odb $(TRIAL_ELECTRICAL_RESULTS)/5_eco_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(TRIAL_ELECTRICAL_RESULTS)/5_eco_start.sdc
-	! $(ORFS) FLOW_VARIANT=trial-electrical DONT_USE_CELLS="$(DONT_USE)" \
-	  HAE_ECO_CHANGE=$(CURDIR)/eco/trial_long_reach.tcl HAE_ECO_REACH=40 RUN_LOG_NAME_STEM=5_4_eco run \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl
-	grep "FLW-0947" $(FLOW_WORK)/logs/asap7/hae/trial-electrical/5_4_eco.log
+	$(call trial_must_stop,eco/trial_long_reach.tcl,FLW-0947)
 
 # The check stage must stop on markers that it is not allowed to clear: with no round of clearing allowed, it
 # stops with FLW-0969 on the markers that the trial's route left (13 in run 028). It reads the routing stage's
