@@ -15,7 +15,9 @@ Change (commit ``00bb0a4``):
   without a slew, stops the stage (FLW-0947). The limits are the libraries' own: 320 ps at the standard
   cells and 227 ps at the macros' inputs.
 * Run 027's change file is kept as ``eco/trial_long_reach.tcl``, and ``make trial-electrical`` runs the stage
-  on it and passes only when the stage fails with FLW-0947.
+  on it and passes only when the stage fails with FLW-0947. It shares its recipe with ``make
+  trial-unmappable`` (commit ``184d1e3``). Both passed again after that commit, and ``make trial-electrical``
+  failed when its recipe was made to look for another message.
 
 Where it ran: the trial clone of run 028 (``/var/cache/hae-trial28``, run 026's ``6_final.odb`` as the
 start), 8 threads, moved to ``00bb0a4``.
