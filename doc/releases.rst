@@ -607,7 +607,8 @@ What release 2.0 closes, in full; the README gives it in a few lines.
 * RTL of every unit at full size, with ``LANES`` = 2, and the macro selects held off in scan shift.
 * Self-checking bench with twelve runs (tb/), with the macro models' select count and the scan-shift test.
   Bench, coverage and mutants in CI; the bench at four and eight lanes in CI (``make bench-lanes``), with every
-  run passing; four-state reset check. Eleven hand-made mutants of the shift gate are each caught (``make
+  run passing; four-state reset check, at two lanes and, since run 031, at four and eight lanes in ``make
+  bench-lanes``. Eleven hand-made mutants of the shift gate are each caught (``make
   gate-mutants``), and the second mutant draw's three survivors that need a hop to wait for the accumulator
   are each caught at four and eight lanes by the case ``queued`` (``make lane-mutants``, run 024).
 * Constraints for the functional and shift modes, with a written reason for every exception.
@@ -672,8 +673,8 @@ extra draw that the sign-off run does not make.
      - The bench's read-modify-write rule for the accumulator banks is not checked from a scan test's start to
        the resets after it, since the capture cycles after a shift stretch follow no schedule.
    * - O8
-     - The bench at four and eight lanes runs the RTL only: gatesim, coverage, the four-state check and the
-       scan flush were not run at those lane counts.
+     - The bench at four and eight lanes runs the RTL only: gatesim, coverage and the scan flush were not run
+       at those lane counts. The four-state check runs at both since run 031.
    * - O9
      - signoff's own mutant draws build the block at two lanes, so the second draw (``--seed 2``) still catches
        25 of 30 on release 2.0 (run 029), under the 85% bar; the three survivors that need four lanes or more
@@ -732,7 +733,8 @@ build/, which may be a link to a cache folder.
      - what it does
    * - ``make ci``
      - the test command: ``signoff run --only lock,design,bench,coverage,mutants``, the model's self-checks,
-       the four-state reset check, the bench at four and eight lanes, and the flow through global placement
+       the four-state reset check, the bench and the four-state check at four and eight lanes, and the flow
+       through global placement
        with our floorplan and constraint checks and ``signoff run --early``
    * - ``make final``
      - synthesis, floorplan, placement with the spare cells, clock tree, routing, fill and GDS (build/flow)
@@ -775,7 +777,8 @@ build/, which may be a link to a cache folder.
    * - ``make gate-mutants``
      - hand-made mutants of the macro selects' shift gate, each through every bench run
    * - ``make bench-lanes``, ``make lane-mutants``
-     - the bench at four and eight lanes; the second draw's lane-count survivors there
+     - the bench and the four-state reset check at four and eight lanes; the second draw's lane-count
+       survivors there
    * - ``make sim``
      - builds the bench in Verilator and runs every run
    * - ``make xprop``

@@ -59,6 +59,19 @@ for run in $runs; do
   fi
 done
 
+# FOUR-STATE CHECK
+# The reset check of make xprop in Icarus, with the lane count passed to the design
+if iverilog -g2012 -DHAE_LANES="$lanes" -o "$work/hae_xprop.vvp" -s hae_xprop_tb $rtl $models \
+    tests/xprop/hae_xprop_tb.sv > "$work/xprop_build.log" 2>&1 &&
+   vvp -n "$work/hae_xprop.vvp" > "$work/xprop.log" 2>&1 &&
+   grep -qx "XPROP PASS" "$work/xprop.log"; then
+  echo "lanes $lanes xprop: pass"
+  passed=$((passed + 1))
+else
+  echo "lanes $lanes xprop: FAIL ($(grep '^XPROP' "$work/xprop.log" 2>/dev/null | tail -n 1))"
+  failed=$((failed + 1))
+fi
+
 # RESULT
 finished=$(date +%s)
 echo "lanes $lanes: $passed passed, $failed failed (build $((built - began)) s, runs $((finished - built)) s)"

@@ -26,7 +26,12 @@ module hae_xprop_tb;
   logic [31:0] scan_in;
   logic [31:0] scan_out;
 
+  // A netlist of hae has no parameters, so the lane count is passed only when HAE_LANES is defined
+`ifdef HAE_LANES
+  hae #(.LANES(`HAE_LANES)) dut (
+`else
   hae dut (
+`endif
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .ddc_valid   (ddc_valid),

@@ -50,7 +50,7 @@ seven draws ran in run 026 and again in run 029, and the whole die was never che
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which .ci/run calls: the lock, design, bench, coverage and mutant checks of `signoff`, the model's self-checks, the four-state reset check, the bench at four and eight lanes, and the flow through global placement with `signoff run --early` |
+| `make ci` | the test command, which .ci/run calls: the lock, design, bench, coverage and mutant checks of `signoff`, the model's self-checks, the four-state reset check, the bench and that check at four and eight lanes, and the flow through global placement with `signoff run --early` |
 | `make signoff` | the flow from RTL to the routed, timing-fixed GDS, then `signoff run signoff/hae.toml` and our six own scripts: scan flush, four-state check, clock report, target report, floorplan check and spare check |
 | `make handoff` | after `make signoff`: GDS, LEF, netlists, SPEF, SDC, early and late Liberty models and the clock report in build/handoff, with our three view checks |
 | `make compare-views OLD_RELEASE=1.2 OLD_HANDOFF=...` | the views against an older release's: the LEF must be the same and every clock pin kept |
@@ -97,7 +97,7 @@ Nothing is pending in signoff/pending.
 - O5: `make compare-views` against release 1.2 fails its kept-clock-pin rule on three renamed register pins.
 - O6: setup +11.0 ps (`dma_ready`) and hold +8.3 ps are the thinnest margins (run 029).
 - O7: the bench's read-modify-write rule for the accumulator banks is scoped out of the scan test.
-- O8: the bench at four and eight lanes runs the RTL only (no gatesim, coverage, four-state check or flush).
+- O8: the bench at four and eight lanes runs the RTL only (no gatesim, coverage or scan flush).
 - O9: signoff's second mutant draw (`--seed 2`) catches 25 of 30 at two lanes, under the 85% bar (run 029).
 - O10: a Liberty pin is one lumped capacitance, and only OpenSTA has read the models.
 - O11: the output hold chains rest on the neighbours' 350 ps insertion at every corner, which may be pessimistic.
