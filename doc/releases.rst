@@ -659,7 +659,7 @@ extra draw that the sign-off run does not make.
      - Run 027's change file, routed again with the rounds of clearing (run 028), still stopped: its second
        round left six end-of-line markers between a neighbour and a released held net (FLW-0986). Only the
        second change file gave a layout free of markers. Since run 030 that change file stops before the route
-       on the slew limit, so the check stage's failure on it can no longer be reached with it.
+       on the slew limit and no longer reaches the check stage, whose failure on it stays open.
    * - O4
      - There are no spare flops: a fix that needs a register needs new base layers.
    * - O5
