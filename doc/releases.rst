@@ -186,13 +186,14 @@ DRC window cover
 ^^^^^^^^^^^^^^^^
 
 signoff's drc checks, by its rule for a die of this size, 59 of the die's 294 windows of 10 um a draw, favouring
-the windows with more wiring; other seeds draw others. On release 2.0's layout, seven draws (the default and
-seeds 3 to 8, in run 026 and again in run 029) covered 171 of the 294 windows and found no violation; the whole
-die was never checked in one run. On the metal-only ECO trial's layout (run 028) seven draws were clean as well;
-they cover 37 of the 49 windows that hold a wire of the change's 57 nets (``make net-windows``, then ``make
-drc-windows`` with ``DRC_FOCUS``). The twelve windows left undrawn lie in rows 4 and 9, where the write enables
-reach their macros' pins; sign-off's routing check, the router's rules over the whole die, found no violation
-there.
+the windows with more wiring; other seeds draw others. On release 2.0's layout, seven draws (the default and seeds
+3 to 8, in run 026 and again in run 029) covered 171 of the 294 windows and found no violation. Eight more draws
+on run 029's build (seeds 9 to 16, run 032) found none either and raised the cover to 191 windows, each of the
+last four adding one or two; the whole die was never checked in one run. On the metal-only ECO trial's layout (run
+028) seven draws were clean as well; they cover 37 of the 49 windows that hold a wire of the change's 57 nets
+(``make net-windows``, then ``make drc-windows`` with ``DRC_FOCUS``). The twelve windows left undrawn lie in rows
+4 and 9, where the write enables reach their macros' pins; sign-off's routing check, the router's rules over the
+whole die, found no violation there.
 
 Metal-only ECO trial (runs 027 and 028)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -716,9 +717,9 @@ extra draw that the sign-off run does not make.
      - The Liberty check times the models and the block with the same timer (OpenSTA), so it shows that the
        models state the block's timing, not how another timer reads them.
    * - O19
-     - signoff's drc checks 59 of the die's 294 windows a draw; seven draws covered 171 of them on release 2.0
-       and 37 of the 49 windows that hold the metal-only trial's wires (section DRC window cover). The whole die
-       was never checked in one run.
+     - signoff's drc checks 59 of the die's 294 windows a draw; fifteen draws covered 191 of them on release 2.0
+       (run 032), and seven draws 37 of the 49 windows that hold the metal-only trial's wires (section DRC
+       window cover). The whole die was never checked in one run.
 
 Make targets
 ------------

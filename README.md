@@ -34,7 +34,7 @@ release history in doc/.
 | layers | signals M1 to M7, M8 and M9 power only | signals on M2 to M7, no overflow at global route (19.3% of their capacity); routing check clean | 026, 029 |
 | SLVT share | at most 35% of cells | 0.50% of 65,009 cells | 026, 029 |
 | static IR drop | at most 3% a rail | 1.24% (8.7 mV), at 204.3 mW of which the macros' stated figures are 186.9 mW | 026, 029 |
-| DRC and LVS | the kit's deck clean beyond a stock block's rules | drc 0 violations in seven draws (171 of 294 windows); lvs passed | 026, 029 |
+| DRC and LVS | the kit's deck clean beyond a stock block's rules | drc 0 violations in fifteen draws (191 of 294 windows); lvs passed | 029, 032 |
 | scan | full scan, chains of at most 400 flops, none ending on a synchronizer's first stage; no macro selected in shift | 30 core and 2 APB chains, longest 177; the flush with capture cycles passes every chain, with no macro enable active in 21,690 macro-cycles of shift | 026, 029 |
 | bench | every run passes on RTL and netlists; mutants 85% and 70% | 16 of 16 runs, gatesim 24 of 24; mutants 93.3% and 95.0%; second draw (`--seed 2`) 83.3% (25 of 30, under the bar) and 95.0% | 026, 029 |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.3% of branches | 026, 029 |
@@ -43,8 +43,9 @@ release history in doc/.
 The clock rows come from the hand-off's clock report on sign-off's extraction, the hold-buffer and SLVT rows
 from our target report, and the rest from sign-off's report; run 026 gave the same figures. Figures that rest
 on the fakeram macros' typical-only, abstract timing models are estimates, and so are power and IR drop, which
-take the macros' stated 8 mW and 4 mW. signoff's drc checks 59 of the die's 294 windows of 10 um a draw; the
-seven draws ran in run 026 and again in run 029, and the whole die was never checked in one run.
+take the macros' stated 8 mW and 4 mW. signoff's drc checks 59 of the die's 294 windows of 10 um a draw; seven
+draws ran in run 026 and again in run 029 and eight more in run 032, and the whole die was never checked in
+one run.
 
 ## Build and test
 
@@ -108,4 +109,4 @@ Nothing is pending in signoff/pending.
 - O16: the Liberty models carry the block's derates, so the top must not derate the instance again.
 - O17: the LEF abstract has no antenna data, since the kit states no antenna rules.
 - O18: the Liberty check times the models and the block with the same timer.
-- O19: seven drc draws covered 171 of 294 windows (run 029), and the whole die was never checked in one run.
+- O19: fifteen drc draws covered 191 of 294 windows (run 032), and the whole die was never checked in one run.
