@@ -477,6 +477,7 @@ trial-layout: layout
 # change file of run 027, drives four buffers across the die from one spare, FLW-0947).
 define trial_must_stop
 	mkdir -p $(FLOW_WORK)/results/asap7/hae/$@
+	rm -f $(FLOW_WORK)/logs/asap7/hae/$@/5_4_eco.log
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/results/asap7/hae/$@/5_eco_start.odb
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_WORK)/results/asap7/hae/$@/5_eco_start.sdc
 	! $(ORFS) FLOW_VARIANT=$@ DONT_USE_CELLS="$(DONT_USE)" \

@@ -1,7 +1,4 @@
-# The first trial's change file (run 027), kept as a bad input for the metal-only stage's electrical check.
-# Its decode sits in the middle of the logic band and drives four quarter buffers across the die, whose
-# inputs broke the slew limit after the route (0.397 ns at SS). make trial-electrical passes only when the
-# stage stops on them before the route.
+# A BAD INPUT: RUN 027'S CHANGE FILE, WHOSE DECODE DRIVES FOUR BUFFERS ACROSS THE DIE
 set block [ord::get_db_block]
 
 # SCAN-SHIFT DECODE

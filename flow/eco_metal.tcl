@@ -294,9 +294,9 @@ check_base_layers "after the edits"
 
 # ELECTRICAL LIMITS
 # The spares are small, and a gate mapped far from its loads breaks the slew limit where no path fails (0.397
-# ns at SS after the route in run 027). So before the route every pin on the nets whose pins changed is held
-# to the slow corner's slew and load limits with placement parasitics, and the stage stops on a pin over one.
-source $::env(PLATFORM_DIR)/setRC.tcl
+# ns at SS after the route in run 027). Before the route every pin on the nets whose pins changed is held to
+# the slew and load limits at the session's corners, with placement parasitics, and the stage stops on a pin
+# over one.
 estimate_parasitics -placement
 set over {}
 foreach name [lsort [dict keys $touched]] {
@@ -305,7 +305,7 @@ foreach name [lsort [dict keys $touched]] {
   foreach pin [get_pins -of_objects $net] {
     set slew [get_property $pin slew_max]
     if {$slew eq ""} {
-      utl::error FLW 947 "ECO: no slew at [get_full_name $pin]."
+      utl::error FLW 946 "ECO: no slew at [get_full_name $pin]."
     }
     if {$worst eq "" || $slew > $worst} {
       set worst $slew
@@ -313,7 +313,7 @@ foreach name [lsort [dict keys $touched]] {
     }
   }
   if {$worst eq ""} {
-    utl::error FLW 947 "ECO: net $name has no pin."
+    utl::error FLW 946 "ECO: net $name has no pin."
   }
   utl::info FLW 948 [format "ECO: worst slew %6.1f ps at %-40s net %s" $worst $worst_pin $name]
   sta::redirect_string_begin

@@ -61,6 +61,7 @@ done
 
 # FOUR-STATE CHECK
 # The reset check of make xprop in Icarus, with the lane count passed to the design
+rm -f "$work/hae_xprop.vvp" "$work/xprop.log"
 if iverilog -g2012 -DHAE_LANES="$lanes" -o "$work/hae_xprop.vvp" -s hae_xprop_tb $rtl $models \
     tests/xprop/hae_xprop_tb.sv > "$work/xprop_build.log" 2>&1 &&
    vvp -n "$work/hae_xprop.vvp" > "$work/xprop.log" 2>&1 &&
@@ -68,7 +69,8 @@ if iverilog -g2012 -DHAE_LANES="$lanes" -o "$work/hae_xprop.vvp" -s hae_xprop_tb
   echo "lanes $lanes xprop: pass"
   passed=$((passed + 1))
 else
-  echo "lanes $lanes xprop: FAIL ($(grep '^XPROP' "$work/xprop.log" 2>/dev/null | tail -n 1))"
+  reason=$(grep '^XPROP' "$work/xprop.log" 2>/dev/null | tail -n 1)
+  echo "lanes $lanes xprop: FAIL (${reason:-$(grep -m 1 -i error "$work/xprop_build.log" 2>/dev/null)})"
   failed=$((failed + 1))
 fi
 
