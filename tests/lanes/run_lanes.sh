@@ -70,7 +70,7 @@ if iverilog -g2012 -DHAE_LANES="$lanes" -o "$work/hae_xprop.vvp" -s hae_xprop_tb
   passed=$((passed + 1))
 else
   reason=$(grep '^XPROP' "$work/xprop.log" 2>/dev/null | tail -n 1)
-  echo "lanes $lanes xprop: FAIL (${reason:-$(grep -m 1 -i error "$work/xprop_build.log" 2>/dev/null)})"
+  echo "lanes $lanes xprop: FAIL (${reason:-$(tail -n 1 "$work/xprop_build.log" 2>/dev/null)})"
   failed=$((failed + 1))
 fi
 
