@@ -699,11 +699,11 @@ clock net, and the trial's sign-off passed with [frozen] keeping ``base_layers``
 change's 57 nets and those two. Run 027's change file, tried again with the rounds, still stopped in its second
 round, on end-of-line markers between a neighbour and a held net that the router had to release.
 
-Run 027's change file is kept as ``eco/trial_long_reach.tcl``, a bad input for the check before the route:
-placement parasitics read 411 ps at its four buffer inputs against the limit of 320 ps, where the route gave
-397 ps, and ``make trial-electrical`` passes only when the stage stops there (run 030). The second change
-file's worst pin read 118.7 ps. Placement parasitics take no detour of the route, so the check after the route
-stays.
+Run 027's change file is kept as ``eco/trial_long_reach.tcl``, a bad input for the check before the route. In
+run 030 placement parasitics read 407 to 411 ps at its four buffer inputs against the limit of 320 ps, where
+the routed extraction had read up to 396.5 ps (run 028), and ``make trial-electrical`` passes only when the
+stage stops there. The second change file's worst pin read 118.7 ps (run 030). Placement parasitics take no
+detour of the route, and the check after the route stays for that reason.
 
 Clock tree
 ----------

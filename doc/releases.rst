@@ -20,7 +20,8 @@ and ``make handoff`` passed its three view checks. Its layout inputs are those o
 signed off first from a build that had begun one commit earlier (``dc77cf7``, which differs in one fault
 script); run 029's DEF and netlist are byte for byte run 026's, and so is every figure of sign-off's report.
 Commits after ``314844b`` change the metal-only ECO trial (its change file, the check stage's rounds, the
-stage's check of the slew and load limits before the route, its make targets and signoff/trial.toml), add a
+stage's check of the slew and load limits before the route, its make targets and signoff/trial.toml), run the
+four-state check at four and eight lanes as well (its testbench is unchanged at two lanes), add a
 report of the drc windows that hold given nets, hold the touched-paths
 report to the slew and load limits, and add documents and run records; none changes the flow of the layout or
 a sign-off step of release 2.0.
@@ -191,9 +192,10 @@ the windows with more wiring; other seeds draw others. On release 2.0's layout, 
 on run 029's build (seeds 9 to 16, run 032) found none either and raised the cover to 191 windows, each of the
 last four adding one or two; the whole die was never checked in one run. On the metal-only ECO trial's layout (run
 028) seven draws were clean as well; they cover 37 of the 49 windows that hold a wire of the change's 57 nets
-(``make net-windows``, then ``make drc-windows`` with ``DRC_FOCUS``). The twelve windows left undrawn lie in rows
-4 and 9, where the write enables reach their macros' pins; sign-off's routing check, the router's rules over the
-whole die, found no violation there.
+(``make net-windows``, then ``make drc-windows`` with ``DRC_FOCUS``). Eight more draws on the trial (run 032)
+were clean and raised that to 45 of 49. The four windows left undrawn lie in rows 4 and 9, where the write
+enables reach their macros' pins; sign-off's routing check, the router's rules over the whole die, found no
+violation there.
 
 Metal-only ECO trial (runs 027 and 028)
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -651,10 +653,10 @@ extra draw that the sign-off run does not make.
        and excepted in [frozen] by hand.
    * - O2
      - The metal-only ECO stage picks each spare by distance alone. Since run 030 it holds the change's nets to
-       the slow corner's slew and load limits before the route, with placement parasitics, and stops on a pin
-       over one (``make trial-electrical``: run 027's change file read 411 ps there and 397 ps after the route),
-       but it picks no other spare or stronger cell, and placement parasitics take no detour of the route. So
-       the check after the route (``make touched-paths``, which also fails on run 027's change file) and
+       the slew and load limits before the route, with placement parasitics, and stops on a pin over one
+       (``make trial-electrical``, where run 027's change file read up to 411 ps before the route and 396.5 ps
+       after it). It picks no other spare or stronger cell, and placement parasitics take no detour of the
+       route. The check after the route (``make touched-paths``, which also fails on run 027's change file) and
        sign-off stay the final ones. Until run 030 the stage had no electrical check before the route.
    * - O3
      - Run 027's change file, routed again with the rounds of clearing (run 028), still stopped: its second
@@ -718,7 +720,7 @@ extra draw that the sign-off run does not make.
        models state the block's timing, not how another timer reads them.
    * - O19
      - signoff's drc checks 59 of the die's 294 windows a draw; fifteen draws covered 191 of them on release 2.0
-       (run 032), and seven draws 37 of the 49 windows that hold the metal-only trial's wires (section DRC
+       (run 032), and fifteen draws 45 of the 49 windows that hold the metal-only trial's wires (section DRC
        window cover). The whole die was never checked in one run.
 
 Make targets

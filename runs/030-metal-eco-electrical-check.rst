@@ -9,29 +9,35 @@ stage.
 
 Change (commit ``00bb0a4``):
 
-* ``flow/eco_metal.tcl``, after the edits and before the route, estimates placement parasitics with the
-  platform's layer RC and, for every net whose pins changed, prints the worst slew over its pins (FLW-0948)
-  and reports the net's slew and load violators at the session's corners. A net with any violator, or a pin
-  without a slew, stops the stage (FLW-0947). The limits are the libraries' own: 320 ps at the standard
-  cells and 227 ps at the macros' inputs.
+* ``flow/eco_metal.tcl``, after the edits and before the route, estimates placement parasitics and, for every
+  net whose pins changed, prints the worst slew over its pins (FLW-0948) and reports the net's slew and load
+  violators at the session's corners (slow and fast, functional mode). A net with any violator stops the
+  stage (FLW-0947). The limits are the libraries' own: 320 ps at the standard cells and 227 ps at the macros'
+  inputs.
 * Run 027's change file is kept as ``eco/trial_long_reach.tcl``, and ``make trial-electrical`` runs the stage
   on it and passes only when the stage fails with FLW-0947. It shares its recipe with ``make
-  trial-unmappable`` (commit ``184d1e3``). Both passed again after that commit, and ``make trial-electrical``
-  failed when its recipe was made to look for another message.
+  trial-unmappable`` (commit ``184d1e3``). Both passed with the shared recipe just before that commit, and
+  ``make trial-electrical`` failed when its recipe was made to look for another message (no log kept).
 
-Where it ran: the trial clone of run 028 (``/var/cache/hae-trial28``, run 026's ``6_final.odb`` as the
-start), 8 threads, moved to ``00bb0a4``.
+Where it ran: the trial clone of run 028, with run 026's ``6_final.odb`` as the start, 8 threads, at
+``34c20c4`` with the changed script, Makefile and change file copied in, then moved to ``00bb0a4``.
 
 The first change file
 ---------------------
 
 ``make trial-electrical`` passed. The stage mapped the same 23 gates as in run 027 and stopped before the
-route, after 25 seconds::
+route (the target's wall time was 25 s). From the stage's log::
 
-  [INFO FLW-0948] ECO: worst slew  411.0 ps at spare_56_buf_1/A    net eco_scan_shift_n
-  Pin spare_56_buf_1/A ^ (corner slow)   max slew 320.00  slew 411.02  Slack -91.02 (VIOLATED)
-  (spare_8_buf_2/A 410.48, spare_45_buf_2/A 407.28, spare_12_buf_1/A 407.03)
+  [INFO FLW-0948] ECO: worst slew  411.0 ps at spare_56_buf_1/A                         net eco_scan_shift_n
+  Pin spare_56_buf_1/A ^ (corner slow)
+  max slew  320.00
+  slew      411.02
+  ----------------
+  Slack     -91.02 (VIOLATED)
   [ERROR FLW-0947] ECO: 1 nets over the slew or load limit before the route: eco_scan_shift_n
+
+The report lists ``spare_8_buf_2/A`` (410.48 ps), ``spare_45_buf_2/A`` (407.28 ps) and ``spare_12_buf_1/A``
+(407.03 ps) in the same form.
 
 ====================  ================================  ==========================================
 pin                   before the route (placement)      after the route (run 028, touched-paths)
@@ -71,9 +77,20 @@ compared (14 min)::
   PASS  record       20 of 20 items passed, 0 s
   SIGNOFF PASS hae-trial: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Setup +10.2 ps and hold +8.2 ps, as in run 028. The run began with the clone at ``34c20c4`` and the three
-changed files of ``00bb0a4`` copied in; the clone moved to ``00bb0a4`` while it ran, which changed no file that
-sign-off reads (the stage's script, the Makefile and documents).
+Setup +10.2 ps and hold +8.2 ps, as in run 028. The run began with the clone at ``34c20c4`` and the changed
+script, Makefile and change file of ``00bb0a4`` copied in. The clone moved to ``00bb0a4`` while it ran, which
+changed documents besides those three files, none of which sign-off reads.
+
+Changes after a reading of the check
+------------------------------------
+
+Commit ``6d6ffc1`` gives a net without a pin and a pin without a slew their own message (FLW-0946), so that
+FLW-0947 means a broken limit alone, and ``make trial-electrical``'s search for it can match nothing else. It
+no longer loads the platform's layer RC a second time, since the design's loading has already done so. The
+bad-input targets remove the stage's log before they run it. In the trial clone of run 027, moved to
+``6d6ffc1``: ``make trial-electrical`` and ``make trial-unmappable`` passed, the first with the same four pins
+and slews as above, and ``make trial-layout`` redid both stages (25 min) and gave the same routing-stage
+database (MD5 ``12ebb842...``), the same final DEF and netlist as run 028 and the same touched-path lines.
 
 Not checked
 -----------

@@ -20,3 +20,13 @@ drc-windows`` over all fifteen::
 Every draw passed with 0 violations. Each of the last four added one or two windows, so more seeds add little:
 the draw keeps to the windows with more wiring, and 103 windows were never drawn. The whole die was still not
 checked in one run.
+
+The same eight seeds on the metal-only trial's layout (run 030's, which is run 028's byte for byte; ``signoff run
+signoff/trial.toml --only drc --seed N``, 16 to 20 min each) passed with 0 violations and drew the same windows,
+to 191 of 294 over fifteen draws with the seven of run 028. Of the 49 windows that hold the trial change's
+wires (``make net-windows``), ``make drc-windows`` with ``DRC_FOCUS`` counts::
+
+  FOCUS WINDOWS: 45 of 49 listed windows covered; not covered: 1,4 5,9 11,4 15,4
+
+against 37 of 49 after seven draws. The four left lie in rows 4 and 9, where write enables reach their macros'
+pins, and sign-off's routing check found no violation there.

@@ -49,4 +49,4 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 029-release-2.0-at-commit,sign-off,11.0,0,8.3,0,0,7886.2,65073,release 2.0 from an empty folder at its commit 314844b never moved: SIGNOFF PASS (faults 10 of 10; seven own steps) and release bars SIGNOFF PASS (30 checks); DEF netlist views and every sign-off figure equal to run 026
 030-metal-eco-electrical-check,sign-off,10.2,0,8.2,0,0,7886.2,65073,metal-only ECO stage holds the changed nets to the slew and load limits before the route: run 027's change file stops there (411 ps against 320); the trial's layout byte for byte run 028's; SIGNOFF PASS for the trial with the record compared
 031-lanes-four-state,bench,,,,,,,,four-state reset check at four and eight lanes in make bench-lanes: both pass (13 of 13 each); fails on a copy with the APB interrupt registers left out of reset
-032-drc-draws,drc,,,,,0,,,eight more drc draws on release 2.0 (seeds 9 to 16): all clean; fifteen draws cover 191 of 294 windows
+032-drc-draws,drc,,,,,0,,,eight more drc draws on release 2.0 and on the metal-only trial (seeds 9 to 16): all clean; fifteen draws cover 191 of 294 windows and 45 of the 49 windows of the trial change

@@ -9,13 +9,13 @@ ASAP7, with a 1.0 GHz core clock, two correlator lanes, about 65,000 placed cell
 
 ![Routed layout of run 029, release 2.0, M2 to M7: two macro rows of nine, logic band and pin channels](runs/routed.png)
 
-The current release is 2.0, commit `314844b`: a full-mask revision with release 1.2's function, outline, pins
-and LEF, built from RTL to GDS in one flow with spare cells for metal-only fixes. Built from an empty build
-folder at that commit in run 029, `make signoff` gave **SIGNOFF PASS** with the lock compared and our six own
-scripts passing, `signoff run --release` on the same build gave SIGNOFF PASS with 30 checks and nothing
-open, and `make handoff` passed its three view checks. The figures below come from run 029 at `314844b`, which
-are run 026's to the last digit. Earlier releases, the views compared and the metal-only ECO trial are in the
-release history in doc/.
+The current release is 2.0, commit `314844b`: a full-mask revision with release 1.2's function, outline, pins and
+LEF, built from RTL to GDS in one flow with spare cells for metal-only fixes. Built from an empty build folder at
+that commit in run 029, `make signoff` gave **SIGNOFF PASS** with the lock compared and our six own scripts
+passing, `signoff run --release` on the same build gave SIGNOFF PASS with 30 checks and nothing open, and `make
+handoff` passed its three view checks. The figures below come from run 029 at `314844b`, which are run 026's to
+the last digit, and the drc row also from run 032. Earlier releases, the views compared and the metal-only ECO
+trial are in the release history in doc/.
 
 ## Targets
 
@@ -51,7 +51,7 @@ one run.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, which .ci/run calls: the lock, design, bench, coverage and mutant checks of `signoff`, the model's self-checks, the four-state reset check, the bench and that check at four and eight lanes, and the flow through global placement with `signoff run --early` |
+| `make ci` | the test command, which .ci/run calls: the design, bench, coverage and mutant checks of `signoff`, the model's self-checks, the four-state reset check, the bench and that check at four and eight lanes, and the flow through global placement with `signoff run --early` |
 | `make signoff` | the flow from RTL to the routed, timing-fixed GDS, then `signoff run signoff/hae.toml` and our six own scripts: scan flush, four-state check, clock report, target report, floorplan check and spare check |
 | `make handoff` | after `make signoff`: GDS, LEF, netlists, SPEF, SDC, early and late Liberty models and the clock report in build/handoff, with our three view checks |
 | `make compare-views OLD_RELEASE=1.2 OLD_HANDOFF=...` | the views against an older release's: the LEF must be the same and every clock pin kept |
@@ -91,9 +91,9 @@ Closed (in full in the release history, section Closed items):
 Open, one line each, with the detail in the release history, section Open items, under the same number.
 Nothing is pending in signoff/pending.
 
-- O1: the router misses corner spacing at held shapes, so a metal-only fix needs the check stage and can move neighbours.
+- O1: the router misses corner spacing at held shapes; a metal-only fix needs the check stage and can move neighbours.
 - O2: the metal-only stage picks spares by distance alone, and its check before the route sees no detour.
-- O3: run 027's change file still stops in the check stage's second round (six end-of-line markers).
+- O3: the check stage stopped in its second round on run 027's change file, which now stops before the route.
 - O4: there are no spare flops, so a fix that needs a register needs new base layers.
 - O5: `make compare-views` against release 1.2 fails its kept-clock-pin rule on three renamed register pins.
 - O6: setup +11.0 ps (`dma_ready`) and hold +8.3 ps are the thinnest margins (run 029).
