@@ -631,8 +631,8 @@ What release 2.0 closes, in full; the README gives it in a few lines.
   DEF and every sign-off figure of 026).
 * Timing models as early and late tables over transition and load, which any Liberty timer reads alike,
   checked against the block at table points of every kind.
-* CI (``make ci``, through .ci/run) from a clean clone with an empty HOME at ``b6366ac``: 5 passed, 0 failed, in
-  15 minutes. Later commits change documents and run records only.
+* CI (``make ci``, through .ci/run) from a clean clone with an empty HOME at ``78e7b2a``: 5 passed, 0 failed, in
+  14 minutes. Later commits change documents and run records only.
 
 Open items
 ----------

@@ -85,8 +85,8 @@ Closed (in full in the release history, section Closed items):
 - Constraints for both modes, and the flow to GDS with our own scripts and a metal-only ECO stage (trial, run 028).
 - Our own sign-off steps and view checks, each a signoff fault seen to fail (faults 10 of 10, runs 026 and 029).
 - SIGNOFF PASS from an empty build folder in runs 016, 017, 019, 023, 026 and 029 (release 2.0 at its commit).
-- CI (`make ci`, through .ci/run) from a clean clone with an empty HOME at `b6366ac`: 5 passed, 0 failed, in
-  15 minutes. Later commits change documents and run records only.
+- CI (`make ci`, through .ci/run) from a clean clone with an empty HOME at `78e7b2a`: 5 passed, 0 failed, in
+  14 minutes. Later commits change documents and run records only.
 
 Open, one line each, with the detail in the release history, section Open items, under the same number.
 Nothing is pending in signoff/pending.
