@@ -84,6 +84,7 @@ module hae #(
   logic        state_run;
   logic        state_readout;
   logic        state_done;
+  logic        done_enter;
   logic [16:0] snap_hops;
   logic [31:0] snap_ignored;
   logic [31:0] snap_tag_misses;
@@ -189,6 +190,7 @@ module hae #(
   logic        readout_start;
   logic [63:0] readout_header;
   logic        readout_flush;
+  logic        readout_last;
   logic        readout_done;
   logic        readout_enable;
   logic        ro_rd_req;
@@ -291,6 +293,7 @@ module hae #(
     .state_run       (state_run),
     .state_readout   (state_readout),
     .state_done      (state_done),
+    .done_enter      (done_enter),
     .snap_hops       (snap_hops),
     .snap_ignored    (snap_ignored),
     .snap_tag_misses (snap_tag_misses),
@@ -315,6 +318,7 @@ module hae #(
     .state_run          (state_run),
     .state_readout      (state_readout),
     .state_done         (state_done),
+    .done_enter         (done_enter),
     .snap_hops          (snap_hops),
     .snap_ignored       (snap_ignored),
     .snap_tag_misses    (snap_tag_misses),
@@ -376,6 +380,7 @@ module hae #(
     .readout_start      (readout_start),
     .readout_header     (readout_header),
     .readout_flush      (readout_flush),
+    .readout_last       (readout_last),
     .readout_done       (readout_done)
   );
 
@@ -576,6 +581,7 @@ module hae #(
     .start        (readout_start),
     .header       (readout_header),
     .flush        (readout_flush),
+    .last         (readout_last),
     .done         (readout_done),
     .clock_enable (readout_enable),
     .rd_req       (ro_rd_req),

@@ -15,6 +15,7 @@ module hae_control (
   output logic        state_run,
   output logic        state_readout,
   output logic        state_done,
+  output logic        done_enter,
 
   // SNAPSHOT
   output logic [16:0] snap_hops,
@@ -88,6 +89,7 @@ module hae_control (
   output logic        readout_start,
   output logic [63:0] readout_header,
   output logic        readout_flush,
+  input  logic        readout_last,
   input  logic        readout_done
 );
 
@@ -104,14 +106,22 @@ module hae_control (
   localparam logic [10:0] CORRELATION_WORDS = 11'd136;
 
   // COMMANDS
+  // An ABORT does nothing once the last word has moved, in its own cycle (readout_last) or the one before
+  // (readout_done). The stream is flushed in the ABORT's cycle. dma_ready reaches the run state only, not the
+  // hop logic, which is idle in readout anyway.
   logic active_run;
   logic run_begin;
+  logic abort_run;
+  logic abort_readout;
   logic abort;
 
   assign active_run = state_run | state_readout;
   assign cmd_refused = cmd_start & active_run;
   assign run_begin = cmd_start & ~active_run;
-  assign abort = cmd_abort & active_run;
+  assign abort_run = cmd_abort & state_run;
+  assign abort_readout = cmd_abort & state_readout & ~readout_last & ~readout_done;
+  assign abort = abort_run | abort_readout;
+  assign readout_flush = cmd_abort & state_readout & ~readout_done;
 
   // RUN CONFIGURATION
   logic [15:0] hops_target;
@@ -143,9 +153,9 @@ module hae_control (
   logic        hop_outside;
 
   assign last_hop = hops_added[15:0] == hops_target;
-  assign hop_added = accum_done & state_run & ~abort;
+  assign hop_added = accum_done & state_run & ~abort_run;
   assign run_end = hop_added & last_hop;
-  assign halt = abort | run_end;
+  assign halt = abort_run | run_end;
   assign hop_in_run = hop_start & state_run & ~halt;
   assign hop_outside = hop_start & ~hop_in_run;
 
@@ -276,7 +286,7 @@ module hae_control (
   assign rejected = take_go & ~result_accept;
 
   always_comb begin
-    if (abort)
+    if (abort_run)
       cancelled = {1'b0, in_flight} + 3'(hop_start);
     else if (run_end)
       cancelled = {1'b0, in_flight} + 3'(hop_start) - 3'd1;
@@ -379,6 +389,8 @@ module hae_control (
   // RUN STATE
   logic readout_pending;
 
+  assign done_enter = readout_done & state_readout;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state_run <= 1'b0;
@@ -386,7 +398,6 @@ module hae_control (
       state_done <= 1'b0;
       readout_pending <= 1'b0;
       readout_start <= 1'b0;
-      readout_flush <= 1'b0;
       template_run_start <= 1'b0;
     end
     else begin
@@ -402,13 +413,12 @@ module hae_control (
         state_run <= 1'b0;
         state_readout <= 1'b1;
       end
-      else if (readout_done & state_readout) begin
+      else if (done_enter) begin
         state_readout <= 1'b0;
         state_done <= 1'b1;
       end
       readout_pending <= run_end;
       readout_start <= readout_pending & ~abort;
-      readout_flush <= abort;
       template_run_start <= run_begin;
     end
   end
@@ -442,6 +452,8 @@ module hae_control (
   logic [31:0] count_clipped;
   logic [31:0] align_value;
 
+  // A trigger in START's cycle is ignored, but its count arrives a cycle later (template_run_start) and is
+  // dropped, since START has cleared the counters by then.
   always_ff @(posedge clk) begin
     if (rst | run_begin) begin
       count_ignored <= '0;
@@ -454,7 +466,7 @@ module hae_control (
       align_value <= '0;
     end
     else begin
-      if (trigger_ignored)
+      if (trigger_ignored & ~template_run_start)
         count_ignored <= saturating_add(count_ignored, 3'd1);
       if (trigger_tag_miss)
         count_tag_misses <= saturating_add(count_tag_misses, 3'd1);

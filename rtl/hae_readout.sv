@@ -7,6 +7,7 @@ module hae_readout (
   input  logic        start,
   input  logic [63:0] header,
   input  logic        flush,
+  output logic        last,
   output logic        done,
   output logic        clock_enable,
 
@@ -131,11 +132,14 @@ module hae_readout (
       dma_data <= buffer_data[read_pointer];
   end
 
+  // A flush in the cycle in which the last word moves keeps its done, because the ABORT then does nothing.
+  assign last = dma_valid & dma_ready & dma_last;
+
   always_ff @(posedge clk) begin
-    if (rst | flush)
+    if (rst)
       done <= 1'b0;
     else
-      done <= dma_valid & dma_ready & dma_last;
+      done <= last;
   end
 
   // CLOCK ENABLE

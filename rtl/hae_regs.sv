@@ -29,6 +29,7 @@ module hae_regs (
   input  logic        state_run,
   input  logic        state_readout,
   input  logic        state_done,
+  input  logic        done_enter,
   input  logic [16:0] snap_hops,
   input  logic [31:0] snap_ignored,
   input  logic [31:0] snap_tag_misses,
@@ -86,12 +87,33 @@ module hae_regs (
       core_ready <= 1'b1;
   end
 
+  // DONE EVENT
+  // Each entry into the done state flips a toggle that the APB side compares with its last value, so a done
+  // state that a START or a core reset cuts short still raises the interrupt. The toggle clears with the APB
+  // reset alone, while the APB side follows it, so a core reset keeps an entry that is still in flight.
+  logic apb_rst_core;
+  logic done_toggle;
+
+  hae_sync u_apb_reset_core_sync (
+    .clk      (core_clk),
+    .async_in (apb_rst),
+    .sync_out (apb_rst_core)
+  );
+
+  always_ff @(posedge core_clk) begin
+    if (apb_rst_core)
+      done_toggle <= 1'b0;
+    else if (done_enter)
+      done_toggle <= ~done_toggle;
+  end
+
   // SYNCHRONIZERS
   logic acknowledge_apb;
   logic core_ready_apb;
   logic run_apb;
   logic readout_apb;
   logic done_apb;
+  logic done_toggle_apb;
 
   hae_sync u_acknowledge_sync (
     .clk      (apb_clk),
@@ -121,6 +143,12 @@ module hae_regs (
     .clk      (apb_clk),
     .async_in (state_done),
     .sync_out (done_apb)
+  );
+
+  hae_sync u_done_toggle_sync (
+    .clk      (apb_clk),
+    .async_in (done_toggle),
+    .sync_out (done_toggle_apb)
   );
 
   // ADDRESS DECODE
@@ -171,7 +199,7 @@ module hae_regs (
   // REGISTERS
   logic        irq_enable;
   logic        irq_status;
-  logic        done_previous;
+  logic        done_toggle_seen;
   logic        snap_loaded;
   logic [16:0] shadow_hops;
   logic [31:0] shadow_ignored;
@@ -185,11 +213,11 @@ module hae_regs (
   logic        response_ready;
   logic        response_error;
   logic        write_commit;
-  logic        done_rise;
+  logic        done_event;
   logic        status_clear;
 
   assign write_commit = apb_psel & apb_penable & apb_pwrite & response_ready & ~response_error;
-  assign done_rise = done_apb & ~done_previous;
+  assign done_event = done_toggle_apb ^ done_toggle_seen;
   assign status_clear = write_commit & is_irq_status & apb_pwdata[0];
 
   always_ff @(posedge apb_clk) begin
@@ -208,19 +236,15 @@ module hae_regs (
     end
   end
 
-  // The previous DONE resets to 1, so a reset in the done state raises no interrupt. A set wins over a clear.
+  // The seen toggle follows through the APB reset, so an entry during it sets nothing. A set wins over a clear.
   always_ff @(posedge apb_clk) begin
-    if (apb_rst) begin
+    done_toggle_seen <= done_toggle_apb;
+    if (apb_rst)
       irq_status <= 1'b0;
-      done_previous <= 1'b1;
-    end
-    else begin
-      done_previous <= done_apb;
-      if (done_rise)
-        irq_status <= 1'b1;
-      else if (status_clear)
-        irq_status <= 1'b0;
-    end
+    else if (done_event)
+      irq_status <= 1'b1;
+    else if (status_clear)
+      irq_status <= 1'b0;
   end
 
   // READ DATA

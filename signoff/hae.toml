@@ -52,6 +52,16 @@ from = ["u_control.state_run", "u_control.state_readout", "u_control.state_done"
 reason = "run state flags read in STATUS, each a level through hae_sync; a read may see a flag one APB period late"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.done_toggle"]
+reason = "done entry event for IRQ_STATUS.DONE: the toggle flips once on each entry into the done state and holds until the next, so the APB side sees every entry through hae_sync however soon a START or core reset ends the done state, and sets the bit on each change (interface, Registers)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_reset_sync.second_stage"]
+reason = "the APB reset, already synchronized in its own domain, clears the done toggle through hae_sync in the core domain while the APB side follows the toggle (interface, Resets)"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.command_code", "u_regs.cfg_hops", "u_regs.cfg_tag"]
 reason = "held in APB registers while the request is up; the core takes them in the cycle that its synchronized request is first seen"
