@@ -812,6 +812,44 @@ module hae_tb;
     finish_case();
   endtask
 
+  // Runs seed_a until its word 2,048 is offered with dma_ready held at 0
+  task automatic hold_last_word(string label, bit irq_enable = 1'b1);
+    start_case("seed_a", READY_ALWAYS, irq_enable);
+    ready_hold_after = RECORD_WORDS - 1;
+    play_stream();
+    wait (record_words >= RECORD_WORDS - 1 && dma_valid === 1'b1 && dma_last === 1'b1);
+    repeat (20)
+      @(posedge core_clk);
+    if (dma_valid !== 1'b1 || dma_last !== 1'b1 || dma_ready !== 1'b0)
+      fail($sformatf("bench: %s: word 2048 is not held", label));
+  endtask
+
+  // dma_ready rises after the next core edge, so a held word moves on the edge after that
+  task automatic release_last_word_after(int cycles);
+    repeat (cycles)
+      @(posedge core_clk);
+    #(0.3 * core_period);
+    ready_hold_after = -1;
+  endtask
+
+  task automatic read_irq_status(string label, logic [31:0] expected, logic irq_expected);
+    logic [31:0] value;
+    apb_read(ADDR_IRQ_STATUS, value);
+    if (value !== expected)
+      fail($sformatf("%s: IRQ_STATUS reads %h, expected %h", label, value, expected));
+    @(negedge apb_clk);
+    if (apb_irq !== irq_expected)
+      fail($sformatf("%s: apb_irq %b with IRQ_STATUS %h, expected %b", label, apb_irq, value, irq_expected));
+  endtask
+
+  // Clears IRQ_STATUS.DONE and checks that no second event sets it again
+  task automatic clear_irq_once(string label);
+    apb_write(ADDR_IRQ_STATUS, 32'h1);
+    repeat (8)
+      @(posedge apb_clk);
+    read_irq_status({label, ", after the clear"}, 32'h0, 1'b0);
+  endtask
+
   // RESET PULSES
   task automatic after_core_edge();
     @(posedge core_clk);
@@ -994,6 +1032,69 @@ module hae_tb;
     if (in_run == 0 || in_readout == 0)
       fail($sformatf("ABORT sweep: %0d in the run and %0d after its end, so it missed the run end", in_run,
                      in_readout));
+  endtask
+
+  // ABORT AGAINST THE LAST WORD
+  // The readout is held at word 2,048, which is released to move 6 to 20 core cycles after the ABORT's setup
+  // phase begins, so from before the core takes the ABORT to after the readout has stopped. Either order is
+  // allowed, and the outcome must follow what moved at the ports. A word 2,048 that moved with dma_last leaves
+  // the core done with IRQ_STATUS.DONE set. Otherwise the core is idle, no word moves after the ABORT although
+  // dma_ready stays 1, and IRQ_STATUS stays 0.
+  task automatic abort_at_last_word();
+    apb_result_t result;
+    logic [31:0] status;
+    string       label;
+    int          done_runs;
+    int          idle_runs;
+    done_runs = 0;
+    idle_runs = 0;
+    for (int offset = 4; offset <= 18; offset++) begin
+      label = $sformatf("ABORT with word 2048 released to move %0d core cycles into it", offset + 2);
+      hold_last_word(label);
+      stop_allowed = 1'b1;
+      fork
+        apb_access(1'b1, ADDR_CTRL, CMD_ABORT, result);
+        begin
+          wait (apb_psel === 1'b1);
+          release_last_word_after(offset);
+        end
+      join
+      check_response("write", ADDR_CTRL, result, 1'b0);
+      repeat (20)
+        @(posedge core_clk);
+      if (!record_complete && dma_valid !== 1'b0)
+        fail($sformatf("%s: dma_valid stays 1 after the ABORT", label));
+      record_armed = 1'b0;
+      stop_allowed = 1'b0;
+
+      repeat (4)
+        @(posedge apb_clk);
+      apb_read(ADDR_STATUS, status);
+      if (record_complete) begin
+        done_runs++;
+        if (status !== (STATUS_DONE | STATUS_CORE_READY))
+          fail($sformatf("%s: word 2048 moved with dma_last and STATUS reads %h, expected %h", label, status,
+                         STATUS_DONE | STATUS_CORE_READY));
+        read_irq_status(label, 32'h1, 1'b1);
+        clear_irq_once(label);
+      end
+      else begin
+        idle_runs++;
+        if (status !== STATUS_CORE_READY)
+          fail($sformatf("%s: word 2048 did not move and STATUS reads %h, expected %h", label, status,
+                         STATUS_CORE_READY));
+        read_irq_status(label, 32'h0, 1'b0);
+      end
+      take_snapshot();
+      check_state(label, record_complete ? STATE_DONE : STATE_IDLE);
+      if (record_complete)
+        $display("%s: moved with dma_last", label);
+      else
+        $display("%s: not moved", label);
+    end
+    if (done_runs == 0 || idle_runs == 0)
+      fail($sformatf("ABORT against the last word: %0d done and %0d idle, so the sweep missed the take", done_runs,
+                     idle_runs));
   endtask
 
   // CORE RESET
@@ -1207,6 +1308,35 @@ module hae_tb;
     run_case("seed_b", READY_RANDOM);
   endtask
 
+  // CORE RESET RIGHT AFTER DONE
+  // The core reset's pin falls 0 to 7 core cycles after word 2,048 moves, for the reset's minimum length. The
+  // core entered the done state before the reset, so IRQ_STATUS.DONE is set once and apb_irq rises. A core reset
+  // in the done state with the bit cleared sets nothing.
+  task automatic core_reset_after_done();
+    string label;
+    for (int delay = 0; delay <= 7; delay++) begin
+      label = $sformatf("core reset %0d core cycles after word 2048", delay);
+      hold_last_word(label);
+      ready_hold_after = -1;
+      wait (record_complete);
+      repeat (delay)
+        @(posedge core_clk);
+      #(0.3 * core_period);
+      pulse_core_reset(core_reset_ns);
+      check_after_core_reset(label, config_memory[0], config_memory[1]);
+      read_irq_status(label, 32'h1, 1'b1);
+      clear_irq_once(label);
+    end
+
+    run_case("seed_a", READY_ALWAYS);
+    after_core_edge();
+    pulse_core_reset(core_reset_ns);
+    check_after_core_reset("core reset in the done state", config_memory[0], config_memory[1]);
+    repeat (4)
+      @(posedge apb_clk);
+    read_irq_status("core reset in the done state", 32'h0, 1'b0);
+  endtask
+
   // APB RESET
   task automatic test_apb_reset();
     apb_result_t result;
@@ -1322,6 +1452,27 @@ module hae_tb;
     else if (snap[SNAP_STATE][1:0] != 2'(STATE_DONE))
       fail($sformatf("APB reset in a START left state %0d", snap[SNAP_STATE][1:0]));
     run_case("seed_a", READY_RANDOM);
+  endtask
+
+  // Word 2,048 moves while the APB reset's pin is low, more than two APB periods before it rises, so the done
+  // entry sets no IRQ_STATUS.DONE
+  task automatic done_in_apb_reset();
+    hold_last_word("done in an APB reset");
+    after_apb_edge();
+    apb_rst_n = 1'b0;
+    repeat (3)
+      @(posedge apb_clk);
+    release_last_word_after(0);
+    wait (record_complete);
+    repeat (4)
+      @(posedge apb_clk);
+    after_apb_edge();
+    apb_rst_n = 1'b1;
+    wait_apb_reset_end();
+    wait_status(STATUS_DONE | STATUS_RUN | STATUS_READOUT | STATUS_CORE_READY, STATUS_DONE | STATUS_CORE_READY,
+                "DONE after a done entry in an APB reset");
+    apb_write(ADDR_IRQ_ENABLE, 32'h1);
+    read_irq_status("done entry in an APB reset", 32'h0, 1'b0);
   endtask
 
   // SCAN TEST MODE
@@ -2064,6 +2215,115 @@ module hae_tb;
     finish_case(0, 1'b0);
   endtask
 
+  // START RIGHT AFTER DONE
+  // The readout is held at word 2,048, which then moves 6 to 20 core cycles after the START's setup phase
+  // begins, so from well before the core takes the START to after it. A START taken before the done state is
+  // refused and the core enters it afterwards. One taken in it is accepted, however short the done state was.
+  // Either way IRQ_STATUS.DONE is set once. IRQ_ENABLE is set before the run at even offsets and after the
+  // bit at odd ones.
+  task automatic start_after_done();
+    apb_result_t result;
+    string       label;
+    bit          irq_enable;
+    int          accepted;
+    int          refused;
+    accepted = 0;
+    refused = 0;
+    for (int offset = 4; offset <= 18; offset++) begin
+      label = $sformatf("START with word 2048 moving %0d core cycles into it", offset + 2);
+      irq_enable = offset % 2 == 0;
+      hold_last_word(label, irq_enable);
+      fork
+        apb_access(1'b1, ADDR_CTRL, CMD_START, result);
+        begin
+          wait (apb_psel === 1'b1);
+          release_last_word_after(offset);
+        end
+      join
+      repeat (4)
+        @(posedge core_clk);
+      if (!record_complete)
+        fail($sformatf("%s: word 2048 did not move", label));
+
+      if (result.error === 1'b1) begin
+        refused++;
+        wait_status(STATUS_DONE | STATUS_RUN | STATUS_READOUT | STATUS_CORE_READY, STATUS_DONE | STATUS_CORE_READY,
+                    {label, ": DONE after a refused START"});
+      end
+      else begin
+        accepted++;
+        wait_status(STATUS_DONE | STATUS_RUN | STATUS_READOUT, STATUS_RUN, {label, ": RUN after the START"});
+      end
+      repeat (4)
+        @(posedge apb_clk);
+      read_irq_status(label, 32'h1, irq_enable);
+      if (!irq_enable) begin
+        apb_write(ADDR_IRQ_ENABLE, 32'h1);
+        read_irq_status({label, ", IRQ_ENABLE set after"}, 32'h1, 1'b1);
+      end
+      if (result.error !== 1'b1)
+        command(CMD_ABORT);
+      clear_irq_once(label);
+      if (result.error === 1'b1)
+        $display("%s: START refused", label);
+      else
+        $display("%s: START accepted", label);
+    end
+    if (accepted == 0 || refused == 0)
+      fail($sformatf("START after done: %0d accepted and %0d refused, so the sweep missed the done entry", accepted,
+                     refused));
+  endtask
+
+  // TRIGGER AROUND THE START
+  // One matching trigger is sampled 5 to 19 core cycles after the START's setup phase begins, so from before the
+  // core takes the START to after it. One before is ignored and its count cleared by the START, and one after
+  // starts hop 1 in segment A, so IGNORED is 0 in the new run in every case.
+  task automatic trigger_at_start();
+    string label;
+    int    earlier;
+    int    started;
+    earlier = 0;
+    started = 0;
+    apb_write(ADDR_HOPS, 32'd1);
+    apb_write(ADDR_TAG, 32'h0);
+    synthetic_samples = 1'b1;
+    for (int offset = 4; offset <= 18; offset++) begin
+      label = $sformatf("trigger %0d core cycles into a START", offset + 1);
+      fork
+        command(CMD_START);
+        begin
+          wait (apb_psel === 1'b1);
+          repeat (offset)
+            @(posedge core_clk);
+          pulse_trigger(16'h0000);
+        end
+      join
+      repeat (40)
+        @(posedge core_clk);
+      take_snapshot();
+      check_state(label, STATE_RUN);
+      check_counts(label, 0, 0, 0, 0, 0, 0);
+      if (snap[SNAP_STATE][5:4] == 2'b01)
+        started++;
+      else if (snap[SNAP_STATE][5:4] == 2'b00)
+        earlier++;
+      else
+        fail($sformatf("%s: SNAP_STATE %h, expected segment A busy or no segment", label, snap[SNAP_STATE]));
+      if (snap[SNAP_STATE][4])
+        $display("%s: hop 1 started", label);
+      else
+        $display("%s: no hop", label);
+      command(CMD_ABORT);
+    end
+    synthetic_samples = 1'b0;
+    @(posedge core_clk);
+    #DRIVE_DELAY;
+    ddc_valid = 1'b0;
+    if (earlier == 0 || started == 0)
+      fail($sformatf("trigger around the START: %0d before it and %0d starting a hop, so the sweep missed the take",
+                     earlier, started));
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_ns;
@@ -2073,7 +2333,11 @@ module hae_tb;
     if (test_name == "resets")
       limit_ns = 800_000.0;
     else if (test_name == "core_reset")
-      limit_ns = 400_000.0;
+      limit_ns = 500_000.0;
+    else if (test_name == "runend")
+      limit_ns = 450_000.0;
+    else if (test_name == "registers")
+      limit_ns = 350_000.0;
     else
       limit_ns = 150_000.0;
     #(limit_ns);
@@ -2141,24 +2405,31 @@ module hae_tb;
         run_case("runedge", READY_ALWAYS);
         run_case("tagmask", READY_ALWAYS);
         abort_at_run_end();
+        abort_at_last_word();
       end
       "gaps": begin
         run_case("gaps", READY_RANDOM);
         run_case("gaps", READY_STALLS);
         run_case("chase", READY_RANDOM);
       end
-      "core_reset":
+      "core_reset": begin
         test_core_reset();
+        core_reset_after_done();
+      end
       // The scan shift test follows the test-mode resets in this run, since the bench has twelve runs at most.
       "apb_reset": begin
         test_apb_reset();
+        done_in_apb_reset();
         test_mode_resets();
         test_scan_shift();
       end
       "resets":
         test_resets();
-      "registers":
+      "registers": begin
         test_registers();
+        start_after_done();
+        trigger_at_start();
+      end
       "scan_shift":
         test_scan_shift();
       default:
