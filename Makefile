@@ -9,8 +9,6 @@ FLOW_WORK ?= $(CURDIR)/build/flow
 # The flow's results repeat exactly only at one thread count, so it is fixed here.
 NUM_CORES = 8
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/hae/base
-# Release 2.0 is the flow's own layout. A metal-only ECO on it writes a flow variant of its own (section
-# METAL-ONLY ECO TRIAL).
 FINAL_RESULTS = $(FLOW_RESULTS)
 
 # The platform sets DONT_USE_CELLS itself, so the list goes on the command line. DFFHQx4 has no scan
@@ -238,22 +236,11 @@ check-spares:
 	  SPARE_PNG=$(abspath $(SPARE_PNG)) RUN_LOG_NAME_STEM=check_spares run RUN_SCRIPT=$(CURDIR)/scripts/check_spares.tcl
 
 # Windows of the die that signoff's drc draws covered, over the --out folders of the draws in DRC_OUTS. With
-# DRC_FOCUS, a list of windows from make net-windows, the cover of those windows is counted apart.
+# DRC_FOCUS, a list of windows, the cover of those windows is counted apart.
 DRC_OUTS ?= build/signoff/hae
 DRC_FOCUS ?=
 drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py $(if $(DRC_FOCUS),--focus $(DRC_FOCUS)) 208.764 132.840 $(DRC_OUTS)
-
-# The windows that hold the wires of the nets listed in WINDOWS_NETS on WINDOWS_ODB (by default the metal-only
-# trial's routed nets on its layout), written to WINDOWS_OUT
-WINDOWS_ODB ?= $(TRIAL_RESULTS)/6_final.odb
-WINDOWS_NETS ?= $(TRIAL_RESULTS)/eco_nets.txt
-WINDOWS_OUT ?= build/trial/windows.txt
-.PHONY: net-windows
-net-windows:
-	mkdir -p $(dir $(WINDOWS_OUT))
-	WINDOWS_ODB=$(abspath $(WINDOWS_ODB)) WINDOWS_NETS=$(abspath $(WINDOWS_NETS)) WINDOWS_OUT=$(abspath $(WINDOWS_OUT)) \
-	  openroad -no_init -no_splash -exit scripts/net_windows.tcl
 
 # Cells and area by unit, for the plan's size table. The flow's synthesis runs with the units cut out again
 # before mapping (scripts/size_by_unit.tcl), next to a flat mapping of the same netlist.
@@ -401,110 +388,6 @@ gate-mutants:
 	cp -r rtl tb tests design.json Makefile $(GATE_MUTANTS)/source/
 	cp scripts/scan_flush.sh $(GATE_MUTANTS)/source/scripts/
 	sh tests/gate_mutants.sh $(GATE_MUTANTS)/source $(GATE_MUTANTS)
-
-# METAL-ONLY ECO TRIAL
-# A trial of the metal-only ECO flow on the flow's own layout, not a release: every macro's write enable is
-# held low in scan shift as well as its chip select. The RTL change is a patch applied to a copy in
-# TRIAL_SOURCES, which the trial's synthesis and sign-off bench read. The layout change maps the gates of
-# TRIAL_CHANGE onto free spare cells (flow/eco_metal.tcl) and routes only their nets with every other wire
-# held. A stage is done again when the content of its inputs changes.
-TRIAL_SOURCES = build/trial/src
-TRIAL_PATCHES = eco/trial_write_enables.patch
-TRIAL_SOURCE_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv)) $(TRIAL_PATCHES)
-TRIAL_RESULTS = $(FLOW_WORK)/results/asap7/hae/trial
-TRIAL_ORFS = $(ORFS) FLOW_VARIANT=trial
-TRIAL_CHANGE = eco/trial_write_enables.tcl
-# How far (um) from its target pins a gate's spare may lie
-TRIAL_SETTINGS = HAE_ECO_CHANGE=$(CURDIR)/$(TRIAL_CHANGE) HAE_ECO_REACH=40 HAE_ECO_ROUTE=held
-TRIAL_ROUTE_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(TRIAL_CHANGE) flow/eco_metal.tcl \
-	flow/eco_route_held.tcl flow/eco_wiring.tcl
-TRIAL_CLEAR_INPUTS = flow/eco_route_clear.tcl flow/eco_route_check.tcl flow/eco_route_held.tcl flow/eco_wiring.tcl \
-	scripts/touched_paths.tcl
-
-.PHONY: trial-sources trial-synth trial-layout trial-unmappable trial-electrical trial-clear-limit
-
-trial-sources:
-	@sum=$$(cat $(TRIAL_SOURCE_INPUTS) | sha1sum | cut -c1-40); \
-	if [ "$$(cat $(TRIAL_SOURCES)/.inputs 2>/dev/null)" != "$$sum" ]; then \
-	  rm -rf $(TRIAL_SOURCES) && mkdir -p $(TRIAL_SOURCES) && cp -r rtl tb $(TRIAL_SOURCES)/ && \
-	  for patch in $(TRIAL_PATCHES); do patch -s -p1 -d $(TRIAL_SOURCES) < $$patch || exit 1; done && \
-	  echo $$sum > $(TRIAL_SOURCES)/.inputs && echo "trial-sources: $(TRIAL_SOURCES) written"; \
-	fi
-
-# Synthesis of the patched RTL, which sign-off's equivalence check compares with the trial's netlist
-trial-synth: trial-sources
-	$(TRIAL_ORFS) DONT_USE_CELLS="$(DONT_USE) *_ASAP7_75t_SL" \
-	  VERILOG_FILES="$$(ls $(CURDIR)/$(TRIAL_SOURCES)/rtl/*.sv | tr '\n' ' ')" synth
-
-# The stage (flow/eco_metal.tcl) writes the variant's 6_1_fill.odb, kept as 5_4_eco.odb; the check and
-# clearing of its wires follow (flow/eco_route_clear.tcl), which starts again from 5_4_eco.odb and does one
-# round a session until a session finds no marker (eco_clear.done) or fails, then the flow's final report and
-# GDS. The start's constraints serve every later stage. Each of
-# the two stages is done again when the content of its inputs changes. The touched paths are the macros' chip
-# and write enables.
-trial-layout: layout
-	@route=$$(echo "$(subst $(CURDIR)/,,$(TRIAL_SETTINGS))" | cat - $(TRIAL_ROUTE_INPUTS) | sha1sum | cut -c1-40); \
-	if [ "$$(cat $(TRIAL_RESULTS)/route.inputs 2>/dev/null)" != "$$route" ]; then \
-	  mkdir -p $(TRIAL_RESULTS) && rm -f $(TRIAL_RESULTS)/5_* $(TRIAL_RESULTS)/6_* $(TRIAL_RESULTS)/eco_nets.txt \
-	    $(TRIAL_RESULTS)/*.inputs && \
-	  cp $(FLOW_RESULTS)/6_final.odb $(TRIAL_RESULTS)/5_eco_start.odb && \
-	  for stem in 5_eco_start 5_route 6_1_fill; do cp $(FLOW_RESULTS)/6_final.sdc $(TRIAL_RESULTS)/$$stem.sdc || exit 1; done && \
-	  cp $(FLOW_RESULTS)/scan_chains.txt $(TRIAL_RESULTS)/ && \
-	  $(TRIAL_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(TRIAL_SETTINGS) RUN_LOG_NAME_STEM=5_4_eco run \
-	    RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl && \
-	  cp $(TRIAL_RESULTS)/6_1_fill.odb $(TRIAL_RESULTS)/5_4_eco.odb && echo $$route > $(TRIAL_RESULTS)/route.inputs || exit 1; \
-	fi; \
-	clear=$$(echo "$$route $(subst $(CURDIR)/,,$(TRIAL_SETTINGS))" | cat - $(TRIAL_CLEAR_INPUTS) | sha1sum | cut -c1-40); \
-	if [ "$$(cat $(TRIAL_RESULTS)/clear.inputs 2>/dev/null)" != "$$clear" ]; then \
-	  rm -f $(TRIAL_RESULTS)/6_final.* $(TRIAL_RESULTS)/6_report* $(TRIAL_RESULTS)/clear.inputs \
-	    $(TRIAL_RESULTS)/eco_clear_state.tcl $(TRIAL_RESULTS)/eco_clear.done && \
-	  cp $(TRIAL_RESULTS)/5_4_eco.odb $(TRIAL_RESULTS)/6_1_fill.odb || exit 1; \
-	  session=0; while [ ! -f $(TRIAL_RESULTS)/eco_clear.done ]; do \
-	    session=$$((session + 1)); [ $$session -le 8 ] || exit 1; \
-	    $(TRIAL_ORFS) DONT_USE_CELLS="$(DONT_USE)" $(TRIAL_SETTINGS) RUN_LOG_NAME_STEM=5_5_eco_clear_$$session run \
-	      RUN_SCRIPT=$(CURDIR)/flow/eco_route_clear.tcl || exit 1; \
-	  done; \
-	  $(TRIAL_ORFS) DONT_USE_CELLS="$(DONT_USE)" do-6_final.sdc do-6_report do-gds && \
-	  $(MAKE) --no-print-directory touched-paths FINAL_RESULTS=$(TRIAL_RESULTS) \
-	    TOUCHED_SPEF=$(TRIAL_RESULTS)/6_final.spef TOUCHED_PINS="ce_in we_in" TOUCHED_WORK=build/touched/trial && \
-	  echo $$clear > $(TRIAL_RESULTS)/clear.inputs; \
-	else echo "trial-layout: $(TRIAL_RESULTS) is up to date"; fi
-
-# BAD CHANGE FILES
-# Each target passes only when the stage fails with its message before any routing: trial-unmappable on a gate
-# that no spare can take (eco/trial_unmappable.tcl asks for a three-input NAND, FLW-0957), and
-# trial-electrical on a change that breaks the slew or load limit (eco/trial_long_reach.tcl, the first trial's
-# change file of run 027, drives four buffers across the die from one spare, FLW-0947).
-define trial_must_stop
-	mkdir -p $(FLOW_WORK)/results/asap7/hae/$@
-	rm -f $(FLOW_WORK)/logs/asap7/hae/$@/5_4_eco.log
-	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_WORK)/results/asap7/hae/$@/5_eco_start.odb
-	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_WORK)/results/asap7/hae/$@/5_eco_start.sdc
-	! $(ORFS) FLOW_VARIANT=$@ DONT_USE_CELLS="$(DONT_USE)" \
-	  HAE_ECO_CHANGE=$(CURDIR)/$(1) HAE_ECO_REACH=40 RUN_LOG_NAME_STEM=5_4_eco run \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco_metal.tcl
-	grep "$(2)" $(FLOW_WORK)/logs/asap7/hae/$@/5_4_eco.log
-endef
-
-trial-unmappable: layout
-	$(call trial_must_stop,eco/trial_unmappable.tcl,FLW-0957)
-
-trial-electrical: layout
-	$(call trial_must_stop,eco/trial_long_reach.tcl,FLW-0947)
-
-# The check stage must stop on markers that it is not allowed to clear: with no round of clearing allowed, it
-# stops with FLW-0969 on the markers that the trial's route left (13 in run 028). It reads the routing stage's
-# database of trial-layout.
-TRIAL_CLEAR_LIMIT_RESULTS = $(FLOW_WORK)/results/asap7/hae/trial-clear-limit
-
-trial-clear-limit: trial-layout
-	mkdir -p $(TRIAL_CLEAR_LIMIT_RESULTS)
-	cp $(TRIAL_RESULTS)/5_4_eco.odb $(TRIAL_CLEAR_LIMIT_RESULTS)/6_1_fill.odb
-	cp $(TRIAL_RESULTS)/6_1_fill.sdc $(TRIAL_RESULTS)/eco_nets.txt $(TRIAL_CLEAR_LIMIT_RESULTS)/
-	rm -f $(TRIAL_CLEAR_LIMIT_RESULTS)/eco_clear_state.tcl $(TRIAL_CLEAR_LIMIT_RESULTS)/eco_clear.done
-	! $(ORFS) FLOW_VARIANT=trial-clear-limit DONT_USE_CELLS="$(DONT_USE)" HAE_ECO_ROUTE=held HAE_ECO_CLEAR_ROUNDS=0 \
-	  RUN_LOG_NAME_STEM=5_5_eco_clear_1 run RUN_SCRIPT=$(CURDIR)/flow/eco_route_clear.tcl
-	grep "FLW-0969" $(FLOW_WORK)/logs/asap7/hae/trial-clear-limit/5_5_eco_clear_1.log
 
 # Worst setup and hold at the macros' chip enables, the paths that the ECO touches, and over the whole block, in
 # each mode at SS and FF, a session each, on FINAL_RESULTS with the parasitics in TOUCHED_SPEF ({corner} stands
