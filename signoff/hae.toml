@@ -56,6 +56,14 @@ scheme = "synchroniser"
 from = ["u_regs.done_toggle"]
 reason = "done entry event for IRQ_STATUS.DONE: the toggle flips once on each entry into the done state and holds until the next, so the APB side sees every entry through hae_sync however soon a START or core reset ends the done state, and sets the bit on each change (interface, Registers)"
 
+# In scan test the APB reset pin passes its synchronizer, so it reaches the core-side stage directly.
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_regs.u_apb_reset_core_sync.first_stage"]
+modes = ["shift"]
+reason = "scan test drives the APB reset from its pin past hae_reset_sync, and the pin holds its level through shift and capture (interface, Scan test)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb_reset_sync.second_stage"]
