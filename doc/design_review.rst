@@ -6,7 +6,7 @@ through it and keeping the faults that a case could show. A second reading of th
 R13. Each row gives the failing case, its severity, the fix, and the bench run, assertion or flow run that
 covers it. Bench runs are named by their plusargs (``test=NAME``). Release 2.0 changed the physical
 architecture, and its plan was read for faults in the same way before its work began (section Release 2.0
-plan).
+plan). Release 2.1 added a clock domain crossing, read in the same way (section Release 2.1 change).
 
 .. list-table::
    :header-rows: 1
@@ -178,6 +178,61 @@ the cases that reading found, in the form of the table above.
      - Run 027 (four named signal neighbours moved, no clock net; the stage then stopped on a new marker) and
        run 028 (two named neighbours, ``net3525`` and ``net3566``, no clock net; the trial's SIGNOFF PASS).
 
+Release 2.1 change
+------------------
+
+Release 2.1 carries each entry into the done state to ``IRQ_STATUS.DONE`` as a toggle through a new crossing,
+lets an ABORT lose to a last word that has moved, and drops the ``IGNORED`` count of a trigger in START's own
+cycle (the plan, sections RTL freeze and Clocks, resets and modes). The crossing changes the clocking plan, so
+it was read for faults in the same way while the mend was designed. The rows below are the cases that reading
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A toggle that the core reset clears loses an entry just before that reset: it flips at the entry and
+       clears two to five core cycles later, before an ``apb_clk`` edge has sampled it.
+     - high
+     - The toggle clears with the APB reset alone, which reaches the core through ``hae_sync``.
+     - ``test=core_reset`` (the pin falls 0 to 7 core cycles after word 2,048; ``IRQ_STATUS`` reads 1 each
+       time), run 033.
+   * - E2
+     - A toggle that no reset clears starts unknown, and so do ``IRQ_STATUS`` and, once enabled,
+       ``apb_irq``.
+     - medium
+     - The APB reset clears the toggle, and the APB side's copy of it follows the synchronized toggle in every
+       cycle.
+     - ``make xprop`` at two lanes and ``run_lanes.sh`` at four and eight (``XPROP PASS``), run 033.
+   * - E3
+     - The APB reset's clear changes a toggle that stands at 1. If the APB side stopped following it before the
+       change arrived, the bit would be set after the reset.
+     - medium
+     - The clear settles on the third of the reset's four shortest ``apb_clk`` edges (the plan, section Clocks,
+       resets and modes), and the copy follows throughout the reset.
+     - The edge count in the plan. The bench's APB resets have the minimum length of 40 ns, but no run was
+       checked to hold the toggle at 1 when one begins.
+   * - E4
+     - ``IRQ_STATUS.DONE`` could be set before ``STATUS.DONE`` shows the done state, against "sets STATUS.DONE,
+       which sets IRQ_STATUS.DONE".
+     - low
+     - None needed: ``state_done`` and the toggle change on one core edge and pass through two-stage
+       synchronizers, and the bit is set one ``apb_clk`` edge after its synchronizer's output changes.
+     - The reasoning only. No bench check compares the two.
+   * - E5
+     - ``dma_ready``, the input of release 2.0's thinnest setup path (+11.0 ps), gains a path into the ABORT
+       decision, which reaches the hop logic's halt, counters and segment frees.
+     - medium
+     - The move of the last word reaches the run state only. The hop logic's abort is ABORT in the run state,
+       since that logic is idle in readout.
+     - Sign-off's timing check on release 2.1's layout (run 035).
+
 Second mutant draw
 ------------------
 
@@ -201,7 +256,8 @@ reloaded during an accumulation. At four and eight lanes the correlation (1,051 
 becomes one on the spacing of the triggers. An accepted hop is taken 1,437 or 993 cycles after its trigger at
 the earliest, and the hop before frees the accumulator about 3,505 or 3,061 cycles after its own trigger. An
 aligned hop therefore waits for the accumulator only when its trigger follows the one before within about
-2,068 cycles, which is the shortest lossless repeat at both lane counts. A capture takes 2,048.
+2,068 cycles at i0 = 0. Over every alignment the shortest lossless repeat is 2,070 cycles at both lane counts
+(the plan, section Schedule, run 034). A capture takes 2,048.
 
 The case ``pairs`` comes closest at two lanes. The second hop of each pair waits for the first one's take, and
 the first hop lies at lag 14 with a positive fraction, so the model gives exactly the 84 cycles. It runs in

@@ -63,7 +63,7 @@ rising edge, and outputs change after it.
    * - ``apb_clk``
      - in
      -
-     - APB clock, 100 MHz, asynchronous to ``core_clk``
+     - APB clock, up to 100 MHz, asynchronous to ``core_clk``
    * - ``apb_rst_n``
      - in
      -
@@ -123,7 +123,8 @@ seen by the core has exactly one of the following outcomes, checked in this orde
      - ignored, counts in ``IGNORED``
    * - ``(hop_tag ^ TAG.VALUE) & TAG.MASK`` is not zero
      - not captured, counts in ``TAG_MISSES``
-   * - a hop is being captured, or neither segment is free
+   * - a hop is being captured (up to the cycle of its 2,048th sample, or until its segment is freed), or neither
+       segment is free
      - overrun, counts in ``OVERRUNS``; no hop in progress is disturbed
    * - otherwise
      - the trigger starts a hop, which claims a free segment (A if both are free)
@@ -170,7 +171,8 @@ first hop = 1) is added, its new sums of record samples 8 to 263 are shifted rig
 * A hop's update is skipped when, at the start of its accumulation, the standby buffer holds a finished update
   that is not yet active. An unfinished update that is passed by a correlation start becomes active at the next.
 * When a correlation start and an accumulation start fall in one cycle, the swap comes first, so the new update
-  writes the buffer that has just become standby and is not skipped.
+  writes the buffer that has just become standby and is not skipped. The plan gives the cycle of each start
+  (section Schedule).
 
 Readout
 ^^^^^^^
@@ -246,7 +248,7 @@ ignore writes.
    * - 0x014
      - ``IRQ_STATUS``
      - RW1C
-     - bit 0 DONE, set when the core enters the done state
+     - bit 0 DONE, set once on each entry into the done state
    * - 0x018
      - ``STATUS``
      - RO
@@ -282,7 +284,8 @@ ignore writes.
    * - 0x03C
      - ``SNAP_ALIGN``
      - RO
-     - last accepted hop: bits 3:0 peak lag, bits 15:8 fraction (signed, 1/256 sample), bits 31:16 phase
+     - last hop of the run that passed the acceptance test, also one cancelled afterwards (the first hop does not
+       count); 0 until one has. Bits 3:0 peak lag, bits 15:8 fraction (signed, 1/256 sample), bits 31:16 phase
        (1/65,536 turn)
    * - 0x040
      - ``SNAP_STATE``
@@ -299,6 +302,7 @@ Access timing and errors
   registers complete with no wait state.
 * A write of ``CTRL`` with exactly one bit set is a command. It waits (``apb_pready`` at 0) until the core has
   taken it, which takes a few APB cycles. A write of ``CTRL`` with no bit set completes at once and does nothing.
+  Every other access to ``CTRL`` completes with no wait state.
 * START in the run or readout state is refused. ABORT in the idle or done state does nothing. SNAPSHOT is taken
   in every state.
 * ``apb_pslverr`` is 1 in the last cycle of: an access to an address that is not in the table, a write of a RO
@@ -342,6 +346,8 @@ Where requests meet
      - ignored, counted
    * - trigger in the cycle in which the run ends
      - in the run state it starts a hop, which is cancelled at once and counted in ``CANCELLED``
+   * - trigger in the cycle in which the core takes START
+     - ignored before START, so START clears its count and ``IGNORED`` stays 0
    * - correlator or accumulation reads and capture writes on one segment
      - reads win; the writer holds its word for one cycle, so no sample is lost and no read sees a stale word
    * - correlation start against a finished template update
@@ -354,6 +360,10 @@ Where requests meet
      - the readout waits; accumulation is already over, and triggers are ignored
    * - START while a command is in progress
      - impossible: a command write holds the bus until it is taken
+   * - ABORT taken in the cycle in which word 2,048 moves, or in the cycle after it
+     - does nothing: the core enters done and sets DONE
+   * - START or a core reset just after the core enters done
+     - ``IRQ_STATUS.DONE`` is still set
    * - ``IRQ_STATUS`` write-1-to-clear in the cycle in which DONE is set
      - the bit stays set
 
@@ -378,12 +388,16 @@ domain's clock after the pin rises.
        ``SNAP_*`` end with ``apb_pslverr`` once the APB side sees the reset. A command in progress ends with
        ``apb_pslverr`` if the core had not taken it when its reset took effect. If the core had taken it, the
        write may end either way (the order is free), and the reset undoes the command, so the core is idle
-       after the reset in both cases. The APB registers keep their values.
+       after the reset in both cases. A SNAPSHOT write that completes without ``apb_pslverr`` has loaded the
+       copy of the cycle in which the core took it. The APB registers keep their values, and a done entry just
+       before the reset still sets ``IRQ_STATUS.DONE``.
    * - ``apb_rst_n``
      - 40 ns, and at least 4 ``apb_clk`` periods
      - The APB registers return to their reset values and ``apb_irq`` falls. ``apb_pready`` is 0 until the reset
        ends, so no transfer is accepted. A command in progress is either taken by the core or dropped. A run in
-       progress goes on, and its readout goes on.
+       progress goes on, and its readout goes on. A done entry from the fall of the pin until the reset ends
+       sets no ``IRQ_STATUS.DONE`` (``STATUS.DONE`` shows it). For one in the first three ``core_clk`` cycles
+       after the reset ends the outcome is free.
    * - both
      - each its own minimum
      - the block returns to its state after power-up

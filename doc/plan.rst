@@ -195,8 +195,25 @@ Schedule
 The reference model runs the hop pipeline cycle by cycle, with stage lengths measured on the RTL, and matches
 the RTL's events for every hop of every case at ``LANES`` = 2, 4 and 8. A correlation takes 16 / ``LANES``
 passes of 256 + ``LANES`` cycles plus ``LANES`` + 7. The alignment result follows 4 + 16 ``LANES`` cycles
-later for a rejected hop and 43 more for an accepted one. Accumulation takes 2,066 cycles from its start to
-the last write-back. With triggers at the shortest repeat that loses no hop, in steady state:
+later for a rejected hop and 43 more for an accepted one. Accumulation takes 2,063 to 2,068 cycles from its
+start to the last write-back, depending on the hop's i0: 2,063 at i0 of -3 and below, 2,066 at 0, and 2,068 at
+2, 4 and 6. Its first read is issued in the cycle after the start and returns 4 cycles later, and record
+samples whose first tap lies below hop sample 0 need no read, so they hide that wait.
+
+The starts that the template's rules compare fall as follows, counting in ``core_clk`` cycles from the cycle in
+which a sample is presented at the ports:
+
+* A hop's correlation starts 3 cycles after its 272nd sample is presented. It waits for the seed update to
+  finish and for the previous hop's alignment result to be taken, and then starts 1 cycle after the later
+  of the two.
+* An alignment result is taken 1 cycle after it is ready, or 1 cycle after the previous hop's accumulation
+  starts if that is later, since the accumulation start frees the coefficient register.
+* An accepted hop's accumulation starts 1 cycle after its take, or 2 cycles after the previous accumulation's
+  last write-back if that is later. A run's first hop starts its accumulation 4 cycles after its trigger.
+
+The reference model applies these rules. The table gives the shortest trigger repeat that loses no hop at
+every alignment, with every hop after the first at one i0 (``ddc_valid`` and ``dma_ready`` always 1, 1,200 hops),
+and the times of a hop at i0 = 0 in steady state at that repeat:
 
 .. list-table::
    :header-rows: 1
@@ -214,17 +231,23 @@ the last write-back. With triggers at the shortest repeat that loses no hop, in 
      - every second hop
    * - 4
      - 1,051
-     - 2,068
+     - 2,070
      - 1,438, 3,504
      - every hop
    * - 8
      - 543
-     - 2,068
+     - 2,070
      - 994, 3,060
      - every hop
 
-At two lanes the repeat is bound by segment reuse: hop n's segment is free 4,494 cycles after its trigger,
-which must come before hop n + 2's trigger. At four and eight lanes the accumulation's 2,066 cycles bind it.
+At two lanes the repeat is bound by segment reuse: hop n's segment is free 4,482 cycles after its trigger (2,428
+to the accumulation start, 2,051 to the last read and 3 more), which must come before hop n + 2's trigger. At
+four and eight lanes the accumulator binds it: the next accumulation starts 2 cycles after the last write-back,
+so a repeat must cover the accumulation and that gap, 2,070 cycles at i0 = 2, 4 and 6. One cycle less, and
+each hop waits a cycle longer than the one before until a trigger finds no free segment (trigger 1,085 to
+1,099 at eight lanes, 641 to 655 at four). The sweep ``tests/lanes/repeat_sweep.py`` gives these repeats for every i0
+from the model and checks them on the bench at seven alignments and each lane count, at the repeat and one
+cycle below (run 034).
 At the workload's 2,500-cycle repeat and two lanes, each hop's template update finishes 62 cycles before the
 next correlation starts, so the template advances every hop. Below about 2,438 cycles it advances every
 second hop, because the updater skips a hop while a finished update waits to become active.
@@ -238,7 +261,11 @@ four-phase request and acknowledge handshake whose data is held while the reques
 * APB commands to the core (START with the latched ``HOPS`` and ``TAG``, ABORT, SNAPSHOT), with a one-bit
   refusal returned with the acknowledge.
 * The snapshot of the counters, held in the core from the command until the acknowledge falls.
-* Live levels to APB (state bits, DONE, core ready), each through ``hae_sync``.
+* Live levels to APB (state bits, DONE, core ready), each through ``hae_sync``. They serve ``STATUS`` only.
+* Each entry into the done state, as a toggle through ``hae_sync``. The APB side sets ``IRQ_STATUS.DONE`` on
+  every change of the toggle, so a done state that a START or a core reset ends within a few core cycles is
+  never missed. The toggle clears with the APB reset alone, which reaches the core through ``hae_sync``, and
+  the APB side follows it throughout that reset.
 
 The SDC bounds each crossing by ``set_max_delay -ignore_clock_latency`` of one core period with
 ``set_false_path -hold``.
@@ -251,7 +278,9 @@ The reset lengths follow from the handshakes:
 
 * APB reset: two ``apb_clk`` edges through the synchronizer and one for the gates, 30 ns. We state 40 ns
   (four periods). The four-phase handshake needs nothing more: the core drops its acknowledge when it sees the
-  request fall, and the APB side raises no new request until the acknowledge is low.
+  request fall, and the APB side raises no new request until the acknowledge is low. The done toggle clears
+  within three core edges of the APB reset taking effect and reaches the APB side's follower two
+  ``apb_clk`` edges later, so it settles on the third of the four edges.
 * Core reset: the core's ready flag falls on the third core edge. The APB side needs up to three ``apb_clk``
   edges to see it, end a command in progress with an error and drop the request, 33 ns in all. The request must
   be low before the core's request synchronizer leaves reset, two core edges after the pin rises. We state 50 ns
@@ -526,6 +555,14 @@ for metal-only changes (section Spare cells). Releases 1.0, 1.1 and 1.2 are buil
 (``f6185a2``, ``7568aac`` and ``cae46f5``); their flow variants, patches and sign-off configurations are no longer
 in make.
 
+Release 2.1 mends three faults at the ports of release 2.0's RTL: a done state ended within a few core cycles by
+a START or a core reset lost ``IRQ_STATUS.DONE``, an ABORT taken as word 2,048 moved left the core idle after
+``dma_last``, and a trigger in START's own cycle was counted in ``IGNORED`` after START had cleared it
+(interface, Where requests meet). The mends need new registers and the layout has no spare flops, so release
+2.1 is a new build from RTL to GDS with release 2.0's floorplan, pins, grid, spares and flow. The metal-only
+trial's make targets, which name release 2.0's spares and nets, are not in make from then on. Its change files
+and sign-off configuration stay in the tree, and its targets run at commit ``964fde5``.
+
 Floorplan
 ---------
 
@@ -701,8 +738,8 @@ round, on end-of-line markers between a neighbour and a held net that the router
 
 Run 027's change file is kept as ``eco/trial_long_reach.tcl``, a bad input for the check before the route. In
 run 030 placement parasitics read 407 to 411 ps at its four buffer inputs against the limit of 320 ps, where
-the routed extraction had read up to 396.5 ps (run 028), and ``make trial-electrical`` passes only when the
-stage stops there. The second change file's worst pin read 118.7 ps (run 030). Placement parasitics take no
+the routed extraction had read up to 396.5 ps (run 028), and ``make trial-electrical`` passed only because the
+stage stopped there. The second change file's worst pin read 118.7 ps (run 030). Placement parasitics take no
 detour of the route, and the check after the route stays for that reason.
 
 Clock tree
