@@ -12,8 +12,11 @@ export HAE_CLOCK_BUFFERS = BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7
 export HAE_MACRO_BUFFER = BUFx8_ASAP7_75t_L
 # Pads that balance the subtrees; a small SLVT buffer gives steps of about 15 ps at SS.
 export HAE_PAD_BUFFER = BUFx2_ASAP7_75t_SL
-# Flops a leaf buffer of the tree builder drives
+# Flops a leaf buffer of the tree builder drives, and how far apart (um) they may lie. At the tool's 50 um a
+# leaf took 20 APB flops from two pin channels on either side of a macro, with its buffer in one, and read
+# 61.4 ps of clock slew at TT against the 60 ps limit (release 2.1's first layout).
 export HAE_CLUSTER_SIZE = 30
+export HAE_CLUSTER_DIAMETER = 30
 # Macro clock pins this close (um) in one row share a buffer.
 export HAE_MACRO_CLUSTER_SPAN = 20
 # Macros are clocked this far (ps) ahead of the flops' mean, which eases their 50 ps input hold and
@@ -46,6 +49,10 @@ export TNS_END_PERCENT = 100
 # output setup within 1 ps of sign-off and hold 3 to 13 ps below it (run 014).
 export HAE_ECO_HOLD_MARGIN = 8
 export HAE_ECO_SETUP_GOAL = 50
+# Any other path short of 5 ps of setup gets SLVT cells along it while each keeps 15 ps of hold, the repair's
+# own hold margin. That view read the worst setup 0.4 ps above sign-off on release 2.1's first layout.
+export HAE_ECO_PATH_SETUP_GOAL = 5
+export HAE_ECO_PATH_HOLD_MARGIN = 15
 
 # ROUTING
 # Signals stay on M2 to M7 (MIN_ROUTING_LAYER and MAX_ROUTING_LAYER in the main settings), clock

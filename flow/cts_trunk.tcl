@@ -117,5 +117,5 @@ foreach net [concat $trunk_nets $centre] {
 # LEAF TREES
 # The tree builder buffers only the nets listed: the taps, every gated branch and the APB clock.
 set leaf_nets [concat [lmap net $taps { $net getName }] [lmap net $gated_nets { $net getName }] apb_clk]
-set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(HAE_CLUSTER_SIZE) -buf_list $::env(HAE_CLOCK_BUFFERS) -repair_clock_nets -dont_use_dummy_load -clk_nets $leaf_nets]
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size $::env(HAE_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(HAE_CLUSTER_DIAMETER) -buf_list $::env(HAE_CLOCK_BUFFERS) -repair_clock_nets -dont_use_dummy_load -clk_nets $leaf_nets]
 utl::info FLW 932 "Leaf trees on [llength $leaf_nets] nets: $leaf_nets"

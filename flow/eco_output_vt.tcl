@@ -1,7 +1,8 @@
 # Timing ECO on the routed database: an output whose setup at SS is below its hold at FF gets SLVT buffers
 # in place of LVT ones in its hold chain, one at a time, while its hold keeps its margin and its setup is
-# below the goal. Only masters change, with the same footprint and pins, so no wire moves. The stage
-# rewrites 6_final.odb and 6_final.def, from which the GDS is streamed again.
+# below the goal. Then any path still short of the path goal gets SLVT cells along it in the same way. Only
+# masters change, with the same footprint and pins, so no wire moves. The stage rewrites 6_final.odb and
+# 6_final.def, from which the GDS is streamed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 # The kit has one set of RC rules, so one SPEF serves both corners. It is read ahead of the constraints,
@@ -61,6 +62,49 @@ foreach port [get_ports -filter "direction == output"] {
   }
 }
 utl::info FLW 971 "ECO: $swapped chain buffers swapped to SLVT, $misses outputs still short of setup or hold."
+
+# PATHS SHORT OF SETUP
+# A path below the path goal at SS gets SLVT cells in place of LVT ones along its worst path, from the start
+# forward so that cells shared by many endpoints go first, one at a time and each kept only while every path
+# through it keeps the hold margin. Registers and hold buffers keep their masters, since the shift mode's hold
+# is not timed in this session.
+set path_goal $::env(HAE_ECO_PATH_SETUP_GOAL)
+set path_hold $::env(HAE_ECO_PATH_HOLD_MARGIN)
+set tried [dict create]
+set path_swaps 0
+while {$path_swaps < 200} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -slack_max $path_goal]
+  if {![llength $paths]} break
+  set path [lindex $paths 0]
+  set endpoint [get_full_name [get_property $path endpoint]]
+  set changed 0
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set pin_name [get_full_name $pin]
+    set slash [string last / $pin_name]
+    if {$slash < 0 || [get_property $pin direction] ne "output"} continue
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [dict exists $tried [$inst getName]]} continue
+    dict set tried [$inst getName] 1
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_L $master] || [[$inst getMaster] isSequential] || [string match hold* [$inst getName]]} continue
+    set twin [[ord::get_db] findMaster [string range $master 0 end-1]SL]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    if {[get_property $pin slack_min] < $path_hold} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      continue
+    }
+    incr path_swaps
+    set changed 1
+    utl::info FLW 972 [format "ECO: %s to SLVT for %s, setup %.1f ps" [$inst getName] $endpoint \
+      [get_property [get_pins $endpoint] slack_max]]
+    break
+  }
+  if {!$changed} break
+}
+set short [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+utl::info FLW 973 "ECO: $path_swaps path cells swapped to SLVT, $short endpoints still short of setup."
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v
