@@ -110,9 +110,12 @@ set_input_delay {*}$core_reference -min 0 [get_ports core_rst_n]
 set_input_delay {*}$apb_reference -max 4000 [get_ports apb_rst_n]
 set_input_delay {*}$apb_reference -min 0 [get_ports apb_rst_n]
 # Each pin still enters its two-stage reset synchronizer, as in the functional mode, and the first
-# stage has no hold requirement against the asynchronous pin. Only that stage is left out of hold.
+# stage has no hold requirement against the asynchronous pin. Only that stage is left out of hold. The
+# APB reset also reaches the core-side synchronizer of the done toggle's clear, whose first stage is
+# left out in the same way.
 set_false_path -hold -from [get_ports core_rst_n] -to [get_pins {u_core_reset_sync.first_stage*/D}]
 set_false_path -hold -from [get_ports apb_rst_n] -to [get_pins {u_apb_reset_sync.first_stage*/D}]
+set_false_path -hold -from [get_ports apb_rst_n] -to [get_pins {u_regs.u_apb_reset_core_sync.first_stage*/D}]
 
 # CLOCK DOMAIN CROSSINGS
 # The receiving registers of each crossing are found from the fan-out of the other domain's
