@@ -368,7 +368,9 @@ The rows below restate the interface specification, section Resets.
        counters, template state and latched configuration clear. APB accesses to ``CTRL`` and ``SNAP_*`` end
        with ``apb_pslverr`` once the APB side sees the reset. A command in progress ends with
        ``apb_pslverr`` if the core had not taken it, and otherwise may end either way, the core being idle
-       after the reset in both cases. The APB registers keep their values.
+       after the reset in both cases. A SNAPSHOT that completed without an error holds the copy of the cycle
+       in which the core took it. The APB registers keep their values, and a done entry just before the
+       reset still sets ``IRQ_STATUS.DONE``.
      - Samples, triggers and ``dma_ready`` are seen from the third ``core_clk`` rising edge after the pin
        rises. The core is then idle, so a trigger is ignored and counted until a START. ``CTRL`` and
        ``SNAP_*`` accesses end with ``apb_pslverr`` until ``STATUS.CORE_READY`` reads 1.
@@ -376,7 +378,9 @@ The rows below restate the interface specification, section Resets.
      - 40 ns, and at least 4 ``apb_clk`` periods
      - The APB registers return to their reset values and ``apb_irq`` falls. ``apb_pready`` is 0 until the
        reset ends, so no transfer is accepted. A command in progress is either taken by the core or dropped.
-       A run in progress goes on, and so does its readout.
+       A run in progress goes on, and so does its readout. A done entry from the pin's fall until the reset
+       ends sets no ``IRQ_STATUS.DONE``; for one in the first three ``core_clk`` cycles after it ends the
+       outcome is free.
      - The APB inputs are seen from the third ``apb_clk`` rising edge after the pin rises. ``SNAP_*`` read 0
        until the first SNAPSHOT.
    * - both

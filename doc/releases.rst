@@ -727,7 +727,9 @@ Make targets
 ------------
 
 The flow's thread count is fixed at 8, since its results repeat exactly only at one count. Build results go to
-build/, which may be a link to a cache folder.
+build/, which may be a link to a cache folder. The metal-only ECO trial's targets (``trial-sources``,
+``trial-synth``, ``trial-layout``, ``trial-unmappable``, ``trial-electrical``, ``trial-clear-limit`` and
+``net-windows``) work on release 2.0's layout and run at commit ``964fde5``; section Release 2.0 describes them.
 
 .. list-table::
    :header-rows: 1
@@ -760,16 +762,6 @@ build/, which may be a link to a cache folder.
    * - ``make check-spares``
      - the spares listed by type, region and group, checked (inputs tied, outputs open, dont_touch, placed, the
        mix complete) and drawn into runs/spares.png
-   * - ``make trial-sources``, ``trial-synth``, ``trial-layout``
-     - the metal-only ECO trial: the patched RTL copy, its synthesis for equiv, and the ECO stage on the routed
-       database (flow variant trial); ``signoff run signoff/trial.toml`` signs it off
-   * - ``make trial-unmappable``
-     - passes only if the ECO stage stops on a gate that no spare can take
-   * - ``make trial-electrical``
-     - passes only if the ECO stage stops before the route on a change that breaks the slew limit (run 027's
-       change file)
-   * - ``make trial-clear-limit``
-     - passes only if the ECO's check stage, allowed no round of clearing, stops on the trial's markers
    * - ``make touched-paths``
      - worst setup and hold at the macros' chip enables (``TOUCHED_PINS`` for others) and over the block, both
        modes at SS and FF, and every pin held to the slew and load limits
@@ -794,9 +786,6 @@ build/, which may be a link to a cache folder.
    * - ``make drc-windows DRC_OUTS=...``
      - how many distinct windows signoff's drc draws covered, and what each found; with ``DRC_FOCUS=FILE``, how
        many of the windows listed in FILE
-   * - ``make net-windows``
-     - the drc windows that hold the wires of the nets in ``WINDOWS_NETS`` (by default the metal-only trial's
-       routed nets)
    * - ``make size-by-unit``
      - cells and area by unit from the flow's synthesis, for the plan's size table
    * - ``make gds-image``
