@@ -53,6 +53,12 @@ export HAE_ECO_SETUP_GOAL = 50
 # own hold margin. That view read the worst setup 0.4 ps above sign-off on release 2.1's first layout.
 export HAE_ECO_PATH_SETUP_GOAL = 5
 export HAE_ECO_PATH_HOLD_MARGIN = 15
+# The spread of core_clk's late arrivals at SS over flops and macros is brought towards 75 ps by slowing
+# the earliest macros' own clock buffers, as long as every macro data pin keeps 8 ps of hold. On release
+# 2.1's first layout with 30 um clusters the clock report's spread (midway arrivals) read 83.5 ps at SS
+# against 80, and 75.3 ps after the two swaps that the hold margin allowed.
+export HAE_ECO_SPREAD_GOAL = 75
+export HAE_ECO_MACRO_HOLD_MARGIN = 8
 
 # ROUTING
 # Signals stay on M2 to M7 (MIN_ROUTING_LAYER and MAX_ROUTING_LAYER in the main settings), clock

@@ -48,3 +48,18 @@ Clock slew. The leaf net ``clknet_leaf_8_apb_clk`` drives 20 APB registers in tw
 north-row macro (x 133 to 184 um), with its buffer in the east channel at the core's north edge, 18 um east
 and 15 um north of its sinks' centroid. The tree builder allowed clusters 50 um across. The tree is now built
 with clusters at most 30 um across (``HAE_CLUSTER_DIAMETER``).
+
+Rerun from the tree stage
+-------------------------
+
+The same clone with the two flow changes of ``c30f05e`` (clusters at most 30 um across, the ECO's path step),
+rebuilt from the placed database with ``make rerun-cts`` and ``make layout``. The ECO's path step again swapped
+``input113`` alone. ``signoff run`` with ``--only parasitics,slack,clocks,electrical,routing,corners,sdc,
+constrained,exceptions`` passed all nine: setup +7.4 ps at SS, hold +2.7 ps at FF (an APB scan path,
+``u_regs.shadow_align[10]`` to ``[31]``), clock slew at most 43.9 ps at TT (0 of 5,642 pins over 60).
+
+The rerun's shift-mode hold repair chased -148 ps at ``u_regs.u_apb_reset_core_sync.first_stage``, where the APB
+reset pin arrives past its synchronizer in scan test, and stalled at -8.3 ps for its remaining iterations, as in
+the first build. That first stage has no hold requirement against the asynchronous pin, as at the reset
+synchronizers, and signoff/hae.toml lists the path as a reset crossing in the shift mode; the shift constraints
+leave it out of hold since ``f27b082``. Release 2.1's build (run 036) is the first with that change.

@@ -21,7 +21,7 @@ while IFS='|' read -r name file expression <&3; do
   rm -rf "$copy"
   mkdir -p "$copy/tests"
   cp -r "$source/rtl" "$source/tb" "$source/model" "$source/design.json" "$copy/"
-  cp -r "$source/tests/lanes" "$copy/tests/"
+  cp -r "$source/tests/lanes" "$source/tests/xprop" "$copy/tests/"
   if [ -n "$expression" ]; then
     sed "$expression" "$copy/$file" > "$copy/$file.mutant"
     if cmp -s "$copy/$file" "$copy/$file.mutant"; then
