@@ -50,3 +50,7 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,cells,note
 030-metal-eco-electrical-check,sign-off,10.2,0,8.2,0,0,7886.2,65073,metal-only ECO stage holds the changed nets to the slew and load limits before the route: run 027's change file stops there (411 ps against 320); the trial's layout byte for byte run 028's; SIGNOFF PASS for the trial with the record compared
 031-lanes-four-state,bench,,,,,,,,four-state reset check at four and eight lanes in make bench-lanes: both pass (13 of 13 each); fails on a copy with the APB interrupt registers left out of reset
 032-drc-draws,drc,,,,,0,,,eight more drc draws on release 2.0 and on the metal-only trial (seeds 9 to 16): all clean; fifteen draws cover 191 of 294 windows and 45 of the 49 windows of the trial change
+033-done-abort-trigger,bench,,,,,,,,mends at the ports of release 2.0's RTL (done entry carried as a toggle; ABORT against the last word; trigger in START's cycle) with a bench test each that fails before them: 12 of 12 runs at two lanes and 13 of 13 at four and eight after
+034-shortest-repeat,bench,,,,,,,,shortest lossless repeat at every alignment: 2070 cycles at four and eight lanes (i0 2 4 6) and 2241 at two; 42 bench runs of 1200 hops at the repeat and one cycle below all as the model gives
+035-release-2.1-first-build,sign-off,-1.1,-5.4,4.2,0,,7924,,first release 2.1 build at 5339574: layout checks failed on setup at dma_ready (-1.1 ps) and clock slew at TT (61.4 ps against 60); ECO path step and 30 um leaf clusters fixed both on a rerun from the tree stage
+036-release-2.1,sign-off,6.9,0,3.2,0,0,7922.8,65329,release 2.1 from an empty folder at c07c875: SIGNOFF PASS with the lock compared and faults 10 of 10; seven own steps; core_clk skew 75.3 ps at SS after the ECO's macro clock swaps; LEF the same as release 2.0's
