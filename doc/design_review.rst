@@ -231,7 +231,8 @@ found.
      - medium
      - The move of the last word reaches the run state only. The hop logic's abort is ABORT in the run state,
        since that logic is idle in readout.
-     - Sign-off's timing check on release 2.1's layout (run 035).
+     - Sign-off's timing check: the first layout missed by 1.1 ps on the same path (run 035), and the timing
+       ECO's path step swapped one cell to SLVT; release 2.1 meets it by 6.9 ps (run 036).
 
 Second mutant draw
 ------------------

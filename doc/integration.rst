@@ -10,12 +10,13 @@ the plan.
 
 The figures below come from run 017 (commit ``f6185a2``), release 1.0's closing and release run, except where
 a table names run 014 (commit ``0a7ebc5``), whose pin places and scan chains we read before it, run 019
-(commit ``7568aac``), release 1.1's, run 022, release 1.2's, or run 026 (commit ``63b2f97``), release 2.0's,
-whose views run 029 built again at release 2.0's commit ``314844b`` to the same arcs and clock arrivals.
+(commit ``7568aac``), release 1.1's, run 022, release 1.2's, run 026 (commit ``63b2f97``), release 2.0's,
+whose views run 029 built again at release 2.0's commit ``314844b`` to the same arcs and clock arrivals, or run
+036 (commit ``06204ae``), release 2.1's.
 Releases 1.1 and 1.2 keep release 1.0's outline, pins, placement and clock tree, and release 1.2 also the
 wiring of every net outside its ECO. Release 2.0 keeps the outline, pins and LEF, and its placement, tree and
-wiring are new (section Hand-off views), so a figure of run 017 describes release 1.0's layout; release 2.0's
-clock figures are in its clock report. Each table and paragraph of figures names its run and the report it was read from.
+wiring are new (section Hand-off views), and so are release 2.1's, so a figure of run 017 describes release
+1.0's layout; the later releases' clock figures are in their clock reports. Each table and paragraph of figures names its run and the report it was read from.
 Budgets and rules taken from the constraints or the specification carry no run. The release history gives each
 release's commit, how it is built and what it changes for the top.
 

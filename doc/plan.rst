@@ -751,7 +751,8 @@ their own branches, balanced to arrive about 30 ps before the mean of the flops,
 hold and leaves read data its time. The trunk's rule widens M6 and M7 to three times the minimum: the kit's
 deck forbids a width of an even multiple of the minimum on M4 to M7 (rule W.3), so a doubled wire is illegal
 there. M5 keeps its own width, since a wide M5 wire bends where the trunk drops to a buffer pin, which the
-router's Rect Only rule forbids. The targets hold at every corner: insertion at most 350 ps from the port
+router's Rect Only rule forbids. Below the taps and clock gates the tree builder makes leaves of at most 30
+flops within 30 um, so that no leaf spans two pin channels. The targets hold at every corner: insertion at most 350 ps from the port
 to every flop and macro clock pin, and skew at most 80 ps over all of them. Hold buffers stay under 10% of the
 standard-cell area. The SDC adds 350 ps less our mean port-register arrival to every core input's -max and
 subtracts it from every core output's -min, because the neighbours' trees end at the 350 ps cap. We take the
@@ -795,6 +796,15 @@ target or port budget is eased to make room.
      - SLVT in the chain until setup at SS reaches hold at FF or 50 ps, hold at least 8 ps
      - this view read output setup within 1 ps of sign-off and hold 3 to 13 ps below it (run 014), and
        setup 2.0 ps above and hold 10.3 to 12.6 ps below it on release 2.0's layout (run 026)
+   * - path ECO on the routed database
+     - functional, the flow's own extraction
+     - setup 5 ps, hold 15 ps through every swapped cell
+     - this view read the worst setup 0.4 ps above sign-off on release 2.1's first layout (run 035)
+   * - clock spread ECO on the routed database
+     - functional, late arrivals at SS, the flow's own extraction
+     - spread over flops and macros 75 ps, macro data pins' hold at least 8 ps
+     - the clock report's spread (midway arrivals) read 83.5 ps at SS before and 75.3 ps after two swaps on
+       release 2.1's layout (run 036)
    * - the ECO stage of releases 1.1 and 1.2, touched paths (the macro enables)
      - both modes, SS and FF, a session each, the flow's extraction of the ECO layout
      - hold 15 ps, setup 0
@@ -808,7 +818,9 @@ at SS for 11.5 ps at FF, so the chains are sized where the view is closest to si
 trades any spare hold for setup at about 2.5 to 1. With these aims a clean run gave output setup +28.3 ps at
 SS and output hold +12.8 ps at FF in signoff's view, against +10.8 ps and +6.4 ps before (runs 016 and 014),
 and the shift mode's hold went from +3.3 ps to +7.8 ps. On release 2.0's new layout the same aims gave output
-setup +26.8 ps (``dma_data[41]``) and output hold +19.1 ps (``dma_valid``) in sign-off's view (run 026). The thinnest hold left, at an APB scan input, is one
+setup +26.8 ps (``dma_data[41]``) and output hold +19.1 ps (``dma_valid``) in sign-off's view (run 026), and on
+release 2.1's layout output setup +27.4 ps (``scan_out[19]``) and output hold +3.2 ps at ``dma_last``, whose chain
+stopped at the 20 ps setup floor with 2.1 ps of hold in the chains' view (run 036). The thinnest hold left, at an APB scan input, is one
 that the flow's view had at 15 ps or more. The readout registers' own clock arrives about 26 ps after
 the mean at SS and 10 ps before it at FF (run 014); moving it was not tried, because it also moves the
 registers' internal paths.

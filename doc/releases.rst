@@ -1,12 +1,159 @@
 HERAT-HAE release history
 =========================
 
-HERAT-HAE has had four releases at one outline and one set of pins. Release 1.0 was the first signed-off
+HERAT-HAE has had five releases at one outline and one set of pins. Release 1.0 was the first signed-off
 layout. Releases 1.1 and 1.2 were ECOs on its routed database that hold the SRAM macros unselected in scan
 shift. Release 2.0 is a full-mask revision that carries that change in its RTL and adds spare cells for
-metal-only fixes. At main, make builds release 2.0, and releases 1.0, 1.1 and 1.2 build only from their own
-commits. A section's figures come from the release run that it names, unless a table or sentence names
+metal-only fixes. Release 2.1 is a full-mask revision of release 2.0 with three mends at the ports. At main,
+make builds release 2.1, and releases 1.0 to 2.0 build only from their own commits. A section's figures come from the release run that it names, unless a table or sentence names
 another run. The run records are in runs/ under their numbers.
+
+Release 2.1
+-----------
+
+Release 2.1 is commit ``06204ae``, release 2.0's outline, pins, grid, spare cells and flow with three mends of the
+RTL at the ports, built again from RTL to GDS. Its layout inputs, sources, bench, constraints and sign-off
+configuration are those of ``c07c875``, which was built from an empty build folder in run 036: a clean clone
+that was never moved, ``make layout`` and ``make signoff SIGNOFF_ARGS=--record`` at 8 threads, with the lock
+compared. ``06204ae`` adds the renewed record of sign-off's figures and documents. On that build ``make signoff``
+gave SIGNOFF PASS with faults 10 of 10 and our six own scripts passing, ``signoff run --release`` with the renewed
+record gave SIGNOFF PASS with 30 checks and nothing open, and ``make handoff`` passed its three view checks.
+
+How it is built: at main or at ``06204ae``, from an empty build folder, ``make signoff`` and then ``make
+handoff`` (section Make targets).
+
+What changes for the chip team:
+
+* The done interrupt. Every entry into the done state sets ``IRQ_STATUS.DONE`` once, also when a START or a core
+  reset ends the done state within a few core cycles; release 2.0 lost the bit then. A done entry while the APB
+  reset is asserted sets nothing (interface, Registers and Resets). The entry reaches the APB side as a toggle
+  through ``hae_sync``, a new crossing that signoff/hae.toml lists.
+* ABORT against the last word. An ABORT taken in the cycle in which word 2,048 moves, or in the cycle after,
+  does nothing: the core enters done and sets DONE. Otherwise the stream is flushed in the ABORT's own cycle, so
+  no word moves once the core is idle (interface, Where requests meet).
+* A trigger in the cycle in which the core takes START is ignored before START and its count cleared, so
+  ``IGNORED`` is 0 while a run is in the run state.
+* Every mask is new. The function is otherwise release 2.0's, and so are the outline and pins. The LEF
+  is the same in every pin, shape and obstruction (``compare_lef.py`` against release 2.0's LEF, rebuilt at
+  ``314844b``). The netlists, SPEF, Liberty models and clock report are new, so the top must re-time with them. Six
+  registers are new (``u_regs.done_toggle``, ``u_regs.done_toggle_seen`` and the two stages of each of
+  ``u_regs.u_done_toggle_sync`` and ``u_regs.u_apb_reset_core_sync``) and two are gone
+  (``u_regs.done_previous``, ``u_control.readout_flush``), so the clock listings differ from release 2.0's.
+* The flow builds the leaf trees with clusters at most 30 um across, since the tool's 50 um let one APB leaf
+  span two pin channels (61.4 ps of clock slew at TT against 60, run 035). The timing ECO on the routed database
+  has two more steps: SLVT cells along any path short of setup (one cell, ``input113`` on ``dma_ready``'s path
+  to the readout), and LVT in place of SLVT in the earliest macros' own clock buffers while the clock spread is
+  over its goal (two buffers ahead of the capture segment A macros), each step holding its hold margins. The
+  shift constraints leave the APB reset pin's hold into the new core-side synchronizer out, as at the reset
+  synchronizers.
+* The 768 spare cells are placed as in release 2.0's plan (``make check-spares``). The metal-only ECO stage has
+  not been run on this layout; its trial and targets belong to release 2.0.
+
+Whole block against release 2.0
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The block's targets with release 2.1's figures (run 036) beside release 2.0's (runs 026 and 029).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 36 30
+
+   * - target
+     - required
+     - release 2.1 (run 036)
+     - release 2.0 (runs 026 and 029)
+   * - core clock
+     - 1.0 GHz at SS with 5% OCV and 30 ps uncertainty
+     - setup +6.9 ps (input ``dma_ready`` to the readout registers); shift mode +204.7 ps
+     - +11.0 ps (the same path); shift mode +267.8 ps
+   * - hold at SS and FF
+     - no violation, 8 ps uncertainty, both modes
+     - +24.0 ps (SS), +9.2 ps (FF, an accumulator scan path), +3.2 ps at the output ``dma_last`` (FF); the
+       same in shift mode
+     - +29.5 ps (SS), +8.3 ps (FF), +9.1 ps at an APB input
+   * - throughput
+     - hops of 2,048 samples every 2,500 cycles, no gap
+     - hop interval 2,500 cycles, 0 overruns
+     - the same
+   * - clock insertion
+     - at most 350 ps to every flop and macro pin
+     - at most 298.7 ps (SS), 243.1 ps (TT), 215.4 ps (FF)
+     - 280.5 ps (SS), 225.6 ps (TT), 198.3 ps (FF)
+   * - clock skew
+     - at most 80 ps over flops and macro pins
+     - 75.3 ps (SS), 72.6 ps (TT), 74.5 ps (FF)
+     - 61.7 ps (SS), 58.1 ps (TT), 57.9 ps (FF)
+   * - macro clock lead
+     - macros about 30 ps before the flop mean
+     - 32.2 ps (SS), 28.0 ps (TT), 27.1 ps (FF)
+     - 32.9 ps (SS), 29.4 ps (TT), 28.7 ps (FF)
+   * - clock slew
+     - sign-off's 60 ps at TT
+     - 43.3 ps
+     - 56.7 ps
+   * - hold buffers
+     - under 10% of standard-cell area
+     - 4.1% (4,452 buffers, output chains included)
+     - 4.0% (4,355)
+   * - port budgets
+     - samples 400 ps, trigger and tag 500 ps, readout 450 ps, APB 4.0 ns
+     - in the SDC with the neighbours' 350 ps; met in both modes
+     - the same
+   * - outline
+     - about 1.6:1, 53% starting utilization
+     - release 2.0's outline; 55.3% as placed
+     - 55.0% as placed
+   * - layers
+     - signals M1 to M7, M8 and M9 power only
+     - signals on M2 to M7, no overflow at global route (19.4% of their capacity); routing check clean
+     - the same (19.3%)
+   * - SLVT share
+     - at most 35% of cells
+     - 0.51% of 65,329 cells
+     - 0.50% of 65,009
+   * - static IR drop
+     - at most 3% a rail
+     - 1.24% (8.7 mV), at 204.6 mW
+     - 1.24% (8.7 mV), 204.3 mW
+   * - DRC and LVS
+     - the kit's deck clean beyond a stock block's rules
+     - drc 0 violations in seven draws (174 of 294 windows); lvs passed
+     - drc 0 violations in fifteen draws (191 windows); lvs passed
+   * - scan
+     - full scan, chains of at most 400 flops, none ending on a synchronizer's first stage; no macro selected
+       in shift
+     - 30 core and 2 APB chains, longest 177; the flush with capture cycles passes every chain (10,350 bits
+       compared), with no macro enable active in 21,690 macro-cycles of shift
+     - the same chains, 10,370 bits
+   * - bench
+     - every run passes on RTL and netlists; mutants 85% and 70%
+     - 16 of 16, gatesim 24 of 24; mutants 93.3% and 90.0%; second draw (``--seed 2``) 86.7% (26 of 30) and
+       95.0%
+     - 16 of 16, gatesim 24 of 24; 93.3% and 95.0%; second draw 83.3% (25 of 30, under the bar)
+   * - coverage
+     - 90% of lines and branches
+     - 99.8% of lines, 99.3% of branches
+     - the same
+   * - shift power
+     - (measured, no limit)
+     - 11.62 mW at TT, 0.029 macro selects a cycle (capture cycles only)
+     - 11.60 mW at TT, 0.032 macro selects a cycle
+
+The clock rows come from the hand-off's clock report on sign-off's extraction, the hold-buffer and SLVT rows
+from our target report, and the rest from sign-off's report. The 30 um leaf clusters raised the clock spread,
+and the timing ECO's clock step brought it under 80 ps by slowing the capture segment A macros' own clock
+buffers, at the cost of macro input hold (9.3 ps in the flow's view at the worst macro below them). Figures that
+rest on the fakeram macros' typical-only, abstract timing models are estimates, and so are power and IR drop.
+
+Views compared
+^^^^^^^^^^^^^^
+
+Release 2.0's views were not all rebuilt on this machine: its layout was rebuilt at ``314844b`` for its LEF
+alone (``make layout`` and ``make handoff-layout``), and ``scripts/compare_lef.py`` printed ``LEF SAME: 271
+pins, 307 shapes, 13 obstruction shapes`` against release 2.1's. Its Liberty models and clock listings were not
+rebuilt, so ``make compare-views`` was not run against release 2.0. The Liberty models and the clock listings
+differ by construction: the placement, tree and wiring are new, and the clock listings gain six register clock
+pins and lose two. ``make handoff`` passed its three checks on run 036's build: ``LEF PASS``, ``CLOCK REPORT PASS`` for 5,642 register and 18 macro clock pins, and ``LIBERTY PASS: 6 views at 4 points each, 1 differences at the SDC's driver listed as lumped``: ``apb_rst_n``'s setup to ``core_clk`` in the shift mode at SS, 3.07 ps, on its new path to the done toggle's core-side synchronizer.
 
 Release 2.0
 -----------
@@ -26,8 +173,9 @@ report of the drc windows that hold given nets, hold the touched-paths
 report to the slew and load limits, and add documents and run records; none changes the flow of the layout or
 a sign-off step of release 2.0.
 
-How it is built: at main or at ``314844b``, from an empty build folder, ``make signoff`` and then ``make
-handoff`` (section Make targets).
+How it is built: at ``314844b``, from an empty build folder, ``make signoff`` and then ``make handoff``
+(section Make targets). The metal-only ECO trial's targets below run at any commit from ``314844b`` to
+``964fde5``; at main they are no longer in make.
 
 What changes for the chip team:
 
@@ -295,7 +443,7 @@ handoff`` passed its three checks. Release 1.0's and release 1.2's DEFs of run 0
 run 022, and every figure of sign-off's report but the bench's wall time is the same.
 
 How it is built: only from its own commit (``git checkout cae46f5``, then ``make signoff``). At main, make
-builds release 2.0.
+builds release 2.1.
 
 Its function, RTL, bench and cells are release 1.1's. Two things changed for the chip team:
 
@@ -599,24 +747,31 @@ weaknesses, not misses of a bar.
 Closed items
 ------------
 
-What release 2.0 closes, in full; the README gives it in a few lines.
+What release 2.1 closes, in full; the README gives it in a few lines.
 
 * Specification (the interface specification, with the scan test), plan with the datapath arithmetic,
   schedule, floorplan, clocking, power grid, spare cells, measured size by unit and timing margins, review
-  table with the closure findings, the second mutant draw and release 2.0's plan review (the design review),
-  integration notes and this release history.
+  table with the closure findings, the second mutant draw, release 2.0's plan review and release 2.1's review
+  of its crossing (the design review), integration notes and this release history.
 * Bit-exact reference model (model/), calibrated cycle for cycle against the RTL, and sixteen cases written
   from it (tests/cases/).
-* RTL of every unit at full size, with ``LANES`` = 2, and the macro selects held off in scan shift.
+* RTL of every unit at full size, with ``LANES`` = 2, the macro selects held off in scan shift, and release
+  2.1's mends: every done entry sets ``IRQ_STATUS.DONE``, ABORT against the last word, and a trigger in START's
+  cycle (run 033).
 * Self-checking bench with twelve runs (tb/), with the macro models' select count and the scan-shift test.
   Bench, coverage and mutants in CI; the bench at four and eight lanes in CI (``make bench-lanes``), with every
   run passing; four-state reset check, at two lanes and, since run 031, at four and eight lanes in ``make
-  bench-lanes``. Eleven hand-made mutants of the shift gate are each caught (``make
+  bench-lanes``. A test for each of release 2.1's three faults, failing before its mend at two, four and eight
+  lanes (run 033). Eleven hand-made mutants of the shift gate are each caught (``make
   gate-mutants``), and the second mutant draw's three survivors that need a hop to wait for the accumulator
-  are each caught at four and eight lanes by the case ``queued`` (``make lane-mutants``, run 024).
+  are each caught at four and eight lanes by the case ``queued`` (``make lane-mutants``, run 024, and again
+  on release 2.1's sources). signoff's second draw (``--seed 2``) passes on release 2.1's sources, 26 of 30
+  and 19 of 20.
+* The shortest lossless trigger repeat at every alignment, from the model and checked on the bench at seven
+  alignments and each lane count (``tests/lanes/repeat_sweep.py``, run 034).
 * Constraints for the functional and shift modes, with a written reason for every exception.
-* Flow from a clean checkout to release 2.0's GDS with our own macro, pin, tap, grid, scan, spare, clock-tree
-  and repair scripts and the timing ECO (about 75 minutes at 8 threads), with every V4 cut placed by the grid
+* Flow from a clean checkout to release 2.1's GDS with our own macro, pin, tap, grid, scan, spare, clock-tree
+  and repair scripts and the timing ECO (about 50 minutes at 8 threads), with every V4 cut placed by the grid
   generator and 768 spare cells in 64 groups.
 * A metal-only ECO stage (``flow/eco_metal.tcl``) that maps a change onto the spares alone and routes only its
   nets with every other wire held, then clears the router's markers at the new wires in rounds, naming each
@@ -625,21 +780,22 @@ What release 2.0 closes, in full; the README gives it in a few lines.
 * ``make signoff`` with our own scan flush (with capture cycles and the macro enables), four-state check, clock
   report, target report, floorplan check and spare check, and ``make handoff`` with our own LEF, clock-report
   and Liberty checks. Each of these is a signoff fault seen to fail on its bad input (faults 10 of 10 in runs
-  026 and 029).
+  026, 029 and 036).
 * SIGNOFF PASS with the lock compared from an empty build folder: runs 016 and 017 (release 1.0), 019 (release
   1.1), 023 (release 1.2, the rebuild), 026 and 029 (release 2.0; 029 from the release commit alone, with the
-  DEF and every sign-off figure of 026).
+  DEF and every sign-off figure of 026) and 036 (release 2.1).
 * Timing models as early and late tables over transition and load, which any Liberty timer reads alike,
   checked against the block at table points of every kind.
-* CI (``make ci``, through .ci/run) from a clean clone with an empty HOME at ``78e7b2a``: 5 passed, 0 failed, in
-  14 minutes. Later commits change documents and run records only.
+* CI (``make ci``, through .ci/run) from a clean clone with an empty HOME at ``c07c875``: 5 passed, 0 failed, in
+  11 minutes (also at ``c1b1124``). Later commits change the record of sign-off's figures, documents and run
+  records only.
 
 Open items
 ----------
 
-The open items of release 2.0, which the README lists one line each under these numbers. Each is a weakness
-or a check not made. None fails a bar of the signed-off configuration: the second mutant draw of O9 is an
-extra draw that the sign-off run does not make.
+The open items of release 2.1, which the README lists one line each under these numbers. Each is a weakness
+or a check not made. None fails a bar of the signed-off configuration. O1 to O3 concern the metal-only ECO
+stage, which was tried on release 2.0's layout only.
 
 .. list-table::
    :header-rows: 1
@@ -664,15 +820,19 @@ extra draw that the sign-off run does not make.
        second change file gave a layout free of markers. Since run 030 that change file stops before the route
        on the slew limit and no longer reaches the check stage, whose failure on it stays open.
    * - O4
-     - There are no spare flops: a fix that needs a register needs new base layers.
+     - There are no spare flops: a fix that needs a register needs new base layers, which is why release 2.1's
+       mends are a new build.
    * - O5
-     - ``make compare-views`` against release 1.2 fails on its rule that every clock pin is kept, since three
-       register clock pins of release 2.0 carry new names from synthesis; the other 5,653 are kept, and the LEF
-       is the same.
+     - Release 2.1's views were compared with release 2.0's by the LEF alone (the same); release 2.0's Liberty
+       models and clock listings were not rebuilt on this machine, so ``make compare-views`` was not run
+       against them. Its kept-clock-pin rule fails by construction against any earlier release, since release
+       2.1 adds six register clock pins and removes two; against release 1.2 it already failed on release
+       2.0's three renamed pins.
    * - O6
-     - Release 2.0's worst setup is +11.0 ps (``dma_ready`` to the readout registers at SS), against +28.5 ps
-       in release 1.2; the input's hold buffer and its 64-load enable net carry it. The thinnest hold is +8.3
-       ps at FF (a correlator-to-alignment register path), where the flow's view kept 15 ps.
+     - Release 2.1's worst setup is +6.9 ps (``dma_ready`` to the readout registers at SS), reached with one
+       SLVT swap in the timing ECO; release 2.0 had +11.0 ps. The thinnest hold is +3.2 ps at the output
+       ``dma_last`` at FF (release 2.0: +8.3 ps on a register path), and the macro data pins below the two
+       slowed clock buffers keep 9.3 ps in the flow's view.
    * - O7
      - The bench's read-modify-write rule for the accumulator banks is not checked from a scan test's start to
        the resets after it, since the capture cycles after a shift stretch follow no schedule.
@@ -680,13 +840,17 @@ extra draw that the sign-off run does not make.
      - The bench at four and eight lanes runs the RTL only: gatesim, coverage and the scan flush were not run
        at those lane counts. The four-state check runs at both since run 031.
    * - O9
-     - signoff's own mutant draws build the block at two lanes, so the second draw (``--seed 2``) still catches
-       25 of 30 on release 2.0 (run 029), under the 85% bar; the three survivors that need four lanes or more
-       are caught there by ``make lane-mutants``, and three change no output at any lane count.
+     - signoff's default draw on release 2.1 leaves two survivors over all modules (3 and 28) and
+       two in control logic: 94 keeps the readout's active flag set after the last word, which only keeps its
+       clock gate open, and 108 inverts the done toggle, which the APB side follows through every APB reset.
+       Neither changes an output once the resets have acted, so no bench test can catch them. The second draw
+       (``--seed 2``) passes on release 2.1's sources, 26 of 30 and 19 of 20; on release 2.0 it caught 25 of
+       30 (run 029).
    * - O10
      - A Liberty pin is one lumped capacitance, so at the SDC's driver the models can differ from the block; in
        release 1.2 by up to 3.3 ps at ``dma_ready`` and ``apb_clk``, which check-liberty lists as lumped and
-       does not fail on. In release 2.0 it listed none. Only OpenSTA has read the models. Transitions above 320
+       does not fail on. In release 2.0 it listed none, and in release 2.1 one (``apb_rst_n`` to ``core_clk``
+       in the shift mode at SS, 3.07 ps). Only OpenSTA has read the models. Transitions above 320
        ps and loads above 92 fF are extrapolated by the top's timer.
    * - O11
      - The output chains exist because the SDC takes the neighbours' 350 ps insertion at every corner while our
@@ -698,7 +862,7 @@ extra draw that the sign-off run does not make.
        M7, and the router's Rect Only rule forbids a wide M5 wire that bends.
    * - O13
      - signoff allows twelve bench runs, so the scan-shift test runs at the end of ``test=apb_reset``, after
-       that run's own checks. The scan flush compares 10,370 bits, since after a capture it compares only bits
+       that run's own checks. The scan flush compares 10,350 bits, since after a capture it compares only bits
        shifted in after it; every chain is still compared in every shift stretch.
    * - O14
      - Timing through the SRAM macros rests on the fakeram models' single typical view, derated by 10%. The
@@ -719,9 +883,16 @@ extra draw that the sign-off run does not make.
      - The Liberty check times the models and the block with the same timer (OpenSTA), so it shows that the
        models state the block's timing, not how another timer reads them.
    * - O19
-     - signoff's drc checks 59 of the die's 294 windows a draw; fifteen draws covered 191 of them on release 2.0
-       (run 032), and fifteen draws 45 of the 49 windows that hold the metal-only trial's wires (section DRC
-       window cover). The whole die was never checked in one run.
+     - signoff's drc checks 59 of the die's 294 windows a draw. On release 2.1 seven draws covered 174 (run
+       036), on release 2.0 fifteen draws covered 191 (run 032). The whole die was never checked in one run.
+   * - O20
+     - The 30 um leaf clusters that cure the APB clock slew raised the core clock's spread to 83.5 ps at SS on
+       release 2.1's routed layout, and the timing ECO brought it to 75.3 ps by slowing the clock buffers of the
+       capture segment A macros and their neighbours to LVT, at the cost of macro input hold. The tree's own
+       balancing was not changed.
+   * - O21
+     - No bench run checks that ``STATUS.DONE`` is never behind ``IRQ_STATUS.DONE``, or an APB reset that
+       begins with the done toggle at 1; both rest on the reasoning in the design review (rows E3 and E4).
 
 Make targets
 ------------
@@ -775,6 +946,9 @@ build/, which may be a link to a cache folder. The metal-only ECO trial's target
    * - ``make bench-lanes``, ``make lane-mutants``
      - the bench and the four-state reset check at four and eight lanes; the second draw's lane-count
        survivors there
+   * - ``python3 tests/lanes/repeat_sweep.py [--bench]``
+     - the shortest lossless trigger repeat at every alignment and lane count from the model, and with
+       ``--bench`` checked on the bench at seven alignments (about 7 minutes)
    * - ``make sim``
      - builds the bench in Verilator and runs every run
    * - ``make xprop``
