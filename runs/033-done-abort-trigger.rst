@@ -52,4 +52,5 @@ of runend, registers and core_reset were raised to about three times each run's 
 
 Not checked by a test: that ``STATUS.DONE`` is never behind the interrupt (both pass through two-stage
 synchronizers from registers that change on the same core edge, and the bit is set one ``apb_clk`` edge after
-its synchronizer's output changes). The gate-level runs of these tests are sign-off's gatesim in run 035.
+its synchronizer's output changes). The gate-level runs of these tests are sign-off's gatesim in run 036
+(24 of 24).
