@@ -15,7 +15,8 @@ Release 2.1 is commit ``06204ae``, release 2.0's outline, pins, grid, spare cell
 RTL at the ports, built again from RTL to GDS. Its layout inputs, sources, bench, constraints and sign-off
 configuration are those of ``c07c875``, which was built from an empty build folder in run 036: a clean clone
 that was never moved, ``make layout`` and ``make signoff SIGNOFF_ARGS=--record`` at 8 threads, with the lock
-compared. ``06204ae`` adds the renewed record of sign-off's figures and documents. On that build ``make signoff``
+compared. ``06204ae`` adds the renewed record of sign-off's figures and the run table's rows, and later commits
+add documents. On that build ``make signoff``
 gave SIGNOFF PASS with faults 10 of 10 and our six own scripts passing, ``signoff run --release`` with the renewed
 record gave SIGNOFF PASS with 30 checks and nothing open, and ``make handoff`` passed its three view checks.
 
